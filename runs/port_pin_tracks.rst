@@ -107,9 +107,11 @@ locked). The router cleared 16,355 violations in 35 minutes.
    [INFO FLW-0971] before  setup -3.65 ps (TNS -6.1), hold -7.64 ps at fast, 9.03 ps at slow, slew misses 35
    [INFO FLW-0971] repaired setup 3.45 ps (TNS 0.0), hold 3.01 ps at fast, 16.42 ps at slow, slew misses 0
 
-The repaired database (run port-h-eco) was signed off for slack, electrical,
-clocks, routing, LVS and equivalence only; DRC, gate-level simulation and
-the rest were not run on it.
+The repaired database (run port-h-eco) was first signed off for slack,
+electrical, clocks, routing, LVS and equivalence only. A whole run of it
+followed (`signoff run signoff/fdp_port.toml -j 4 --record`, run
+port-h-eco-signoff, 22.5 minutes), which also wrote the partition's row of
+runs/signoff.csv.
 
 ============ ========================== ==========================
 Check        port-h                     port-h-eco
@@ -120,7 +122,19 @@ slack        setup -1.6 ps (3),         setup -25.0 ps (43),
              hold -7.6 ps (70)          hold -6.6 ps (59)
 routing, LVS pass                       pass
 equiv        pass                       pass
+DRC          pass                       pass
+rtl          3,240 registers differ     3,240 registers differ
 ============ ========================== ==========================
+
+The whole run's verdict is SIGNOFF FAIL only through a stale pending row
+for the record check, which the run itself then satisfied. Its open checks
+are slack, rtl, and the six that need the workload run to pass (bench,
+coverage, mutants, gatesim, power, IR):
+
+.. code-block:: text
+
+   SIGNOFF FAIL fdp_port (not signed off): 19 passed; failed: record; open: bench, coverage,
+   mutants, gatesim, rtl, power, ir, slack
 
 Setup got worse: rerouting 7,109 nets changed the wires of paths that the
 repair had read as met (worst `u_host_if.read_ptr[1]` to
