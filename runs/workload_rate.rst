@@ -114,3 +114,53 @@ The points below were not checked:
   DESC_DEPTH 2 at seed 1 only.
 - Bank arbitration in the partition was not tried (section 3).
 - The receive side was counted but not analysed beyond the counts above.
+
+5 Line-Rate Probe
+=================
+
+A second probe asked whether the design holds line rate when each link is
+offered exactly 3.2 GB/s, the line rate of Deauville-FDP Specification,
+section 1.1. It ran in a scratch copy (run workload-line-rate,
+RTL and testbench of commit f240624, seeds 1 to 4, a 10 us window after
+3 us). The MAC models were paced by a byte token bucket of 3.2 bytes a cycle
+in both directions, and bound counters recorded when the transmit link waited
+with a frame queued and where each DMA waited. Two frame sets ran: the
+workload's frames of 1,024 to 2,136 bytes, and frames of 2,048 bytes, whose
+blocks are exactly one descriptor long.
+
+The lowest direction at each condition is listed below, for seeds 1 to 4.
+
+====================== ========================== =====================================
+Condition              As built                   Space returned row by row
+====================== ========================== =====================================
+DESC_DEPTH 2, 1 KB     2.04 to 2.23 (tx)          2.06 to 2.27 (tx)
+DESC_DEPTH 2, 1 KB,    2.40 to 2.46 (tx)          3.10 to 3.12 (rx)
+2,048-byte frames
+DESC_DEPTH 4, 512 B    2.29 to 2.42 (tx)          2.60 to 2.69 (tx)
+DESC_DEPTH 4, 1 KB     2.30 to 2.46 (tx)          3.199 (every direction)
+====================== ========================== =====================================
+
+The first limit is the transmit buffer. `fdp_link_tx` returns a frame's
+space in one pulse when the link reads the frame's last row, so the 4 KB of
+transmit banks hold only the frame on the wire and the next one, and the
+next frame's reads start only after the release. At DESC_DEPTH 4 with 1 KB
+descriptors the transmit DMA then waits for space in 7,567 to 8,140 of
+10,000 cycles. The throughput model returns 8 bytes a word as the link sends
+it, which is why its 3.18 GB/s does not match the RTL. With space returned
+row by row (a scratch change of two lines), every direction holds 3.199 GB/s
+at DESC_DEPTH 4 with 1 KB descriptors, R carries 0.88 to 0.90 beats a cycle
+and W 0.85, and the nine bench runs still pass at their default seeds.
+
+The second limit is the transmit prefetch at DESC_DEPTH 2. Short last pieces
+(730 to 775 bytes a block on average), one LINK in eight positions and a
+measured round trip of 540 to 550 ns give about 2.4 GB/s, which the sizing
+rule of Deauville-FDP Sizing and Throughput, section 2.1, does not count.
+Receive at 512 B stays near 3.0 GB/s even at DESC_DEPTH 8, held by the
+receive buffer's turnaround, as the sizing document's own model shows.
+
+Under the committed workload, which offers more than line rate, the space
+change at DESC_DEPTH 4 raises the lowest direction only to 2.70 to 2.94 GB/s,
+because the eight ports share R and W and their rates spread. The scratch
+copy used the project's behavioural clock-gate and SRAM models, not
+sign-off's, and no synthesis or layout was made from it. None of these
+changes is in the design yet.
