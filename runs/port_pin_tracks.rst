@@ -140,3 +140,72 @@ Setup got worse: rerouting 7,109 nets changed the wires of paths that the
 repair had read as met (worst `u_host_if.read_ptr[1]` to
 `u_host_if.txw_data[12]`). A second round on the repaired database's own
 extraction, with a smaller reroute around each change, is the next step.
+
+7 Second Round: Threshold Voltage Swaps
+=======================================
+
+Sign-off's extraction of port-h-eco, loaded into the repair script, gave
+exactly sign-off's slack (setup -25.00 ps at SS, hold -6.64 ps at FF), so the
+loss of the first round came from its reroute. The first round's log also
+shows EST-0027: its repair read the nets of new buffers without wire load.
+
+The second round (run port-h-eco2) changes only threshold voltage flavours.
+The R, L and SL flavours of an ASAP7 cell share one footprint and one set of
+pin shapes, so no wire moves and the extraction stays exact. On each path
+below a 5 ps setup margin, cells are swapped to SL, largest delay first, and
+a swap is kept only if hold through the cell and into it stays at 2 ps at
+FF, TT and SS. On each path below 2 ps of hold, cells are swapped to R, and a
+swap is kept only if setup through the cell and into it stays at 10 ps.
+Buffering and the reroute of the first round follow only if a miss is left.
+`repair_timing -sequence vt_swap` crashed twice on this database (signal 11
+in `GlobalRouter::addDirtyNet` from `dbInst::swapMaster`), so the swaps are
+made with `replace_cell`.
+
+.. code-block:: text
+
+   [INFO FLW-0971] before  setup -25.00 ps (TNS -203.4), hold -6.64 ps at fast, 13.60 ps at slow, 2.34 ps at typ, slew misses 0
+   [INFO FLW-0974] Swap pass 1: 67 to SL for setup, 134 to R for hold
+   [INFO FLW-0974] Swap pass 2: 2 to SL for setup, 0 to R for hold
+   [INFO FLW-0974] Swap pass 3: 1 to SL for setup, 0 to R for hold
+   [INFO FLW-0975] Cells of another flavour than before: 204
+   [INFO FLW-0971] swapped setup 5.19 ps (TNS 0.0), hold 1.16 ps at fast, 14.85 ps at slow, 7.13 ps at typ, slew misses 0
+   [INFO FLW-0976] Nothing left for buffers or sizing, so no wire is routed again
+
+Most hold misses were scan paths from a flop's QN straight to the next SI, so
+126 of the 134 cells swapped to R are SDFHx1 launch flops. Sign-off's timing
+of the result is compared with the first round below.
+
+=================== ========================== ==========================
+Figure              port-h-eco                 port-h-eco2
+=================== ========================== ==========================
+Setup, SS           -25.0 ps (43 endpoints)    +5.19 ps
+Hold, FF            -6.6 ps (59 endpoints)     +1.16 ps
+Hold, TT            +2.3 ps                    +7.13 ps
+Slew                pass (316.8 ps at FF)      unchanged
+Clock pin slew, TT  58.63 ps                   58.63 ps
+=================== ========================== ==========================
+
+The flow now makes both rounds (flow/flow.mk): the first round in flow
+variant eco1 from the routed base, the second in variant eco from the first
+round's database and sign-off's extraction of it. In the build tree of this
+pass the first round's database is that of run port-h-eco, made by the
+earlier script, and the first round was not run again through the new rule;
+with its switch off the new script runs the same commands. The hold margin
+at FF is thin (+1.16 ps on `u_link_tx.g_entry[6].entry_word[33]` to
+`u_fbuf.txr_rdata[23]/SI`, whose launch flop is already R), against the 4 to
+6 ps that flat timing loses inside a partition. The second round's openroad
+session ended with a segmentation fault after writing its database in one
+of two identical runs, which stopped make; the rerun passed. The cause was
+not traced.
+
+A whole sign-off run of the second round's database (`signoff run
+signoff/fdp_port.toml -j 4 --record`, run port-h-eco2-signoff, 24 minutes)
+passed 20 checks, slack, electrical, clocks, routing, LVS and DRC among them,
+and left open only the RTL comparison (run record Partition RTL Comparison)
+and the six checks that need the workload run to pass:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fdp_port (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, rtl,
+   power, ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
