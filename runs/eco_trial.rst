@@ -299,3 +299,42 @@ The specification's pin table places the AXI4 group's centre at x = 335 um.
 The base places it at x = 420 um, as the integration notes state, and this
 trial starts from that position.
 
+
+6 Trial on the Second-Pass Top
+==============================
+
+The trial was repeated on the placed top of run top-f (run eco-trial-f,
+`make -j2 fdp_top-eco-trial FLOW_THREADS=2`, commit 07f3264), whose spine is
+spread to a density of 0.35 and has the channel-mouth blockages. Both global
+routes finished their 30 congestion iterations this time (1 h 45 min and
+2 h 30 min). Setup slack at the slow corner on the W and R paths is listed
+below in ps, with placement estimates up to "Moved, placed" and global-route
+estimates in the last two columns. Clocks are ideal, as before.
+
+==================== ======== ======== ========= ========= ========= =========
+Figure               Base     Base     Moved     Moved,    Base,     Moved,
+                     400 ps   520 ps             placed    routed    routed
+==================== ======== ======== ========= ========= ========= =========
+W and R WNS          +247.8   +127.8   -255.6    -87.2     -210.8    -591.6
+W and R TNS          0.0      0.0      -2,382.1  -1,618.3  -326.5    -25,487.7
+Failing endpoints    0        0        70        66        3         251
+W data               +275.4   +155.4   -55.0     -74.8     -95.9     -591.6
+`m_axi_wvalid`       +274.4   +154.4   -101.9    -87.2     +130.5    -258.1
+`m_axi_rready`       +247.8   +127.8   -168.7    -14.3     -210.8    -141.4
+Design WNS           -149.4   -149.4   -255.6    -101.5    -1,040.5  -1,641.3
+==================== ======== ======== ========= ========= ========= =========
+
+The reset paths that bound `m_axi_wvalid` and `m_axi_rready` in the first
+trial now pass with 274 and 248 ps at 400 ps, since the top's constraints
+take the reset release through the partition pins as false. The moved run
+again needed 2,857 buffers (463.7 um2, 559 old pin buffers removed, no base
+cell moved or resized, no flop), 3,416 changes against the 1,500 allowed,
+and still missed by 87.2 ps at placement. Global route overflowed in 207
+grid cells in the base and 2,132 after the move, most of them below the
+spine at x = 400 to 630 um (1,155 and 403 cells, up to twice the capacity),
+where the moved W and R wires run down the channels. With global-route
+estimates the base itself misses by 1,040.5 ps, mostly on the grant loop of
+run record Host Grant Loop and Gate Enables and on detours, so the routed
+columns show the congestion's cost rather than the ECO's margin. The base
+leaves no margin for the ECO within its buffer limit, and review point O1
+stays open.
