@@ -10,3 +10,15 @@ fdp_port,setup_slack_ns,0.005191
 fdp_port,synth_cells,56644
 fdp_port,timed_endpoints,55340
 fdp_port,wire_length_um,415807
+fdp_top,cell_area_um2,7452.23
+fdp_top,core_area_um2,233190
+fdp_top,die_area_um2,235607
+fdp_top,excepted_endpoints,22114
+fdp_top,exceptions,20
+fdp_top,hold_slack_ns,-0.223687
+fdp_top,max_delays_ns,36.4
+fdp_top,period_ns,1
+fdp_top,setup_slack_ns,-1.22775
+fdp_top,synth_cells,30648
+fdp_top,timed_endpoints,50836
+fdp_top,wire_length_um,1.73733e+06

@@ -145,5 +145,99 @@ those of the first pass (runs top-route-c and top-signoff-rest).
 Run top-e rebuilt the top from the floorplan with the group chains, eight
 threads. Its tree step gave exactly the figures of section 2 (setup -232.68
 ps, hold +4.88 ps, 5,077 hold buffers), and its global route was still in
-its rip-up passes when the work of this pass ended, so it has no routing
+its rip-up passes when the work of that session ended, so it has no routing
 figure.
+
+6 Run top-f
+===========
+
+Run top-f rebuilt the top from the floorplan with the flow of commit
+4ad48e0 (`make fdp_top-final FLOW_THREADS=8`, seed 17) on the views of the
+repaired partition (run port-h-eco, mean register latency 252.1 ps at SS
+against 265.6 ps before the repair's clock buffer sizing). It is the first
+second-pass top that reached GDS. The partition's second repair round
+(run port-h-eco2) changed only cell flavours and left the views' LEF and
+latencies as they were, so its GDS was merged into this top and its views
+were read by the top's final report and sign-off.
+
+The stages are summarized below (slow corner for setup, fast for hold).
+
+===================== ======================================================
+Stage                 Result
+===================== ======================================================
+Clock tree            76 gates cloned into 327, 5,721 hold buffers, setup
+                      -200.01 ps, hold +4.51 ps (placement parasitics)
+Global route          1 h 39 min, 30 rip-up passes, overflow 162 (M2 44,
+                      M4 58, M6 59, M7 1); setup -1,104.02 ps and hold
+                      -263.75 ps on global-route estimates
+Detailed route        1 h 20 min, 19.9 GB; violations 53,507, 8,496, 6,365
+                      and 288 after iterations 0 to 3
+Final report and GDS  6 minutes
+===================== ======================================================
+
+The 288 violations left are 74 metal spacing, 60 end-of-line keep-out, 58
+shorts, 17 cut spacing, 15 end-of-line spacing and 64 to recheck. The
+picture below shows the routed top (doc/images/fdp_top_routed.png, from
+this run): M6 and M7 wires cover the inner partitions where the return and
+write buses leave the spine, and the channel at x = 420 um is the densest.
+
+.. image:: ../doc/images/fdp_top_routed.png
+
+Setup at the tree still misses on the host grant loop (run record Host Grant
+Loop and Gate Enables), and global-route estimates make it worse by about
+900 ps, since the loop's wires detour around the congested centre.
+
+
+7 Sign-off of Run top-f
+=======================
+
+The whole run (`signoff run signoff/fdp_top.toml -j 8 --record`, run
+top-f-signoff, 55 minutes, DRC on 493 of 2,465 windows) ended as below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fdp_top (not signed off): 10 passed; failed: equiv, rtl, parasitics, record; open: bench,
+   coverage, mutants, gatesim, structure, crossings, routing, power, ir, drc, lvs, slack, clocks,
+   electrical, levels, goals
+
+Equivalence, the RTL comparison and parasitics now pass. They failed only
+because their pending rows from the first pass, where Yosys refused the
+netlist, were stale, and those rows are removed, as is the record row, which
+this run wrote. Structure and crossings were judged for the first time. The
+32 constant AXI4 outputs (burst type, size, low address and length bits) and
+four unread inputs are now listed with their reasons, and the register port's
+request and done synchronizers and the data they qualify are listed as
+crossings. A run of those two checks alone then passed. The results are
+listed below.
+
+============ ================================================================
+Check        Result
+============ ================================================================
+slack        setup -1,228 ps at SS (3,354 of 24,329 endpoints) on the host
+             grant loop, hold -223.7 ps at FF (2,348 endpoints)
+clocks       port registers 142.5 ps from the mean at SS (525 of 725 over
+             50 ps), clock pin slew 194.4 ps at TT on 8 pins
+electrical   4,198 slew and 93 capacitance misses at SS
+routing      19 of 22 rule items fail at the router's 288 violations
+LVS          24 shorts
+DRC          6 rules, 79 markers in the windows run, all in the spine
+levels       the partition's whole run is OPEN, not PASS
+============ ================================================================
+
+The hold misses are cross-half paths, most of them scan paths from a
+register on the west half of the trunk to one on the east half. On the worst
+(`u_wr_gather.west_beat[193]` to `gather_beat[172]/SI`, -223.7 ps at FF) the
+east half's branch buffer `clk_regs4` switches at 579 ps and the west half's
+`clk_regs3` at 368 ps, although the trunk was balanced at the tree. The
+extracted trunk nets show the cause: `clknet_trunk_root` carries 133 fF for a
+span of 210 um, and `clknet_trunk_pair2` 52 fF against 31 fF for its west
+twin `clknet_trunk_pair1`, so the trunk's wires took detours through the
+congested centre. The trunk has to be routed before the signal nets (or
+given guides of its own) in the next pass. The worst slew misses are the SE
+pins of the write gather's clock-gate clones (4.6 ns). The clones share one
+scan-enable net of 212 pins driven by a single BUFx6f from placement repair,
+because the gates were cloned at the tree, after that repair, and the top's
+flow repairs no slew after the tree (SKIP_INCREMENTAL_REPAIR).
+
+Flat timing across the levels is in the run record Flat Timing Across the
+Hierarchy.
