@@ -57,10 +57,10 @@
       "+test=rx_errors",
       "+test=tx_checks",
       "+test=host_errors",
-      "+test=link",
+      "+test=link +ready_pause_max=16",
       "+test=writes",
-      "+test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_reg +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +ready_pause_max=16",
+      "+test=reset_reg +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +ready_pause_max=16",
       "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

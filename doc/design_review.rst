@@ -12,8 +12,8 @@ corners, the clock and power plans, and the hazards of the design. Only faults
 shown by a failing case were kept. Findings R1 to R12 come from that review. S1
 to S6 come from a second review of the plan after its first fixes. F1 to F5
 were found while the specification was written, F6 to F9 by the testbench, the
-reference model and its Rumur models, and F10 and F11 by the first synthesis
-and placement. Every fix is part of Deauville-FDP Specification and
+reference model and its Rumur models, F10 and F11 by the first synthesis
+and placement, and F12 and F13 by the first full pass. Every fix is part of Deauville-FDP Specification and
 Deauville-FDP Ports and Registers.
 
 A serious finding breaks the function or a limit of the specification. A minor
@@ -214,6 +214,20 @@ F11 The synchronized core reset    serious Each partition takes its     Placemen
     partitions in one cycle and            by the pin and released one
     missed setup by up to 216 ps.          cycle after the central
                                            synchronizer.
+F12 The one-cycle grant loop ran   serious The queue payloads stay in   All bench runs; run record
+    from each queue beside its             their half, a payload        Host Grant Loop and Gate
+    partition, up to 400 um from           register at the quarter      Enables. Placement and
+    the centre, to the AR and AW           point takes the granted      routing not run yet.
+    registers and back: -200 ps at         head, and AR and AW issue
+    the top's clock tree, and              one cycle later. The grant
+    drawing the loop to the centre         stays one cycle from
+    overflowed global route.               registered requests.
+F13 The workload's transmit ports  serious Space is returned row by     `test=workload`; run
+    waited for buffer space, since         row, `DESC_DEPTH` is 4,      record Workload Rate at
+    a frame's space came back only         the W FIFO holds 15 beats,   DESC_DEPTH 2, sections 5
+    after its last row was read,           the return 7 credits, and a  and 6.
+    and for descriptors at                 port at most 24 payload
+    `DESC_DEPTH` 2 (review O2).            reads.
 === ============================== ======= ============================ ==========================
 
 The bench runs are named ``test=NAME``. The runs of the flow and the flat timing
@@ -227,7 +241,7 @@ The points below have no settled fix yet.
 === ============================== ======= ============================ ==========================
 No. Failing case                   Sev.    Fix, or reason for none      Test or run
 === ============================== ======= ============================ ==========================
-O1  The ECO path from the W output serious Open. On a copy of the      Run record W and R Channel
+O1  The ECO path from the W output serious Open. On a copy of the       Run record W and R Channel
     register near x = 400 um to a          placed top (ECO trial) W and Move Trial; timing of
     W pin at x = 670 um is 270 um          R data close with buffers,   `m_axi_w*` and `m_axi_r*`
     long. At the 250 ps per 170 um         but about 2,900 buffers are  in the `fdp_top_eco`
@@ -237,17 +251,16 @@ O1  The ECO path from the W output serious Open. On a copy of the      Run recor
     inside a 520 ps budget. At the         reset-forced outputs that
     planning estimate of 150 ps it         missed there are false for
     takes about 240 ps.                    setup since.
-O2  The workload drives all eight  serious Open. With DESC_DEPTH 8,     `test=workload`,
-    links beyond line rate both            per-port return queues and   `FIGURE min_port_gbps`
-    ways. At DESC_DEPTH 2 the              transmit space beyond the    1.95 at the default seed
-    transmit DMA waits for a               banks, in scratch variants,  (1.76 to 2.03 at seeds 1
-    descriptor in about 80% of             R carries 0.97 beats a cycle to 4) against 3.2.
-    cycles, because its blocks             and the lowest port still
-    average 740 bytes and two              reaches only 2.85 to
-    slots return two blocks per            3.03 GB/s. The limit is the
-    550 ns. Eight ports at                 specification's (run record
-    3.2 GB/s need 0.90 R and 0.85          Workload Rate at
-    W beats a cycle, of about 0.97         DESC_DEPTH 2).
-    that the testbench memory
-    carries.
+O2  The workload drives all eight  serious Open. Transmit space is      `test=workload`,
+    links beyond line rate both            returned row by row,         `FIGURE min_port_gbps`
+    ways. Eight ports at 3.2 GB/s          DESC_DEPTH is 4, the W FIFO  3.02 at the default seed
+    need 0.90 R and 0.85 W beats a         holds 15 beats, the return 7 (3.02 to 3.21 at seeds 1
+    cycle, of about 0.97 that the          credits, and a port at most  to 4) against 3.2.
+    testbench memory carries. R is         24 payload reads. W then
+    full, descriptor reads take            carries 0.96 beats a cycle
+    about 7% of it, and the                and every receive direction
+    transmit rates in the window           passes. The limit is the
+    spread by 0.3 to 0.6 GB/s.             specification's (run record
+                                           Workload Rate at DESC_DEPTH
+                                           2, section 6).
 === ============================== ======= ============================ ==========================

@@ -482,11 +482,12 @@ The top and the partition keep the rules below.
 
 - Read requests: the partition starts with 2 read credits and spends one for
   each request. One credit is kept for descriptor reads, so a payload read is
-  issued only while 2 credits are held. A read tag is reused only after the
-  last beat of its read.
+  issued only while 2 credits are held. Eight read tags are kept for
+  descriptor reads in the same way, so at most 24 payload reads are
+  outstanding. A read tag is reused only after the last beat of its read.
 - Write requests: the partition starts with 1 write credit. A write tag is
   reused only after its write response.
-- Return: the top starts with 6 beat credits for each partition and sends a
+- Return: the top starts with 7 beat credits for each partition and sends a
   beat only while it holds one. The partition returns one on
   `host_rsp_credit` when a beat leaves its staging. Beats of different tags
   may interleave.

@@ -19,11 +19,11 @@ Figure                                     Value        Source
 ========================================== ============ =====================
 Line rate per port and direction           3.2 GB/s     link
 Host read round trip at the partition      505 ns       500 ns read latency
-Descriptor prefetch depth (DESC_DEPTH)     2 to 8       2 as built
+Descriptor prefetch depth (DESC_DEPTH)     2 to 8       4 as built
 Read tags                                  32 per port  ARID {port, tag}
-Return staging                             6 beats      per partition
+Return staging                             7 beats      per partition
 Transmit buffer                            4 KB         tx0 and tx1
-W FIFO                                     12 beats     top
+W FIFO                                     15 beats     top
 Receive buffer                             3 frames     BB_credit 3
 Host request                               128 B        one 128-byte block
 ========================================== ============ =====================
@@ -84,13 +84,13 @@ Case        LINK     Delayed, paper   Delayed, model   Plain, model
             every                                      (paper)
 =========== ======== ================ ================ ================
 512 B, D 4  2        2.70             2.51             1.33 (2.03)
-512 B, D 4  4        3.24             3.08             1.80 (2.03)
-512 B, D 4  8        3.60             3.18 (line)      2.31 (2.70)
-512 B, D 4  16       3.82             3.18 (line)      2.41 (3.24)
+512 B, D 4  4        3.24             3.08             1.85 (2.03)
+512 B, D 4  8        3.60             3.18 (line)      2.36 (2.70)
+512 B, D 4  16       3.82             3.18 (line)      2.87 (3.24)
 512 B, D 4  none     4.06             3.18 (line)      3.18 (line)
-1 KB, D 2   2        2.70             2.67             1.95 (2.03)
-1 KB, D 2   4        3.24             2.98             2.41 (2.70)
-1 KB, D 2   8        3.60             3.18 (line)      2.56 (3.24)
+1 KB, D 2   2        2.70             2.62             1.95 (2.03)
+1 KB, D 2   4        3.24             2.92             2.41 (2.70)
+1 KB, D 2   8        3.60             3.18 (line)      2.51 (3.24)
 1 KB, D 2   16       3.82             3.18 (line)      2.51 (3.60)
 1 KB, D 2   none     4.06             3.18 (line)      3.18 (line)
 =========== ======== ================ ================ ================
@@ -98,7 +98,7 @@ Case        LINK     Delayed, paper   Delayed, model   Plain, model
 The model reaches 3.18 GB/s at line rate because its link loses one cycle
 per frame. Line rate holds across LINKs when a LINK follows every 8 or more
 data blocks. A LINK every 4 blocks is above line rate on paper (3.24 GB/s) but
-below it in the model (3.08 and 2.98 GB/s), because the loop from a return
+below it in the model (3.08 and 2.92 GB/s), because the loop from a return
 to the next fetch and the queueing in the arbiter add to every round trip.
 A LINK every 2 blocks never holds line rate at these sizes. The transmit
 buffer cannot hide a shortfall of the average rate, because a frame is
@@ -129,6 +129,14 @@ eight ports 215. The 32 tags of each port and the 256 of the top cover every
 case, and the 256 read IDs of the top equal eight ports of 32, so a port can
 never be refused an ID while it holds a free tag.
 
+A port keeps 8 tags for descriptor reads, as many as its two queues hold at
+depth 4, so at most 24 payload reads are outstanding. At line rate the payload
+holds about 15 tags for 505 ns, so 24 cover a round trip of up to about
+800 ns. While R is saturated the testbench memory serves its due reads in
+random order, and each port's share of R follows the number of reads it has
+outstanding. Every busy port then stands at the same 24, and the shares are
+even (run record Workload Rate at DESC_DEPTH 2, section 6).
+
 4 Return Staging and Credits
 ============================
 
@@ -150,12 +158,13 @@ Credits   R beats per cycle   Note
 3         0.33 to 0.43        below the 0.9 needed
 4         0.44 to 0.57        one 4-beat read per loop
 6         0.67 to 0.86        two reads back to back, one stall
+7         0.78 to 1.0         two reads back to back
 ========= =================== ================================
 
 Eight ports at line rate need about 0.9 R beats a cycle in total, and a
 single port needs 0.11. Six credits let two 4-beat reads to one port go back
-to back with at most one stall cycle. The port itself cannot take more than
-the drain rate of 0.5 beats a cycle (16 GB/s).
+to back with at most one stall cycle, and seven without one. The port itself
+cannot take more than the drain rate of 0.5 beats a cycle (16 GB/s).
 
 R also stalls while the beats spread over all ports. Under the workload's
 merges and link reads a beat takes 3.4 to 3.9 cycles in the frame buffer
@@ -203,10 +212,14 @@ A write is granted only when the FIFO has room for all its beats. Its first
 beat reaches the FIFO 8 to 9 cycles after the grant (start to the partition,
 the fixed 5 cycles to its first beat, and the gather chain). To keep W busy at
 one beat a cycle, the FIFO must hold the beats granted within one such loop,
-which is 9 beats. The remaining 3 beats absorb a WREADY pause of 3 cycles
-without losing a grant slot. Eight ports at line rate need 0.8 W beats a
-cycle. The throughput model holds receive line rate from 1 KB up with WREADY
-low for 3 cycles in every 32.
+which is 9 beats. Because room is reserved for a whole burst, a 4-beat write
+also waits while up to 3 beats stand free, which brings the need to 12 beats.
+The remaining 3 beats absorb a WREADY pause of 3 cycles without losing a
+grant slot. With 12 beats the grant was refused for room in 448 of 3,000
+cycles of the workload, and W carried 0.85 beats a cycle. With 15 it carries
+0.96 to 0.97, all that the testbench memory accepts. Eight ports at line rate
+need 0.8 W beats a cycle. The throughput model holds receive line rate from
+1 KB up with WREADY low for 3 cycles in every 32.
 
 6 Throughput Model
 ==================
@@ -228,10 +241,10 @@ worker processes.
 ================================================================= =========
 Command                                                           Run time
 ================================================================= =========
-python3.11 model/fdp_throughput.py --jobs 2                       36 s
-python3.11 model/fdp_throughput.py --jobs 2 --plain --depths 2,4  13 s
+python3.11 model/fdp_throughput.py --jobs 2                       28 s
+python3.11 model/fdp_throughput.py --jobs 2 --plain --depths 2,4  9 s
 --sizes 512,1024
-python3.11 model/fdp_throughput.py --jobs 2 --link-rate 8         4 s
+python3.11 model/fdp_throughput.py --jobs 2 --link-rate 8         2 s
 --depths 4 --sizes 512,2048 --links 8,none
 ================================================================= =========
 
@@ -242,7 +255,7 @@ so the transmit column has no 4 KB figure.
 =========== ================ ================ ================
 Descriptor  D = 2            D = 4            D = 8
 =========== ================ ================ ================
-256 B       1.03 / 1.03      2.00 / 1.84      3.18 / 1.85
+256 B       1.03 / 1.03      2.00 / 1.84      3.18 / 1.84
 512 B       2.00 / 2.04      3.18 / 3.02      3.18 / 3.02
 1 KB        3.18 / 3.19      3.18 / 3.19      3.18 / 3.19
 2 KB        3.18 / 3.18      3.18 / 3.18      3.18 / 3.18
@@ -254,8 +267,8 @@ The same runs with a LINK after every 8 data blocks are listed below.
 =========== ================ ================ ================
 Descriptor  D = 2            D = 4            D = 8
 =========== ================ ================ ================
-256 B       0.87 / 0.92      1.80 / 1.71      3.18 / 1.87
-512 B       1.80 / 1.82      3.18 / 3.02      3.18 / 3.02
+256 B       0.87 / 0.92      1.80 / 1.71      3.18 / 1.84
+512 B       1.80 / 1.82      3.18 / 2.97      3.18 / 3.02
 1 KB        3.18 / 3.11      3.18 / 3.19      3.18 / 3.19
 2 KB        3.18 / 3.18      3.18 / 3.18      3.18 / 3.18
 4 KB        n/a / 3.21       n/a / 3.21       n/a / 3.21
@@ -271,7 +284,7 @@ figure exceeds 3.2 GB/s by the frames in flight at the edges of the window.
 
 With every link offered a word a cycle, as in the testbench's workload, the
 eight ports share R and W beyond line rate. At 512 B and depth 4 with a LINK
-every 8 blocks the slowest port then moves 3.13 GB/s transmit and 2.80 GB/s
+every 8 blocks the slowest port then moves 3.18 GB/s transmit and 2.94 GB/s
 receive, and at 2 KB 3.85 and 3.54 GB/s.
 
 7 Rumur Models

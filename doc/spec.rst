@@ -40,7 +40,7 @@ Modes                `func`, and `shift` (scan shift with both clocks at
 Resets               `core_rst_n`, `reg_rst_n`, active low, asserted
                      asynchronously
 Sizing parameter     `DESC_DEPTH`, descriptor prefetch depth per direction, 2
-                     to 8, set to 2
+                     to 8, set to 4
 ==================== ========================================================
 
 1.1 Data Flow
@@ -103,11 +103,12 @@ fdp_tx_dma       Reads the pieces of each frame into the transmit banks,
 fdp_desc_queue   Prefetch queue of `DESC_DEPTH` blocks per direction in
                  flops, with the delayed LINK (section 4)
 fdp_host_if      Read and write request ports with their credits, return
-                 staging of 6 beats, context of each of the 32 local read
+                 staging of 7 beats, context of each of the 32 local read
                  tags (descriptor slot, or bank address, rotation and merge
                  flags), write data sequencing
-fdp_link_tx      Reads complete frames from the transmit banks, CRC-32
-                 generation, egress register, BB_credit counter
+fdp_link_tx      Reads complete frames from the transmit banks and returns
+                 their space row by row, CRC-32 generation, egress register,
+                 BB_credit counter
 fdp_port_regs    Port registers and counters on the configuration bus
 ================ ============================================================
 
@@ -123,18 +124,21 @@ fdp_host_arb     Read queue of 2 (one entry for descriptor fetches) and write
                  queue of 1 per port, fed by credits. Round robin over the
                  registered queue heads, one read and one write grant a
                  cycle. A write is granted only when the W FIFO has room for
-                 its whole burst
-fdp_rd_tags      Outstanding bit for each of the 256 read IDs, set at the
-                 grant and cleared by RLAST. Drives TAGS_IN_USE, TAGS_PEAK
-                 and the unknown-ID flag
+                 its whole burst. Read and write payload registers in each
+                 half at its quarter point, and the half select that issues
+                 AR and AW one cycle after the grant
+fdp_rd_tags      Outstanding bit for each of the 256 read IDs, set when the
+                 read is issued and cleared by RLAST. Drives TAGS_IN_USE,
+                 TAGS_PEAK and the unknown-ID flag
 fdp_rsp_bus      R input register with skid, ID check register, one pipeline
                  register in each half at its quarter point, broadcast to the
-                 four partitions of each half. Return credits (6 per port)
+                 four partitions of each half. Return credits (7 per port)
                  drive `m_axi_rready`
 fdp_wr_gather    AND-OR chain of the partitions' write beats along the spine,
                  one register in each half, start delay for the inner
-                 partitions, W FIFO of 12 beats
-fdp_axi_mgr      AW, AR, W and B channel registers, W output register with a
+                 partitions, W FIFO of 15 beats
+fdp_axi_mgr      AR and AW output registers with two skid entries each, W and
+                 B channel registers, W output register with a
                  registered-ready skid, B routed back as `host_wdone`, idle
                  status
 fdp_csr_if       Register port on `reg_clk`, request and acknowledge crossing
@@ -223,6 +227,11 @@ a read by at most two cycles. `fdp_link_tx` starts a frame only with its word
 FIFO full or with the whole frame in it, which covers that wait and keeps
 `link_tx_valid` high inside the frame. The merge and the link never touch the
 same word, because a frame is sent only after all its words have been written.
+`fdp_link_tx` returns the space of each row to `fdp_tx_dma` in the cycle after
+the row's read is accepted, and that read returns its words two cycles after
+acceptance. A returned row is written again only by a host read issued after
+the return, so the next frame's words and merges never reach a row before its
+read has completed.
 
 3.3 Rotation and Merge
 ----------------------
@@ -259,8 +268,27 @@ The top queues up to two reads and one write for each partition and grants one
 read and one write a cycle, by round robin over the registered queue heads. AW
 order is the grant order, and the W beats follow it.
 
+The grant is split into a control loop at the centre and a payload stage in
+each half. The control holds the valid bits of the queues, the beat count of
+each queued write, the round-robin masks, the write schedule and the valid
+state of the AR and AW output registers and their skids, and it computes the
+grant in one cycle from these registers. The queue entries (address, tag and
+the beat count of a read) stay in the half of their partition. In the grant
+cycle the payload register of each half, at its quarter point, takes the
+granted head of its four queues. In the next cycle the centre selects the
+payload of the granted port's half and loads the AR or AW output register, so
+AR and AW issue one cycle after the grant. The read ID table and the write ID
+table are set from this issue, and the W FIFO space of a write is reserved at
+its grant.
+
+Because a request is in flight between its grant and its output register,
+the ready that the grant sees counts that request. Each output register has
+two skid entries behind it, so that one request a cycle can issue without
+`m_axi_arready` or `m_axi_awready` in the grant's path. The reasons for the
+split are given in Host Grant Loop and Gate Enables, section 5.
+
 Returned beats are checked against the outstanding bit of their ID and
-broadcast to the four partitions of their half. Each partition stages up to 6
+broadcast to the four partitions of their half. Each partition stages up to 7
 beats and returns a credit on `host_rsp_credit` when a beat has left its
 staging. The top sends a partition a beat only while it holds a credit for it,
 and `m_axi_rready` follows these credits.
@@ -282,7 +310,8 @@ branch.
 Path                   Registers in order
 ====================== ======================================================
 Read and write request Partition pin register, quarter-point register, queue
-                       head at the centre, AR or AW output register
+                       entry in the partition's half, payload register at the
+                       quarter point, AR or AW output register
 Return                 R input register with skid, ID check register,
                        quarter-point register, partition pin register,
                        staging
@@ -540,6 +569,27 @@ with the bank columns of section 7.2 (run port-h), and channels of 10.37 um.
 A later
 RTL change needs a reason from a report, a review or a failing test.
 
+The changes made after the freeze and their reasons are listed below. They
+were made after the first full pass of both levels (runs port-h-eco2 and
+top-f), which used the frozen RTL, and have not yet been taken through
+layout. The cell counts and the utilization above are those of the frozen
+RTL.
+
+=============================== ============================================
+Change                          Reason
+=============================== ============================================
+Two pipeline arrays declared    Sign-off's RTL comparison lost the state
+packed (`fdp_link_tx`,          match of the arrays that synthesis widened
+`fdp_host_if`)                  (run record Partition RTL Comparison)
+Transmit space returned row by  The workload run fails on its rate (run
+row, `DESC_DEPTH` 4, W FIFO of  record Workload Rate at DESC_DEPTH 2,
+15 beats, 7 return credits, at  sections 5 and 6, review F13)
+most 24 payload reads a port
+Payload stage between the       Setup of the one-cycle grant loop at the
+request queues and the AR and   top's clock tree (run record Host Grant Loop
+AW registers                    and Gate Enables, review F12)
+=============================== ============================================
+
 The long edges face the neighbours, and the short edges carry no pins. The top
 logic sits in the spine, in the clusters given below. The positions scale with
 the die from the plan's 670 um.
@@ -549,11 +599,12 @@ Place                              Top logic
 ================================== ==========================================
 West end                           `fdp_csr_if`, the `reg_clk` tree
 Quarter points, x = 210 and 630 um Pipeline registers of requests, grants,
-                                   return and write responses, and the
-                                   reset register, for the partitions of
-                                   that half
-Centre, x = 420 um                 `fdp_host_arb`, `fdp_rd_tags`, AW, AR and
-                                   B registers, `core_clk` entry
+                                   return and write responses, queue
+                                   entries and payload registers of
+                                   `fdp_host_arb`, and the reset register,
+                                   for the partitions of that half
+Centre, x = 420 um                 `fdp_host_arb` control, `fdp_rd_tags`,
+                                   AW, AR and B registers, `core_clk` entry
 East of the centre                 W FIFO read side, W output register, R
                                    input register
 ================================== ==========================================
@@ -709,7 +760,7 @@ Merge bank hold                    5 cycles           3 cycles
 Host grant                         1 cycle from       1 cycle
                                    registered
                                    requests
-Rate of the slowest port           3.2 GB/s           1.95 GB/s (bench
+Rate of the slowest port           3.2 GB/s           3.02 GB/s (bench
                                                       `test=workload`)
 Cells                              Estimate only      56,650 per partition,
                                                       30,613 top (synthesis)

@@ -19,9 +19,10 @@ TX_PEER_CREDIT = 8       # login BB_credit of the transmit peer (assumed)
 RX_CREDIT      = 3
 TX_BUFFER      = 4096
 TAGS           = 32
+DESC_TAGS      = 8       # tags kept for descriptor reads
 WRITE_TAGS     = 32
-STAGING        = 6
-W_FIFO         = 12
+STAGING        = 7
+W_FIFO         = 15
 READ_CREDITS   = 2
 WRITE_CREDITS  = 1
 HOST_BLOCK     = 128
@@ -174,7 +175,7 @@ class Port:
             if queue.can_fetch():
                 self.read_request(kind, queue.fetch(), 16, 0)
                 return
-        if self.read_credits < READ_CREDITS or not self.tx_piece:
+        if self.read_credits < READ_CREDITS or self.tags <= DESC_TAGS or not self.tx_piece:
             return
         address, size = self.tx_piece["requests"][0]
         if self.tx_buffer_used + size > TX_BUFFER:

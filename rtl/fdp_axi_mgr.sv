@@ -8,14 +8,14 @@ module fdp_axi_mgr (
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // Read grant
+  // Read issue
   input  logic              ar_load,
   input  logic [7:0]        ar_id,
   input  logic [58:0]       ar_addr,
   input  logic [1:0]        ar_len,
   output logic              ar_ready,
 
-  // Write grant
+  // Write issue
   input  logic              aw_load,
   input  logic [7:0]        aw_id,
   input  logic [58:0]       aw_addr,
@@ -62,21 +62,32 @@ module fdp_axi_mgr (
   // AR output register and skid
   // ---------------------------------------------------------------------------
 
-  // Request fields: ID 68:61, address 60:2 (bits 63:5), beats minus one 1:0
+  // Request fields: ID 68:61, address 60:2 (bits 63:5), beats minus one 1:0.
+  // A request arrives one cycle after its grant, so the ready seen by the
+  // grant counts the request in flight. Two skid entries behind the output
+  // register then keep one request a cycle moving without the AXI ready in
+  // the grant's path.
   logic        ar_out_valid;
   logic [68:0] ar_out;
-  logic        ar_skid_valid;
-  logic [68:0] ar_skid;
+  logic        ar_first_valid;
+  logic [68:0] ar_skid_first;
+  logic        ar_second_valid;
+  logic [68:0] ar_skid_second;
+  logic [68:0] ar_request;
   logic        ar_transfer;
   logic        ar_out_load;
-  logic        ar_skid_load;
+  logic        ar_first_load;
+  logic        ar_second_load;
   logic        ar_out_clk;
-  logic        ar_skid_clk;
+  logic        ar_first_clk;
+  logic        ar_second_clk;
 
-  assign ar_transfer  = ar_out_valid & m_axi_arready;
-  assign ar_out_load  = ar_skid_valid ? ar_transfer : ((~ar_out_valid | ar_transfer) & ar_load);
-  assign ar_skid_load = ~ar_skid_valid & ar_out_valid & ~ar_transfer & ar_load;
-  assign ar_ready     = ~ar_skid_valid;
+  assign ar_request     = {ar_id, ar_addr, ar_len};
+  assign ar_transfer    = ar_out_valid & m_axi_arready;
+  assign ar_out_load    = (ar_first_valid | ar_load) & (~ar_out_valid | ar_transfer);
+  assign ar_first_load  = ar_transfer ? (ar_first_valid & (ar_second_valid | ar_load)) : (ar_out_valid & ~ar_first_valid & ar_load);
+  assign ar_second_load = ar_load & (ar_transfer ? ar_second_valid : (ar_first_valid & ~ar_second_valid));
+  assign ar_ready       = ~ar_second_valid & ~(ar_first_valid & ar_load);
 
   fdp_clk_gate u_ar_out_gate (
     .clk       (core_clk),
@@ -85,38 +96,60 @@ module fdp_axi_mgr (
     .gated_clk (ar_out_clk)
   );
 
-  fdp_clk_gate u_ar_skid_gate (
+  fdp_clk_gate u_ar_first_gate (
     .clk       (core_clk),
-    .enable    (ar_skid_load | ~rst_n),
+    .enable    (ar_first_load | ~rst_n),
     .scan_en   (scan_en),
-    .gated_clk (ar_skid_clk)
+    .gated_clk (ar_first_clk)
+  );
+
+  fdp_clk_gate u_ar_second_gate (
+    .clk       (core_clk),
+    .enable    (ar_second_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (ar_second_clk)
   );
 
   always_ff @(posedge ar_out_clk) begin
     if (!rst_n) begin
       ar_out <= '0;
     end else begin
-      ar_out <= ar_skid_valid ? ar_skid : {ar_id, ar_addr, ar_len};
+      ar_out <= ar_first_valid ? ar_skid_first : ar_request;
     end
   end
 
-  always_ff @(posedge ar_skid_clk) begin
+  always_ff @(posedge ar_first_clk) begin
     if (!rst_n) begin
-      ar_skid <= '0;
+      ar_skid_first <= '0;
     end else begin
-      ar_skid <= {ar_id, ar_addr, ar_len};
+      ar_skid_first <= ar_second_valid ? ar_skid_second : ar_request;
+    end
+  end
+
+  always_ff @(posedge ar_second_clk) begin
+    if (!rst_n) begin
+      ar_skid_second <= '0;
+    end else begin
+      ar_skid_second <= ar_request;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      ar_out_valid  <= 1'b0;
-      ar_skid_valid <= 1'b0;
+      ar_out_valid    <= 1'b0;
+      ar_first_valid  <= 1'b0;
+      ar_second_valid <= 1'b0;
     end else begin
-      ar_out_valid  <= ar_skid_valid | ar_load | (ar_out_valid & ~ar_transfer);
-      ar_skid_valid <= ar_skid_valid ? ~ar_transfer : ar_skid_load;
+      ar_out_valid    <= ar_first_valid | ar_load | (ar_out_valid & ~ar_transfer);
+      ar_first_valid  <= ar_second_valid | (ar_first_valid & (ar_load | ~ar_transfer)) | (ar_out_valid & ~ar_transfer & ar_load);
+      ar_second_valid <= (ar_second_valid & (ar_load | ~ar_transfer)) | (ar_first_valid & ~ar_transfer & ar_load);
     end
   end
+
+  // The ready counts the request in flight, so a request never meets a full
+  // skid
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    ~ar_load | ~ar_second_valid | ar_transfer);
 
   assign m_axi_arid    = ar_out[68:61];
   assign m_axi_araddr  = {ar_out[60:2], 5'd0};
@@ -135,18 +168,25 @@ module fdp_axi_mgr (
 
   logic        aw_out_valid;
   logic [68:0] aw_out;
-  logic        aw_skid_valid;
-  logic [68:0] aw_skid;
+  logic        aw_first_valid;
+  logic [68:0] aw_skid_first;
+  logic        aw_second_valid;
+  logic [68:0] aw_skid_second;
+  logic [68:0] aw_request;
   logic        aw_transfer;
   logic        aw_out_load;
-  logic        aw_skid_load;
+  logic        aw_first_load;
+  logic        aw_second_load;
   logic        aw_out_clk;
-  logic        aw_skid_clk;
+  logic        aw_first_clk;
+  logic        aw_second_clk;
 
-  assign aw_transfer  = aw_out_valid & m_axi_awready;
-  assign aw_out_load  = aw_skid_valid ? aw_transfer : ((~aw_out_valid | aw_transfer) & aw_load);
-  assign aw_skid_load = ~aw_skid_valid & aw_out_valid & ~aw_transfer & aw_load;
-  assign aw_ready     = ~aw_skid_valid;
+  assign aw_request     = {aw_id, aw_addr, aw_len};
+  assign aw_transfer    = aw_out_valid & m_axi_awready;
+  assign aw_out_load    = (aw_first_valid | aw_load) & (~aw_out_valid | aw_transfer);
+  assign aw_first_load  = aw_transfer ? (aw_first_valid & (aw_second_valid | aw_load)) : (aw_out_valid & ~aw_first_valid & aw_load);
+  assign aw_second_load = aw_load & (aw_transfer ? aw_second_valid : (aw_first_valid & ~aw_second_valid));
+  assign aw_ready       = ~aw_second_valid & ~(aw_first_valid & aw_load);
 
   fdp_clk_gate u_aw_out_gate (
     .clk       (core_clk),
@@ -155,38 +195,58 @@ module fdp_axi_mgr (
     .gated_clk (aw_out_clk)
   );
 
-  fdp_clk_gate u_aw_skid_gate (
+  fdp_clk_gate u_aw_first_gate (
     .clk       (core_clk),
-    .enable    (aw_skid_load | ~rst_n),
+    .enable    (aw_first_load | ~rst_n),
     .scan_en   (scan_en),
-    .gated_clk (aw_skid_clk)
+    .gated_clk (aw_first_clk)
+  );
+
+  fdp_clk_gate u_aw_second_gate (
+    .clk       (core_clk),
+    .enable    (aw_second_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (aw_second_clk)
   );
 
   always_ff @(posedge aw_out_clk) begin
     if (!rst_n) begin
       aw_out <= '0;
     end else begin
-      aw_out <= aw_skid_valid ? aw_skid : {aw_id, aw_addr, aw_len};
+      aw_out <= aw_first_valid ? aw_skid_first : aw_request;
     end
   end
 
-  always_ff @(posedge aw_skid_clk) begin
+  always_ff @(posedge aw_first_clk) begin
     if (!rst_n) begin
-      aw_skid <= '0;
+      aw_skid_first <= '0;
     end else begin
-      aw_skid <= {aw_id, aw_addr, aw_len};
+      aw_skid_first <= aw_second_valid ? aw_skid_second : aw_request;
+    end
+  end
+
+  always_ff @(posedge aw_second_clk) begin
+    if (!rst_n) begin
+      aw_skid_second <= '0;
+    end else begin
+      aw_skid_second <= aw_request;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      aw_out_valid  <= 1'b0;
-      aw_skid_valid <= 1'b0;
+      aw_out_valid    <= 1'b0;
+      aw_first_valid  <= 1'b0;
+      aw_second_valid <= 1'b0;
     end else begin
-      aw_out_valid  <= aw_skid_valid | aw_load | (aw_out_valid & ~aw_transfer);
-      aw_skid_valid <= aw_skid_valid ? ~aw_transfer : aw_skid_load;
+      aw_out_valid    <= aw_first_valid | aw_load | (aw_out_valid & ~aw_transfer);
+      aw_first_valid  <= aw_second_valid | (aw_first_valid & (aw_load | ~aw_transfer)) | (aw_out_valid & ~aw_transfer & aw_load);
+      aw_second_valid <= (aw_second_valid & (aw_load | ~aw_transfer)) | (aw_first_valid & ~aw_transfer & aw_load);
     end
   end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    ~aw_load | ~aw_second_valid | aw_transfer);
 
   assign m_axi_awid    = aw_out[68:61];
   assign m_axi_awaddr  = {aw_out[60:2], 5'd0};
@@ -229,9 +289,10 @@ module fdp_axi_mgr (
   assign b_known = write_outstanding[b_id];
   assign b_clear = b_valid & b_known;
 
-  // The table takes each grant from a register beside it, so the 256-way
-  // decode of the ID is not in the grant's cycle. Its B response comes after
-  // the AW has left the output register, which is later than the table bit.
+  // The table takes each issued write from a register beside it, so the
+  // 256-way decode of the ID is not in the cycle of the payload select. Its B
+  // response comes after the AW has left the output register, which is later
+  // than the table bit.
   logic       table_set;
   logic [7:0] table_id;
 

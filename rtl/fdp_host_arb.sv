@@ -22,21 +22,25 @@ module fdp_host_arb (
   input  logic [7:0][4:0]     wr_tag,
   output logic [7:0]          wr_credit,
 
-  // Read grant
+  // Read issue, one cycle after the grant
   input  logic                ar_ready,
   output logic                ar_load,
   output logic [7:0]          ar_id,
   output logic [58:0]         ar_addr,
   output logic [1:0]          ar_len,
 
-  // Write grant
+  // Write grant and W FIFO room
   input  logic                aw_ready,
   input  logic [3:0]          fifo_free,
+  output logic                reserve_valid,
+  output logic [1:0]          reserve_len,
+  output logic [7:0]          write_start,
+
+  // Write issue, one cycle after the grant
   output logic                aw_load,
   output logic [7:0]          aw_id,
   output logic [58:0]         aw_addr,
-  output logic [1:0]          aw_len,
-  output logic [7:0]          write_start
+  output logic [1:0]          aw_len
 );
 
   // ---------------------------------------------------------------------------
@@ -179,11 +183,15 @@ module fdp_host_arb (
   // Request queues
   // ---------------------------------------------------------------------------
 
-  // Entry fields: address 65:7 (bits 63:5), beats minus one 6:5, tag 4:0
+  // Read entry fields: address 65:7 (bits 63:5), beats minus one 6:5, tag 4:0.
+  // Write entry fields: address 63:5 (bits 63:5), tag 4:0. The beat count of a
+  // write is kept in a register of its own at the centre, because the W FIFO
+  // room check needs it in the grant cycle and the entry stays in its half.
   logic [7:0]         read_head_valid;
   logic [7:0][65:0]   read_head;
   logic [7:0]         write_head_valid;
-  logic [7:0][65:0]   write_head;
+  logic [7:0][1:0]    write_head_beats;
+  logic [7:0][63:0]   write_head;
   logic [7:0]         read_grant;
   logic [7:0]         write_grant;
 
@@ -191,7 +199,7 @@ module fdp_host_arb (
     logic [1:0]  read_count;
     logic [1:0]  write_count;
     logic [65:0] read_entry;
-    logic [65:0] write_entry;
+    logic [63:0] write_entry;
     logic        head_valid;
     logic [65:0] head;
     logic        tail_valid;
@@ -200,7 +208,8 @@ module fdp_host_arb (
     logic        head_write;
     logic        tail_write;
     logic        write_valid;
-    logic [65:0] write_slot;
+    logic [1:0]  write_beats;
+    logic [63:0] write_slot;
     logic        head_clk;
     logic        tail_clk;
     logic        write_clk;
@@ -209,7 +218,7 @@ module fdp_host_arb (
     assign read_count  = 2'((7'(stage_read_request[p][16:12]) + stage_read_request[p][11:5]) >> 5);
     assign write_count = 2'((7'(stage_write_request[p][16:12]) + stage_write_request[p][11:5]) >> 5);
     assign read_entry  = {stage_read_request[p][75:17], read_count, stage_read_request[p][4:0]};
-    assign write_entry = {stage_write_request[p][75:17], write_count, stage_write_request[p][4:0]};
+    assign write_entry = {stage_write_request[p][75:17], stage_write_request[p][4:0]};
 
     // Read queue of two, head always in its own register
     assign head_load  = ~head_valid | read_grant[p];
@@ -272,9 +281,11 @@ module fdp_host_arb (
 
     always_ff @(posedge write_clk) begin
       if (!rst_n) begin
-        write_slot <= '0;
+        write_slot  <= '0;
+        write_beats <= 2'd0;
       end else begin
-        write_slot <= write_entry;
+        write_slot  <= write_entry;
+        write_beats <= write_count;
       end
     end
 
@@ -289,6 +300,7 @@ module fdp_host_arb (
     assign read_head_valid[p]  = head_valid;
     assign read_head[p]        = head;
     assign write_head_valid[p] = write_valid;
+    assign write_head_beats[p] = write_beats;
     assign write_head[p]       = write_slot;
 
     // Credits bound the queues, so a request never meets a full queue
@@ -329,7 +341,7 @@ module fdp_host_arb (
   logic [7:0]  write_room;
 
   for (genvar p = 0; p < 8; p++) begin : room
-    assign write_room[p] = fifo_free > {2'b00, write_head[p][6:5]};
+    assign write_room[p] = fifo_free > {2'b00, write_head_beats[p]};
   end
 
   assign read_eligible  = read_head_valid & {8{ar_ready}};
@@ -343,36 +355,168 @@ module fdp_host_arb (
   assign write_grant    = write_pick & (~write_pick + 8'd1);
 
   // ---------------------------------------------------------------------------
-  // Grant multiplexers
+  // Grant port and write length
   // ---------------------------------------------------------------------------
 
-  logic [2:0]  read_port;
-  logic [65:0] read_selected;
-  logic [2:0]  write_port;
-  logic [65:0] write_selected;
+  logic       read_granted;
+  logic [2:0] read_port;
+  logic       write_granted;
+  logic [2:0] write_port;
+  logic [1:0] grant_beats;
 
   always_comb begin
-    read_port      = 3'd0;
-    read_selected  = '0;
-    write_port     = 3'd0;
-    write_selected = '0;
+    read_port   = 3'd0;
+    write_port  = 3'd0;
+    grant_beats = 2'd0;
     for (int p = 0; p < 8; p++) begin
-      read_port      = read_port | ({3{read_grant[p]}} & 3'(p));
-      read_selected  = read_selected | ({66{read_grant[p]}} & read_head[p]);
-      write_port     = write_port | ({3{write_grant[p]}} & 3'(p));
-      write_selected = write_selected | ({66{write_grant[p]}} & write_head[p]);
+      read_port   = read_port | ({3{read_grant[p]}} & 3'(p));
+      write_port  = write_port | ({3{write_grant[p]}} & 3'(p));
+      grant_beats = grant_beats | ({2{write_grant[p]}} & write_head_beats[p]);
     end
   end
 
-  assign ar_load = |read_grant;
-  assign ar_id   = {read_port, read_selected[4:0]};
-  assign ar_addr = read_selected[65:7];
-  assign ar_len  = read_selected[6:5];
+  assign read_granted  = |read_grant;
+  assign write_granted = |write_grant;
 
-  assign aw_load = |write_grant;
-  assign aw_id   = {write_port, write_selected[4:0]};
-  assign aw_addr = write_selected[65:7];
-  assign aw_len  = write_selected[6:5];
+  assign reserve_valid = write_granted;
+  assign reserve_len   = grant_beats;
+
+  // ---------------------------------------------------------------------------
+  // Payload registers at the quarter points
+  // ---------------------------------------------------------------------------
+
+  // Each half takes the granted head of its own four queues in the grant
+  // cycle, so only the grant travels from the centre in that cycle and the
+  // queue entries never reach the centre.
+  logic [65:0] west_read_selected;
+  logic [65:0] east_read_selected;
+  logic [63:0] west_write_selected;
+  logic [63:0] east_write_selected;
+
+  always_comb begin
+    west_read_selected  = '0;
+    east_read_selected  = '0;
+    west_write_selected = '0;
+    east_write_selected = '0;
+    for (int p = 0; p < 4; p++) begin
+      west_read_selected  = west_read_selected | ({66{read_grant[p]}} & read_head[p]);
+      east_read_selected  = east_read_selected | ({66{read_grant[p + 4]}} & read_head[p + 4]);
+      west_write_selected = west_write_selected | ({64{write_grant[p]}} & write_head[p]);
+      east_write_selected = east_write_selected | ({64{write_grant[p + 4]}} & write_head[p + 4]);
+    end
+  end
+
+  logic [65:0] west_read_payload;
+  logic [65:0] east_read_payload;
+  logic [63:0] west_write_payload;
+  logic [63:0] east_write_payload;
+  logic        west_read_payload_clk;
+  logic        east_read_payload_clk;
+  logic        west_write_payload_clk;
+  logic        east_write_payload_clk;
+
+  fdp_clk_gate u_west_read_payload_gate (
+    .clk       (core_clk),
+    .enable    ((|read_grant[3:0]) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (west_read_payload_clk)
+  );
+
+  fdp_clk_gate u_east_read_payload_gate (
+    .clk       (core_clk),
+    .enable    ((|read_grant[7:4]) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (east_read_payload_clk)
+  );
+
+  fdp_clk_gate u_west_write_payload_gate (
+    .clk       (core_clk),
+    .enable    ((|write_grant[3:0]) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (west_write_payload_clk)
+  );
+
+  fdp_clk_gate u_east_write_payload_gate (
+    .clk       (core_clk),
+    .enable    ((|write_grant[7:4]) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (east_write_payload_clk)
+  );
+
+  always_ff @(posedge west_read_payload_clk) begin
+    if (!rst_n) begin
+      west_read_payload <= '0;
+    end else begin
+      west_read_payload <= west_read_selected;
+    end
+  end
+
+  always_ff @(posedge east_read_payload_clk) begin
+    if (!rst_n) begin
+      east_read_payload <= '0;
+    end else begin
+      east_read_payload <= east_read_selected;
+    end
+  end
+
+  always_ff @(posedge west_write_payload_clk) begin
+    if (!rst_n) begin
+      west_write_payload <= '0;
+    end else begin
+      west_write_payload <= west_write_selected;
+    end
+  end
+
+  always_ff @(posedge east_write_payload_clk) begin
+    if (!rst_n) begin
+      east_write_payload <= '0;
+    end else begin
+      east_write_payload <= east_write_selected;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue to the AXI address registers
+  // ---------------------------------------------------------------------------
+
+  // The centre keeps the port and length of each grant for one cycle and
+  // selects the payload of that port's half.
+  logic        read_issue;
+  logic [2:0]  read_issue_port;
+  logic [65:0] read_payload;
+  logic        write_issue;
+  logic [2:0]  write_issue_port;
+  logic [1:0]  write_issue_beats;
+  logic [63:0] write_payload;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_issue        <= 1'b0;
+      read_issue_port   <= 3'd0;
+      write_issue       <= 1'b0;
+      write_issue_port  <= 3'd0;
+      write_issue_beats <= 2'd0;
+    end else begin
+      read_issue        <= read_granted;
+      read_issue_port   <= read_port;
+      write_issue       <= write_granted;
+      write_issue_port  <= write_port;
+      write_issue_beats <= grant_beats;
+    end
+  end
+
+  assign read_payload  = read_issue_port[2] ? east_read_payload : west_read_payload;
+  assign write_payload = write_issue_port[2] ? east_write_payload : west_write_payload;
+
+  assign ar_load = read_issue;
+  assign ar_id   = {read_issue_port, read_payload[4:0]};
+  assign ar_addr = read_payload[65:7];
+  assign ar_len  = read_payload[6:5];
+
+  assign aw_load = write_issue;
+  assign aw_id   = {write_issue_port, write_payload[4:0]};
+  assign aw_addr = write_payload[63:5];
+  assign aw_len  = write_issue_beats;
 
   // ---------------------------------------------------------------------------
   // Arbiter state
@@ -383,14 +527,14 @@ module fdp_host_arb (
 
   fdp_clk_gate u_read_mask_gate (
     .clk       (core_clk),
-    .enable    (ar_load | ~rst_n),
+    .enable    (read_granted | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (read_mask_clk)
   );
 
   fdp_clk_gate u_write_mask_gate (
     .clk       (core_clk),
-    .enable    (aw_load | ~rst_n),
+    .enable    (write_granted | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (write_mask_clk)
   );
@@ -423,8 +567,8 @@ module fdp_host_arb (
       read_grant_q  <= read_grant;
       write_grant_q <= write_grant;
 
-      if (aw_load) begin
-        schedule_count <= aw_len;
+      if (write_granted) begin
+        schedule_count <= grant_beats;
         schedule_tail  <= 1'b1;
       end else if (schedule_count != 2'd0) begin
         schedule_count <= schedule_count - 2'd1;

@@ -202,9 +202,11 @@ module fdp_host_if (
   logic rx_turn;
   logic read_grant;
 
-  // Two tags stay free for descriptor fetches, as one read credit does
+  // Eight tags stay free for descriptor fetches, as many as both queues hold
+  // at DESC_DEPTH 4. The cap also holds every busy port to the same number of
+  // payload reads outstanding, so the ports share a saturated R evenly.
   assign desc_room      = credits != 2'd0 && tags_free != 6'd0;
-  assign pay_room       = credits == 2'd2 && tags_free > 6'd2;
+  assign pay_room       = credits == 2'd2 && tags_free > 6'd8;
   assign rx_fetch_grant = rx_fetch_valid && desc_room && (rx_turn || !tx_fetch_valid);
   assign tx_fetch_grant = tx_fetch_valid && desc_room && !rx_fetch_grant;
   assign pay_grant      = pay_valid && pay_room && !rx_fetch_valid && !tx_fetch_valid;
@@ -376,9 +378,9 @@ module fdp_host_if (
 
   // ---- Staging --------------------------------------------------------------
 
-  // Five entries and the output register hold the six beats that the return credits allow.
+  // Six entries and the output register hold the seven beats that the return credits allow.
   // The data is written as the beat arrives and the byte range one cycle later.
-  localparam int         ENTRIES    = 5;
+  localparam int         ENTRIES    = 6;
   localparam logic [2:0] LAST_ENTRY = 3'(ENTRIES - 1);
 
   logic [255:0] stage_data  [ENTRIES];
@@ -851,7 +853,7 @@ module fdp_host_if (
 
   // Completion beats follow the stream's read latency of three cycles
   logic [2:0] cpl_valid;
-  logic [1:0] cpl_slot_pipe [3];
+  logic [2:0][1:0] cpl_slot_pipe;
   logic [2:0] cpl_half;
 
   always_ff @(posedge clk) begin

@@ -90,7 +90,7 @@ module fdp_link_tx (
   logic [2:0]  fetch_last_bytes;
   logic [1:0]  request_words;
   logic [3:0]  occupancy;
-  logic [1:0]  flight_words [2];
+  logic [1:0][1:0] flight_words;
   logic        space_available;
 
   assign request_words   = (!fetch_word[0] && fetch_left >= 9'd2) ? 2'd2 : 2'd1;
@@ -127,19 +127,27 @@ module fdp_link_tx (
 
   // ---- Space release -------------------------------------------------------
 
+  // Space is returned row by row as the reads are accepted, so the next frame
+  // can fill the rows behind the reader. A read returns its words two cycles
+  // after acceptance, long before a host read can write the returned space.
+  // An aborted frame is never read and returns all its space at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       txf_free       <= 1'b0;
       txf_free_bytes <= 13'd0;
       ev_tx_aborted  <= 1'b0;
     end else begin
-      txf_free      <= (frame_accept && txf_abort) || (request_fire && request_last);
+      txf_free      <= (frame_accept && txf_abort) || request_fire;
       ev_tx_aborted <= frame_accept && txf_abort;
       if (frame_accept) begin
         txf_free_bytes <= {1'b0, frame_words, 3'b000};
+      end else if (request_fire) begin
+        txf_free_bytes <= {8'b0, request_words, 3'b000};
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(frame_accept && request_fire));
 
   // ---- Reads in flight -----------------------------------------------------
 

@@ -4,7 +4,7 @@
 // =============================================================================
 
 module fdp_port #(
-  parameter int DESC_DEPTH = 2
+  parameter int DESC_DEPTH = 4
 ) (
   // Clock and reset
   input  logic         core_clk,

@@ -117,14 +117,14 @@ module fdp_rsp_bus (
   // ---------------------------------------------------------------------------
 
   logic [2:0]       head_port;
-  logic [7:0][2:0]  credit;
+  logic [7:0][3:0]  credit;
   logic [7:0]       credit_return;
   logic             credit_ok;
   logic             send;
 
   assign lookup_id   = head_beat[265:258];
   assign head_port   = head_beat[265:263];
-  assign credit_ok   = credit[head_port] != 3'd0;
+  assign credit_ok   = credit[head_port] != 4'd0;
   assign send        = head_valid & lookup_known & credit_ok;
   assign drop_valid  = head_valid & ~lookup_known;
   assign pop         = send | drop_valid;
@@ -138,9 +138,9 @@ module fdp_rsp_bus (
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        credit[p] <= 3'd6;
+        credit[p] <= 4'd7;
       end else begin
-        credit[p] <= credit[p] - 3'(taken) + 3'(credit_return[p]);
+        credit[p] <= credit[p] - 4'(taken) + 4'(credit_return[p]);
       end
     end
   end
@@ -262,7 +262,7 @@ module fdp_rsp_bus (
   // A partition never returns more credits than it was given
   for (genvar p = 0; p < 8; p++) begin : credit_check
     assert property (@(posedge core_clk) disable iff (!rst_n)
-      credit[p] <= 3'd6);
+      credit[p] <= 4'd7);
   end
 
 endmodule

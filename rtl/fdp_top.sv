@@ -302,34 +302,38 @@ module fdp_top (
   logic [58:0] aw_addr;
   logic [1:0]  aw_len;
   logic [3:0]  fifo_free;
+  logic        reserve_valid;
+  logic [1:0]  reserve_len;
   logic [7:0]  write_start;
 
   fdp_host_arb u_host_arb (
-    .core_clk    (core_clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .rd_valid    (rd_valid),
-    .rd_addr     (rd_addr),
-    .rd_len      (rd_len),
-    .rd_tag      (rd_tag),
-    .rd_credit   (rd_credit),
-    .wr_valid    (wr_valid),
-    .wr_addr     (wr_addr),
-    .wr_len      (wr_len),
-    .wr_tag      (wr_tag),
-    .wr_credit   (wr_credit),
-    .ar_ready    (ar_ready),
-    .ar_load     (ar_load),
-    .ar_id       (ar_id),
-    .ar_addr     (ar_addr),
-    .ar_len      (ar_len),
-    .aw_ready    (aw_ready),
-    .fifo_free   (fifo_free),
-    .aw_load     (aw_load),
-    .aw_id       (aw_id),
-    .aw_addr     (aw_addr),
-    .aw_len      (aw_len),
-    .write_start (write_start)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .rd_valid      (rd_valid),
+    .rd_addr       (rd_addr),
+    .rd_len        (rd_len),
+    .rd_tag        (rd_tag),
+    .rd_credit     (rd_credit),
+    .wr_valid      (wr_valid),
+    .wr_addr       (wr_addr),
+    .wr_len        (wr_len),
+    .wr_tag        (wr_tag),
+    .wr_credit     (wr_credit),
+    .ar_ready      (ar_ready),
+    .ar_load       (ar_load),
+    .ar_id         (ar_id),
+    .ar_addr       (ar_addr),
+    .ar_len        (ar_len),
+    .aw_ready      (aw_ready),
+    .fifo_free     (fifo_free),
+    .reserve_valid (reserve_valid),
+    .reserve_len   (reserve_len),
+    .write_start   (write_start),
+    .aw_load       (aw_load),
+    .aw_id         (aw_id),
+    .aw_addr       (aw_addr),
+    .aw_len        (aw_len)
   );
 
   // ---------------------------------------------------------------------------
@@ -395,8 +399,8 @@ module fdp_top (
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .write_start   (write_start),
-    .reserve_valid (aw_load),
-    .reserve_len   (aw_len),
+    .reserve_valid (reserve_valid),
+    .reserve_len   (reserve_len),
     .fifo_free     (fifo_free),
     .write_idle    (write_idle),
     .wd_start      (wd_start),

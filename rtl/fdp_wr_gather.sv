@@ -30,7 +30,7 @@ module fdp_wr_gather (
   input  logic                m_axi_wready
 );
 
-  localparam int FIFO_DEPTH = 12;
+  localparam int FIFO_DEPTH = 15;
 
   // ---------------------------------------------------------------------------
   // Start pulses

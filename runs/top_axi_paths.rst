@@ -246,3 +246,57 @@ against +3.18 ps in its tree step, which was not traced.
 The flow's stage check does not list top_groups.tcl among the placement
 hooks. The reset paths from the core reset synchronizer, the worst of h1-c,
 were not looked into.
+
+7 Payload Stage in the RTL
+==========================
+
+The stage of section 5 is now in the RTL (`fdp_host_arb`, `fdp_axi_mgr`,
+`fdp_top`). The control stays one loop: the queues' valid bits, a 2-bit beat
+count of each queued write, the round robin, the masks, the write schedule
+and the AR and AW skid state. The queue entries (`head`, `tail`,
+`write_slot`) and a payload register for each half and channel
+(`u_host_arb.west_read_payload`, `east_read_payload`, `west_write_payload`,
+`east_write_payload`) take the granted head in the grant cycle, and the
+issue registers at the centre (`read_issue*`, `write_issue*`) feed the AR and
+AW output registers one cycle later. The W FIFO is still reserved at the
+grant (`reserve_valid`, `reserve_len` from the arbiter to the write gather).
+AR, AW, the read tag set and the write ID set move one cycle later, and AW
+order stays the grant order.
+
+A request now reaches the AXI manager one cycle after its grant, and the
+ready that the grant reads is built from registers only, so each address
+channel has an output register and two skid entries. An assertion in each
+channel checks that a request never meets a full skid. The stage adds about
+270 flops in the arbiter and 140 in the AXI manager, and six clock gates.
+
+The nine bench runs at seeds 1 to 4 give the results of the tree without the
+stage: the workload run fails at seeds 1, 2 and 4 and passes at seed 3, and
+the other eight pass. The lowest rate moved from 3.062, 3.152, 3.228 and
+3.149 GB/s to 3.016, 3.015, 3.209 and 3.068 GB/s. Over seeds 5 to 24 the mean
+lowest rate is 3.051 against 3.035 GB/s, and the mean transmit rate of a port
+over 24 seeds differs by -0.024 +/- 0.018 GB/s, which is within the spread.
+
+The timing gain is an estimate at 0.80 to 0.83 ps/um, not a measurement. With
+the control at the centre and the payloads at the quarter points, the grant
+travels about 210 um one way to the payload registers and the queue gates,
+and the payload stage another 210 um to the centre, against 800 to 1,120 um
+in one cycle before. About 130 payload wires a half cross to the centre,
+against 608 when the whole loop was drawn there (run h1-c).
+
+The points below were not checked or are weak:
+
+- The bench's nine runs first never filled the second skid entry, so a
+  mutant there would have survived. The memory model now holds
+  `m_axi_arready`, `m_axi_awready` and `m_axi_wready` low for stretches of 1
+  to 16 cycles (`+ready_pause_max=16`) in the `link`, `reset_core` and
+  `reset_reg` runs. A probe in a scratch build counted 16 to 68 fills of the
+  AR second entry and 14 to 37 of the AW one in those runs, and four scratch
+  mutants of the skid (ready without the second entry's valid, an address
+  bit of the second entry, on AR and on AW) each failed all three. The
+  workload run has no such pauses and its traffic is unchanged.
+- Synthesis, placement, timing, routing, equivalence and gate-level
+  simulation were not run on the stage.
+- The throughput model still counts one cycle from grant to AR
+  (`GRANT_TO_AR`), now two.
+- flow/scripts/top_groups.tcl would now also move the queue entries and the
+  payload registers to the centre, and needs a narrower query before use.

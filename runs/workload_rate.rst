@@ -83,8 +83,9 @@ seed 1 the receive DMA waits for the previous frame's writes in 1,150 to
 3 Result
 ========
 
-The miss is not closed, and the RTL is unchanged. The workload drives all
-eight links beyond line rate in both directions, so the ports share R and W.
+The miss is not closed, and the RTL is unchanged. The changes made since are
+given in section 6. The workload drives all eight links beyond line rate in
+both directions, so the ports share R and W.
 At 3.2 GB/s on every port, R must carry about 0.90 beats a cycle and W about
 0.85, which is derived in Deauville-FDP Sizing and Throughput, section 4.1.
 Because the eight rates spread by 0.5 to 1.0 GB/s even when R is full, the
@@ -164,3 +165,75 @@ because the eight ports share R and W and their rates spread. The scratch
 copy used the project's behavioural clock-gate and SRAM models, not
 sign-off's, and no synthesis or layout was made from it. None of these
 changes is in the design yet.
+
+6 Space Release, W FIFO and Read Cap
+====================================
+
+The space change of section 5 and `DESC_DEPTH` 4 are now in the RTL. Its
+abort case is unchanged, because an aborted frame is never read and returns
+all its space at its accept, which never falls in the same cycle as a read
+(an assertion in `fdp_link_tx` checks this). A returned row is written again
+only by a host read issued after the return, so a merge of the next frame
+never reaches a row whose read is still in flight. Under the committed
+workload these two changes give a lowest direction of 2.70 to 2.94 GB/s at
+seeds 1 to 4, often a receive direction.
+
+Counters bound into the arbiter then showed W short of grants. The W FIFO
+refused a grant for room in 448 of 3,000 cycles, and W carried 0.85 beats a
+cycle while every partition's receive DMA waited for a write grant in about
+2,900 cycles. Room is reserved for a whole burst, so a 4-beat write waits
+while 3 beats stand free, and 12 beats left no margin for WREADY
+(Deauville-FDP Sizing and Throughput, section 5). At 15 beats W carries 0.96
+to 0.97 beats a cycle and every receive direction is above 3.2 GB/s.
+
+R is then the limit. Its head beat lacked a return credit in 67 to 132
+cycles, so the return staging holds 7 beats and the top gives 7 credits. The
+memory serves its due reads in random order, so a port's share of R follows
+its number of reads outstanding, which the transmit space and the read tags
+set differently for each port. A partition now keeps 8 tags for descriptor
+reads and so holds at most 24 payload reads outstanding. Every port then
+stands at 23.6 to 24.0 reads at seeds 1 and 4, and the payload reads wait on
+that cap in 2,230 to 2,790 of 3,000 cycles.
+
+The lowest direction at each step is listed below for seeds 1 to 4, with the
+beats that R and W carried at seed 1.
+
+===================================== ============================== ======== ========
+Variant                               min_port_gbps, seeds 1 to 4    R beats  W beats
+===================================== ============================== ======== ========
+Space by row, DESC_DEPTH 4            2.766, 2.809, 2.695, 2.944     2,753    2,550
+As above, W FIFO of 15 beats          2.845, 3.072, 3.046, 2.911     2,796    2,922
+As above, 7 return credits            2.990, 2.991, 2.772, 2.923     2,889    2,904
+As above, 24 payload reads (built)    3.062, 3.152, 3.228, 3.149     2,792    2,890
+Built, without the seventh credit     2.840, 2.947, 3.009, 2.844     2,734    2,885
+===================================== ============================== ======== ========
+
+The workload run still fails at seeds 1, 2 and 4 and passes at seed 3, and
+at seeds 5 to 8 it gives 3.181, 2.886, 2.827 and 3.171 GB/s. R is full. In the
+window at seed 1 it carried 2,792 beats, was held by `m_axi_rready` in 95
+cycles and was paused by the memory in about one cycle of 32. Descriptor
+reads took 215 to 224 of the beats at seeds 1 to 4, and the payload averaged
+3.3 to 3.4 GB/s a port. The ports received 313 to 364 beats each at seed 1,
+but their transmit rates in the window spread from 3.06 to 3.67 GB/s,
+because a frame is sent only once complete and each port's 4 KB of banks
+fills and drains around the window's edges. The lowest port therefore needs
+an average that a fully used R does not give. The other eight runs of the
+testbench pass at seeds 1 to 4.
+
+With the payload stage of run record Host Grant Loop and Gate Enables,
+section 7, which issues AR and AW one cycle later, the lowest rate at seeds 1
+to 4 is 3.016, 3.015, 3.209 and 3.068 GB/s, within the spread over seeds.
+
+The points below were not checked:
+
+- Coverage, mutants and gate-level simulation were not run, because the
+  workload run fails.
+- The floorplan, timing and power were not redone. A plain synthesis of the
+  partition grows from 46,583 to 48,893 cells and of the top from 30,116 to
+  32,878 cells. The figures are not comparable with the flow's synthesis.
+- The W FIFO room path misses by 10.6 ps in run h1-c (run record Host Grant
+  Loop and Gate Enables, section 4). Its timing with 15 entries was not
+  checked.
+- A read of two descriptors in one beat could return up to about 110 R
+  beats in 3,000 cycles to the payload. It needs a queue that waits for two
+  free slots, against the fixed descriptor loop, and was not tried.

@@ -145,6 +145,29 @@ module fdp_axi_mem
   endfunction
 
   // ===========================================================================
+  // Ready pauses
+  // ===========================================================================
+
+  // AR, AW and W each drop their ready for stretches of 1 to ready_pause_max
+  // cycles, and a stretch starts in one cycle of 16 at random. No random
+  // number is drawn while ready_pause_max is 0, so runs without pauses keep
+  // their traffic. The tests stay separate statements, because Verilator
+  // drew the number of an && form even with the limit at 0.
+  int ar_pause_left = 0;
+  int aw_pause_left = 0;
+  int w_pause_left  = 0;
+
+  function automatic int pause_step(int left);
+    if (left > 0)
+      return left - 1;
+    if (ready_pause_max <= 0)
+      return 0;
+    if ($urandom % 16 != 0)
+      return 0;
+    return 1 + int'($urandom % ready_pause_max);
+  endfunction
+
+  // ===========================================================================
   // Read address and data
   // ===========================================================================
 
@@ -158,8 +181,11 @@ module fdp_axi_mem
       aw_queue.delete();
       w_queue.delete();
       b_list.delete();
-      b_held       = 1'b0;
-      last_read_id = -1;
+      b_held        = 1'b0;
+      last_read_id  = -1;
+      ar_pause_left = 0;
+      aw_pause_left = 0;
+      w_pause_left  = 0;
       arready     <= 1'b0;
       awready     <= 1'b0;
       wready      <= 1'b0;
@@ -290,7 +316,8 @@ module fdp_axi_mem
         end
       end
 
-      arready <= !(axi_pauses && $urandom % 32 == 0);
+      ar_pause_left = pause_step(ar_pause_left);
+      arready <= ar_pause_left == 0 && !(axi_pauses && $urandom % 32 == 0);
     end
   end
 
@@ -489,8 +516,10 @@ module fdp_axi_mem
         end
       end
 
-      awready <= !(axi_pauses && $urandom % 32 == 0);
-      wready  <= !(axi_pauses && $urandom % 32 == 0);
+      aw_pause_left = pause_step(aw_pause_left);
+      w_pause_left  = pause_step(w_pause_left);
+      awready <= aw_pause_left == 0 && !(axi_pauses && $urandom % 32 == 0);
+      wready  <= w_pause_left == 0 && !(axi_pauses && $urandom % 32 == 0);
     end
   end
 

@@ -35,6 +35,7 @@ package fdp_tb_pkg;
 
   // Memory behaviour
   bit           axi_pauses        = 1'b1;
+  int           ready_pause_max   = 0;
   int           read_latency_ns   = 500;
   int           write_latency_min = 40;
   int           write_latency_max = 120;
@@ -509,6 +510,8 @@ package fdp_tb_pkg;
       write_latency_max = 120;
     if (!$value$plusargs("read_candidates=%d", read_candidates))
       read_candidates = 64;
+    if (!$value$plusargs("ready_pause_max=%d", ready_pause_max))
+      ready_pause_max = 0;
     for (int i = 0; i < MEM_WORDS; i++)
       granule_posted[i] = 1'b0;
     for (int i = 0; i < MEM_PAGES; i++)

@@ -75,7 +75,7 @@ def main():
     path = os.path.join(rtl, "rtl", "fdp_axi_mgr.sv")
     with open(path) as handle:
         lines = handle.read().split("\n")
-    hits = [index for index, line in enumerate(lines) if line.strip() == "aw_out_valid  <= 1'b0;"]
+    hits = [index for index, line in enumerate(lines) if line.split() == ["aw_out_valid", "<=", "1'b0;"]]
     if len(hits) != 1:
         print(f"make_check_cases: expected one reset of aw_out_valid in rtl/fdp_axi_mgr.sv, found {len(hits)}")
         sys.exit(1)
