@@ -48,11 +48,11 @@ stopped at GPL-0301 (104.5%). The run records are:
 
 - Partition on the Planned Outline: port-plan-d2 and the synthesis runs.
 - Partition Outline from the Placed Area: port-53-a and port-53-b.
-- Port Budgets and Scan Pins (top_scan_budget.rst): port-budgets and
+- Port Budgets and Scan Pins: port-budgets and
   top-scan.
-- Own Checks on the Placement (own_checks.rst): scan shift, SLVT share and
+- Own Checks on the Placement: scan shift, SLVT share and
   four-state reset on port-budgets and top-scan.
-- Transmit Drain and the Workload Rate (transmit_drain.rst): the bench's
+- Transmit Drain and the Workload Rate: the bench's
   workload before and after the per-tag tail store.
 - Partition Reset Registers in the Top: top-reset.
 
@@ -70,49 +70,60 @@ The first full pass took both levels from placement through the clock tree
 and into routing. Timing below is after each stage's own repair, on the
 stage's parasitics (placement estimates at the clock tree, global-route
 estimates after it), slow corner for setup and fast for hold. Overflow is
-global route's total. Records: Partition Clock Tree and Detailed Route
-(port_clock_route.rst), Top Clock Trunk (top_clock_trunk.rst),
-Partition Sign-off, First Pass (port_signoff.rst), Partition Pins on Tracks
-(port_pin_tracks.rst) and Top Spine, Clock Gates and Second Pass
-(top_second_pass.rst). DRC counts the router's violations. Slack of port-h
+global route's total. Records: Partition Clock Tree and Detailed Route,
+Top Clock Trunk, Partition Sign-off, First Pass, Partition Pins on Tracks,
+Top Spine, Clock Gates and Second Pass, Host Grant Loop and Gate Enables,
+Partition RTL Comparison, and Flat Timing Across the Hierarchy. DRC counts
+the router's violations. Slack of port-h, port-h-eco, port-h-eco2 and top-f
 is sign-off's.
 
-============ ======== ================== ======= ========= ======== ======== ===== ==================================
-Run          Level    Stage reached      WNS ps  TNS ps    Hold ps  Overflow DRC   Settings
-============ ======== ================== ======= ========= ======== ======== ===== ==================================
-port-cts-a   fdp_port clock tree         n/a     n/a       -101.5   n/a      n/r   SRAM clocks on the nearest leaves,
-                      (stopped)                                                    hold repair stalled
-port-cts-b   fdp_port clock tree         -1.96   n/a       -29.94   n/a      n/r   20 ps hold margin, 10,848 hold
-                                                                                   buffers
-port-cts-c   fdp_port detailed route     +0.04   0.0       met      0        n/r   own buffer per SRAM, 8 ps margin;
-                      (DRT-0255)                                                   DRT-0255 at the east SRAM pins
-port-e       fdp_port detailed route     -56.43  -234.3    met      0        n/r   east column 8 sites in; DRT-0255
+============ ======== ================== ======= ========= ======== ======== ====== ==================================
+Run          Level    Stage reached      WNS ps  TNS ps    Hold ps  Overflow DRC    Settings
+============ ======== ================== ======= ========= ======== ======== ====== ==================================
+port-cts-a   fdp_port clock tree         n/a     n/a       -101.5   n/a      n/r    SRAM clocks on the nearest leaves,
+                      (stopped)                                                     hold repair stalled
+port-cts-b   fdp_port clock tree         -1.96   n/a       -29.94   n/a      n/r    20 ps hold margin, 10,848 hold
+                                                                                    buffers
+port-cts-c   fdp_port detailed route     +0.04   0.0       met      0        n/r    own buffer per SRAM, 8 ps margin;
+                      (DRT-0255)                                                    DRT-0255 at the east SRAM pins
+port-e       fdp_port detailed route     -56.43  -234.3    met      0        n/r    east column 8 sites in; DRT-0255
                       (DRT-0255)
-port-dist,   fdp_port detailed route     n/a     n/a       n/a      n/a      n/r   east column 1.6 um west, and MX;
-port-mx               (DRT-0255)                                                   DRT-0255 at the same pins
-port-g       fdp_port GDS, whole         -231.9  n/a       -221.6   7,110    9,753 both columns MY, inner column at
-                      sign-off run                                                 37.26 um; overflow allowed, two
-                                                                                   router iterations, no repair after
-                                                                                   global route; slack from sign-off
-top-cts-a    fdp_top  clock tree         -35.62  -319.8    -393.16  n/a      n/r   trunk and eight branch register
-                                                                                   nets, CTS-stage partition views
-top-cts-b    fdp_top  clock tree         -332.48 -735,460  -456.46  n/a      n/r   one register net for the top
-                                                                                   (reverted)
+port-dist,   fdp_port detailed route     n/a     n/a       n/a      n/a      n/r    east column 1.6 um west, and MX;
+port-mx               (DRT-0255)                                                    DRT-0255 at the same pins
+port-g       fdp_port GDS, whole         -231.9  n/a       -221.6   7,110    9,753  both columns MY, inner column at
+                      sign-off run                                                  37.26 um; overflow allowed, two
+                                                                                    router iterations, no repair after
+                                                                                    global route; slack from sign-off
+top-cts-a    fdp_top  clock tree         -35.62  -319.8    -393.16  n/a      n/r    trunk and eight branch register
+                                                                                    nets, CTS-stage partition views
+top-cts-b    fdp_top  clock tree         -332.48 -735,460  -456.46  n/a      n/r    one register net for the top
+                                                                                    (reverted)
 top-route-c  fdp_top  detailed route     -588.34 n/a       -698.07  29,950   26,450 as top-cts-a; overflow allowed,
-                      (two iterations)   (global)          (global)                no NDR on clock nets, 79,055
-                                                                                   violations after iteration 0
-port-h       fdp_port GDS, whole         -1.6    n/a       -7.6     0        0     banks on M4 tracks, east column
-                      sign-off run                                                 R0, SLVT tree, repair after
-                                                                                   global route (-1.05 ps there),
-                                                                                   seven router iterations
-port-h-eco   fdp_port GDS, sign-off   -25.0   n/a       -6.6     n/a      0     one round of repair on the routed
-                      of six checks                                                database (187 cells, 7,109 nets
-                                                                                   routed again); slack from sign-off
-top-d        fdp_top  global route       -174.74 n/a       -121.54  193      n/r   density 0.35, channel-mouth
-                      (stopped,          (tree)            (tree)                  blockages, M6 straps 10.8 um,
-                      GRT-0116)                                                    343 gates after cloning; stopped
-                                                                                   in the final stage's reroute
-============ ======== ================== ======= ========= ======== ======== ===== ==================================
+                      (two iterations)   (GRT)             (global)                 no NDR on clock nets, 79,055
+                                                                                    violations after iteration 0
+port-h       fdp_port GDS, whole         -1.6    n/a       -7.6     0        0      banks on M4 tracks, east column
+                      sign-off run                                                  R0, SLVT tree, repair after
+                                                                                    global route (-1.05 ps there),
+                                                                                    seven router iterations
+port-h-eco   fdp_port GDS, sign-off of   -25.0   n/a       -6.6     n/a      0      one round of repair on the routed
+                      six checks                                                    database (187 cells, 7,109 nets
+                                                                                    routed again); slack from sign-off
+top-d        fdp_top  global route       -174.74 n/a       -121.54  193      n/r    density 0.35, channel-mouth
+                      (stopped,          (tree)            (tree)                   blockages, M6 straps 10.8 um,
+                      GRT-0116)                                                     343 gates after cloning; stopped
+                                                                                    in the final stage's reroute
+port-h-eco2  fdp_port GDS, whole         +5.19   0.0       +1.16    n/a      0      second repair round: 204 cells
+                      sign-off run                                                  swapped between R, L and SL, no
+                                                                                    wire moved; slack from sign-off
+top-f        fdp_top  GDS, whole         -1,228  -663,600  -223.7   162      288    as top-e, views of port-h-eco;
+                      sign-off run                                                  tree -200.01 / +4.51 ps, 5,721
+                                                                                    hold buffers; four router
+                                                                                    iterations; slack from sign-off
+h1-c         fdp_top  global route (5    -34.57  -391      +4.62    137,124  n/r    grant loop drawn to the centre
+                      passes), trial                                                after global placement; at the
+                                                                                    tree (Host Grant Loop and Gate
+                                                                                    Enables)
+============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.
 
@@ -121,20 +132,34 @@ Run               Level    Verdict and record
 ================= ======== ========================================================
 port-g sign-off   fdp_port FAIL (stale pending rows) with slack, clocks, electrical,
                            routing, LVS, DRC and RTL comparison open; Partition
-                           Sign-off, First Pass (port_signoff.rst)
+                           Sign-off, First Pass
 top-route-c       fdp_top  killed by the out-of-memory killer after 16 minutes;
-sign-off                   Top Sign-off, First Pass (top_signoff.rst)
+sign-off                   Top Sign-off, First Pass
 top-signoff-rest  fdp_top  clocks, constraints, routing, LVS and levels alone, three
-                           jobs; LVS 912 shorts (top_signoff.rst)
-flat-first-pass   both     FLAT TIMING FAIL, 14 limits missed (flat_timing.rst)
+                           jobs; LVS 912 shorts
+flat-first-pass   both     FLAT TIMING FAIL, 14 limits missed
 port-h sign-off   fdp_port FAIL only on stale pending rows (routing, LVS, DRC pass);
                            slack, clocks, electrical and the RTL comparison open
-                           (Partition Pins on Tracks, port_pin_tracks.rst)
+                           (Partition Pins on Tracks)
 port-h-eco        fdp_port slack, electrical, clocks, routing, LVS, equivalence:
 sign-off                   all pass but slack (Partition Pins on Tracks)
 clean-3edd7c4     fdp_port SIGNOFF OPEN from a clean checkout in 1 h 42 min; the
                            top's step was stopped (Sign-off from a Clean
-                           Checkout, make_signoff.rst)
+                           Checkout)
+port-h-eco-       fdp_port FAIL only on a stale pending row; slack, RTL comparison
+signoff                    and the workload-bound checks open (Partition Pins on
+                           Tracks, section 6)
+port-h-eco2-      fdp_port SIGNOFF OPEN, 20 passed; RTL comparison and the
+signoff                    workload-bound checks open (Partition Pins on Tracks,
+                           section 7)
+top-f-signoff     fdp_top  FAIL on four stale pending rows (equiv, RTL comparison,
+                           parasitics, record now pass); slack, clocks, electrical,
+                           routing, LVS, DRC open (Top Spine, Clock Gates and Second
+                           Pass, section 7)
+flat-top-f        both     FLAT TIMING FAIL, 14 limits missed, 5 errors (Flat
+                           Timing Across the Hierarchy, section 8)
+eco-trial-f       fdp_top  2,857 buffers against 1,500; -87.2 ps at placement (W
+                           and R Channel Move Trial, section 6)
 ================= ======== ========================================================
 
 2 Commands
@@ -165,4 +190,14 @@ port-h-eco       make -f flow/flow.mk build/flow/fdp_port/results/asap7/fdp_port
                  FLOW_THREADS=6, then signoff run signoff/fdp_port.toml --only
                  slack,electrical,clocks,routing,lvs,equiv -j 8
 top-d            make fdp_top-final FLOW_THREADS=8 (eight threads, seed 17)
+port-h-eco2      make build/flow/fdp_port/results/asap7/fdp_port/eco/6_final.odb
+                 FLOW_THREADS=4 (round one seeded from port-h-eco), make
+                 fdp_port-abstract, then signoff run signoff/fdp_port.toml -j 4
+                 --record
+top-f            make fdp_top-final FLOW_THREADS=8, then signoff run
+                 signoff/fdp_top.toml -j 8 --record, and python3
+                 scripts/flat_timing.py --jobs 1
+eco-trial-f      make -j2 fdp_top-eco-trial FLOW_THREADS=2
+h1-c             flow/scripts/top_groups.tcl in place of the stitching hook, four
+                 threads, in a scratch build folder
 ================ ==============================================================

@@ -337,3 +337,58 @@ Every limit is missed. The partition's registers spread over 257 ps at the
 slow corner, and the latest of them are clocked 567 ps after the pin: the
 routed partition's clock nets took global route's detours around the inner
 SRAM column. The trunk itself stays within its share.
+
+8 Second Pass
+=============
+
+The script ran on the second pass's routed levels (run flat-top-f,
+`python3 scripts/flat_timing.py --jobs 1`, 74 minutes): the partition's
+sign-off outputs of run port-h-eco2 and the top's of run top-f, both from
+their whole sign-off runs, with one SPEF a corner for each. The functional
+figures are listed below, with the first pass's at the slow corner.
+
+================================== ========== ========== ========== ===========
+Figure, ps                         Slow       Typical    Fast       First pass
+================================== ========== ========== ========== ===========
+Setup slack, all                   -1,227.7   -994.2     -857.4     -781.4
+Setup slack, crossing the levels   -866.3     -669.5     -581.2     -599.2
+Failing setup endpoints            3,729      1,221      550        n/r
+Hold slack, all                    -207.8     -217.9     -224.1     -607.7
+Hold slack, crossing the levels    -188.7     -182.9     -186.4     -188.2
+Failing hold endpoints             1,123      1,923      2,794      n/r
+Insertion, max (limit 595 at SS)   1,011.8    868.2      793.0      1,008.5
+Insertion, min                     622.1      519.8      458.4      218.2
+Nominal skew (budget 60)           389.7      348.3      334.6      790.3
+Derated skew (limit 100)           491.5      431.3      408.0      864.9
+Spread inside a partition (30)     65.7       55.2       50.7       256.8
+Spread between branches (15)       208.0      197.1      191.2      66.6
+Top registers against partitions   39.4       24.5       14.6       -59.2
+Trunk to a partition pin (300)     618.0      555.8      524.2      158.2
+Partition pin to registers (230)   277.7      218.3      187.8      567.0
+================================== ========== ========== ========== ===========
+
+In shift mode setup passes (+4,765.5 ps at the slow corner) and hold misses
+as in the functional mode. The verdict is below, with one error a session
+for the drivers of the last paragraph.
+
+.. code-block:: text
+
+   FLAT TIMING FAIL: 14 limits missed, 5 errors
+
+The partition's own tree now holds its registers within 65.7 ps and 277.7 ps
+of its pin, against 256.8 and 567.0 ps in the first pass. The trunk is now
+the largest part: it reaches `u_port0` in 411.6 ps and `u_port4` in 618.0 ps
+at the slow corner, so the branches spread by 208 ps, from the detours of
+the routed trunk nets (run record Top Spine, Clock Gates and Second Pass,
+section 7). The setup figure is the top's host grant loop, and the hold
+figure the cross-half paths of the same section.
+
+The run also counts 6,739 unannotated drivers as errors. They are the
+outputs of the clock tree's dummy load cells (`clkload*`, 759 in the top and
+747 in each partition), whose output pins drive no net, and the top's four
+unread inputs (`csr_addr[1:0]`, `m_axi_bresp[0]`, `m_axi_rresp[0]`), which
+have no load. This was read with `report_parasitic_annotation
+-report_unannotated` on each level alone with its sign-off SPEF (763 and 753
+drivers, the partition's six unread inputs among them, which are driven by
+the top in the flat netlist). No loaded net is without parasitics, but the
+script still counts these drivers, so its verdict carries them.
