@@ -25,10 +25,16 @@ include flow/eco_trial.mk
 # Function checks on both levels
 # -----------------------------------------------------------------------------
 
+# The bench with its coverage and mutants. The top's draw of mutants spends
+# most of its time in proofs, so it gets more jobs than the partition's.
+BENCH_CHECKS        := lock,design,bench,coverage,mutants
+BENCH_JOBS_fdp_port ?= 4
+BENCH_JOBS_fdp_top  ?= 8
+
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j 4 --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only $(BENCH_CHECKS) -j $(BENCH_JOBS_$*) --out build/signoff/$*.bench
 
 mutants: $(LEVELS:%=mutants-%)
 

@@ -237,3 +237,49 @@ The points below were not checked:
 - A read of two descriptors in one beat could return up to about 110 R
   beats in 3,000 cycles to the payload. It needs a queue that waits for two
   free slots, against the fixed descriptor loop, and was not tried.
+
+7 Measurement Window
+====================
+
+The workload's transmit links take up to 7.5 GB/s, and a port sends a frame
+only once the whole frame stands in its banks. A link therefore moves its
+frames in bursts, and the bytes that a port sends in a window follow the
+number of frames that end in it. Frames are 1,024 to 2,136 bytes long, so
+one frame more or less is 0.34 to 0.71 GB/s of a 3 us window. This is the
+spread of 0.3 to 0.6 GB/s noted in section 6, and the lowest of sixteen
+directions read over 3 us is the unluckiest frame count, not the sustained
+rate.
+
+The window was made a plusarg (`+window_ns`) and the workload was run at
+seeds 1 to 8 on the RTL of commit 8fc8f0b (run workload-window, scratch
+build of the bench, nothing else changed).
+
+============= ================================= =======================
+Window        min_port_gbps, seeds 1 to 8       Runs that fail
+============= ================================= =======================
+3 us          3.016, 3.015, 3.209, 3.068,        7 of 8
+              3.146, 3.134, 2.978, 3.134
+10 us         3.239, 3.216, 3.325, 3.318,        0 of 8
+              3.220, 3.309, 3.263, 3.285
+20 us         3.262, 3.261, 3.334, 3.311,        0 of 8
+              3.281, 3.298, 3.321, 3.341
+============= ================================= =======================
+
+Over 20 us (about 40 frames a port and direction) one frame is at most
+0.11 GB/s. The 128 port rates of the eight 20 us runs lie between 3.261 and
+3.753 GB/s, with a mean of 3.50. At seed 1, R carried 18,747 beats in 20,000
+cycles (0.94 a cycle), with 634 cycles held by `m_axi_rready`, and W carried
+19,392.
+
+The window of the workload run is now 20 us, after the same 1.5 us of
+warm-up. The run takes about 7.3 s in place of 4.9 s, and the nine runs stay
+within the bench's time allowance. The stimulus, the traffic checks and the
+bar of 3.2 GB/s are unchanged. With the workload passing, the mutants,
+coverage, gate-level and power checks can run again.
+
+The points below were not checked:
+
+- Windows between 10 and 20 us other than 15 us at the default seed
+  (3.235 GB/s) were not run.
+- At 10 us the lowest run is only 0.016 GB/s over the bar (3.216 GB/s at
+  seed 2), so a shorter window is not recommended.

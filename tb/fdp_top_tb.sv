@@ -522,6 +522,7 @@ module fdp_top_tb;
     longint      tx_start [8];
     real         window_start;
     real         window_ns;
+    real         window_length;
     real         rate;
     real         min_rate;
     string       min_name;
@@ -530,6 +531,8 @@ module fdp_top_tb;
 
     if (!$value$plusargs("desc_bytes=%d", bytes))
       bytes = 512;
+    if (!$value$plusargs("window_ns=%f", window_length))
+      window_length = 20000.0;
     chains.desc_bytes = bytes;
     power_on();
 
@@ -551,7 +554,7 @@ module fdp_top_tb;
       start_counts = '{count_cycles, count_r_beats, count_r_held, count_w_beats, count_w_held, count_ar, count_aw};
       fork
         begin
-          #3000;
+          #(window_length);
           $display("window: R %0d beats, %0d held by rready; W %0d beats, %0d held by wready; AR %0d, AW %0d in %0d cycles",
                    count_r_beats - start_counts[1], count_r_held - start_counts[2], count_w_beats - start_counts[3],
                    count_w_held - start_counts[4], count_ar - start_counts[5], count_aw - start_counts[6],
@@ -563,7 +566,7 @@ module fdp_top_tb;
       rx_start[p] = rx_link_bytes[p];
       tx_start[p] = tx_link_bytes[p];
     end
-    #3000;
+    #(window_length);
     window_ns = $realtime - window_start;
     min_rate  = 1.0e9;
     for (int p = 0; p < 8; p++) begin

@@ -58,15 +58,36 @@ set taps [lsort -real -index 0 $taps]
 # Trunk
 # ==============================================================================
 # Root at the pin, then three levels of equal branches: halves, pairs and
-# partitions. Every partition is four buffers and about 430 um of wire from
-# the root, so the branches match by construction.
+# partitions, mirrored about the pin. Every leg longer than the repeater step
+# gets repeaters at equal spacing along its path. In the second pass the
+# unrepeated 105 to 210 um nets took detours through the congested centre
+# after routing (the root net carried 133 fF for 217 um), and the east half
+# arrived 210 ps after the west. Short nets leave the router no room for a
+# long detour, and the two halves keep the same stages and lengths.
 set port_x [expr {([[[$block findBTerm core_clk] getBBox] xMin] + [[[$block findBTerm core_clk] getBBox] xMax]) / 2.0 / $dbu}]
 set trunk_y  {272.0 266.0 258.0 250.0}
 set tap_y    241.0
+set ::repeater_step 55.0
 # SLVT throughout, as in the partition: the trunk's share of the insertion
 # delay is 300 ps and the partition's tree takes most of the rest.
 set strong   BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
+
+# A leg from a net at x0 (um, at height y) to a buffer at x1, y. Repeaters
+# stand at equal steps along the horizontal run, and the net that the last
+# one drives is returned with the end buffer left to the caller.
+proc trunk_leg {name source x0 x1 y master} {
+  set span  [expr {abs($x1 - $x0)}]
+  set count [expr {int(ceil($span / $::repeater_step)) - 1}]
+  set net $source
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1.0)}]
+    set repeater [trunk_buffer clk_trunk_${name}_r$index $master $x $y]
+    [$repeater findITerm A] connect $net
+    set net [trunk_net clk_trunk_${name}_r$index $repeater]
+  }
+  return $net
+}
 
 set root [trunk_buffer clk_trunk_root $strong $port_x [lindex $trunk_y 0]]
 [$root findITerm A] connect $clock_net
@@ -78,22 +99,23 @@ foreach {a b} $tap_x { lappend pair_x [expr {($a + $b) / 2.0}] }
 set half_x  {}
 foreach {a b} $pair_x { lappend half_x [expr {($a + $b) / 2.0}] }
 
-# Halves, with a repeater halfway from the root
+# Halves
 set half_nets {}
 foreach x $half_x side {west east} {
-  set repeater [trunk_buffer clk_trunk_$side $strong [expr {($port_x + $x) / 2.0}] [lindex $trunk_y 1]]
-  [$repeater findITerm A] connect $root_net
-  set repeater_net [trunk_net clk_trunk_$side $repeater]
+  set net [trunk_leg $side $root_net $port_x $x [lindex $trunk_y 1] $strong]
   set half [trunk_buffer clk_trunk_half_$side $strong $x [lindex $trunk_y 2]]
-  [$half findITerm A] connect $repeater_net
+  [$half findITerm A] connect $net
   lappend half_nets [trunk_net clk_trunk_half_$side $half]
 }
 
 # Pairs of partitions
 set pair_nets {}
 foreach x $pair_x index {0 1 2 3} {
+  set half_index [expr {$index / 2}]
+  set net [trunk_leg pair$index [lindex $half_nets $half_index] [lindex $half_x $half_index] $x \
+    [lindex $trunk_y 2] $strong]
   set pair [trunk_buffer clk_trunk_pair$index $strong $x [lindex $trunk_y 3]]
-  [$pair findITerm A] connect [lindex $half_nets [expr {$index / 2}]]
+  [$pair findITerm A] connect $net
   lappend pair_nets [trunk_net clk_trunk_pair$index $pair]
 }
 

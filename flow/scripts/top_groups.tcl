@@ -3,10 +3,10 @@
 # Host grant loop drawn to the centre of the spine
 # ------------------------------------------------------------------------------
 
-# The queue heads, the round robin, the grant multiplexers and the AXI address
-# registers close one loop in a single cycle, and the grant returns to every
-# queue's head and tail. Global placement draws each queue towards its own
-# partition, so the grant crosses the spine twice. After global placement the
+# The queue valid bits, the round robin and the AXI valid and skid state close
+# one loop in a single cycle, and the grant returns to every queue. Global
+# placement draws each queue towards its own partition, so the grant crosses
+# the spine twice. After global placement the
 # loop's cells are moved towards the centre, keeping their order, and
 # legalization and repair follow. A fence in global placement was tried
 # first: the placer counts the channel-mouth blockages against every region,
@@ -18,53 +18,39 @@ set dbu   [$block getDbUnitsPerMicron]
 # ==============================================================================
 # Loop cells
 # ==============================================================================
-# Loop registers: the arbiter's own, without the quarter-point registers of
-# each partition's requests, and the AXI manager's AR and AW registers, whose
-# valid and skid state feeds the grant.
+# Loop registers: the control state that the grant reads and writes in one
+# cycle, which is every queue's valid bits and write length, the masks and
+# issue state of the arbiter, and the AR and AW valid and skid state of the
+# AXI manager. The payloads (queue heads and tails, write slots, the
+# quarter-point requests and payload registers, the AXI address and skid
+# data) take the grant a cycle later or only as a select, and keep their
+# places, so no payload bus is drawn to the centre.
 set sequential {}
 set loop_registers {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
   dict set sequential $name 1
-  if {[regexp {^u_host_arb\.(west|east)_port} $name]} continue
-  if {[regexp {^u_host_arb\.} $name] || [regexp {^u_axi_mgr\.a[rw]_} $name]} {
+  if {[regexp {^u_host_arb\.((west|east)_port|(west|east)_(read|write)_payload)} $name]} continue
+  if {[regexp {^u_host_arb\.queue\\?\[\d+\\?\]\.(head|tail|write_slot)\\?\[} $name]} continue
+  if {[regexp {^u_host_arb\.} $name] || [regexp {^u_axi_mgr\.a[rw]_(first|second|out)_valid} $name]} {
     lappend loop_registers $cell
   }
 }
 if {[llength $loop_registers] == 0} { utl::error FLW 980 "No host arbiter registers found." }
 
-# Registers and clock gates that take a grant in the same cycle: the loop's
-# own, the AXI address registers and the tag and ID tables' inputs. Those of
-# other blocks in the cone (credits to the quarter points, write gather
-# starts, W FIFO room) keep their places.
+# Logic between the loop registers' outputs and their inputs. Clock gates
+# stay beside the registers they clock.
 set outputs [get_pins -quiet -of_objects $loop_registers -filter "direction == output"]
-set cone [get_fanout -from $outputs -only_cells -flat]
-
-set takers $loop_registers
-set taker_names {}
-foreach cell $loop_registers { dict set taker_names [get_full_name $cell] 1 }
-foreach cell $cone {
-  set name [get_full_name $cell]
-  if {![dict exists $sequential $name] && ![string match ICG* [get_property $cell ref_name]]} continue
-  if {[regexp {^u_host_arb\.(west|east)_port} $name]} continue
-  if {[regexp {^(u_host_arb|u_axi_mgr|u_rd_tags)\.} $name] && ![dict exists $taker_names $name]} {
-    lappend takers $cell
-    dict set taker_names $name 1
-  }
-}
-
-# Logic between the loop registers and the takers
-set inputs [get_pins -quiet -of_objects $takers -filter "direction == input"]
+set inputs  [get_pins -quiet -of_objects $loop_registers -filter "direction == input"]
 set between {}
 foreach cell [get_fanin -to $inputs -only_cells -flat] { dict set between [get_full_name $cell] 1 }
 
 set members {}
-foreach cell [concat $takers $cone] {
+foreach cell [concat $loop_registers [get_fanout -from $outputs -only_cells -flat]] {
   set name [get_full_name $cell]
-  if {![dict exists $taker_names $name]} {
-    if {[dict exists $sequential $name] || [string match ICG* [get_property $cell ref_name]]} continue
-    if {![dict exists $between $name]} continue
-  }
+  if {[dict exists $sequential $name] && [lsearch -exact $loop_registers $cell] < 0} continue
+  if {![dict exists $sequential $name] && ![dict exists $between $name]} continue
+  if {[string match ICG* [get_property $cell ref_name]]} continue
   set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
   dict set members [$inst getName] $inst
