@@ -70,12 +70,38 @@ sta::set_gated_clk_checks_enabled 1
 read_parasitics
 step constrained
 
+# A driver without parasitics counts only where its net has a load. Clock
+# tree dummy loads and unread inputs drive nothing, so they have no wire to
+# annotate.
 if {$flat(top_spef) ne ""} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "cannot read report_parasitic_annotation" }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} { error "cannot read report_parasitic_annotation" }
+  set unannotated 0
+  set unloaded 0
+  set read 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ unannotated drivers} $name]} { set section driver; continue }
+    if {[regexp {^Found \d+ partially unannotated drivers} $name]} { set section partial; continue }
+    if {$name eq "" || $section ne "driver"} continue
+    incr read
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} { error "unannotated driver $name is neither a pin nor a port" }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {[llength $net]} {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads > 0} { incr unannotated } else { incr unloaded }
+  }
+  if {$read != $listed} { error "report_parasitic_annotation listed $read of $listed unannotated drivers" }
   emit count unannotated_drivers $unannotated
+  emit count unloaded_unannotated_drivers $unloaded
 } else {
   emit note "no SPEF read: wires are not counted, so no figure is a sign-off figure"
 }

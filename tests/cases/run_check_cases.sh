@@ -94,6 +94,9 @@ check fail "limit missed: func slow setup_slack" flat_setup_limit \
 check fail "would loosen" flat_loose_limit \
   "$python" scripts/flat_timing.py --port-dir "$flat/good/port" --top-dir "$flat/good/top" "${flat_args[@]}" \
   --corners slow --limit derated_skew=200 --build "$cases/flat_loose"
+check fail "drivers have no parasitics" flat_unannotated \
+  "$python" scripts/flat_timing.py --port-dir "$flat/unannotated/port" --top-dir "$flat/unannotated/top" "${flat_args[@]}" \
+  --corners slow --build "$cases/flat_unannotated"
 check fail "SS.spef is missing" flat_no_spef \
   "$python" scripts/flat_timing.py --port-dir "$flat/no_spef/port" --top-dir "$flat/no_spef/top" "${flat_args[@]}" \
   --build "$cases/flat_no_spef"

@@ -24,7 +24,8 @@ def partition(clock_chain=0):
     ports = [("clk", "input"), ("din", "input"), ("dout", "output")]
     cells = [(BUFFER, "clkbuf", {"A": "clk", "Y": "clk_leaf"}),
              (FLOP, "r0", {"CLK": "clk_leaf", "D": "din", "QN": "q0"}),
-             (INVERTER, "i0", {"A": "q0", "Y": "n0"})]
+             (INVERTER, "i0", {"A": "q0", "Y": "n0"}),
+             (INVERTER, "dummy", {"A": "clk_leaf", "Y": "dummy_out"})]
 
     # A late branch to one register, far beyond the partition's skew budget
     late = "clk_leaf"
@@ -63,7 +64,7 @@ def verilog(module, ports, cells):
 # ==============================================================================
 # Parasitics: one wire of 1 fF and 20 ohm from each driver to each load
 # ==============================================================================
-def spef(module, ports, cells, scale):
+def spef(module, ports, cells, scale, skip=()):
     header = ['*SPEF "IEEE 1481-1998"', f'*DESIGN "{module}"', '*DATE "generated"',
               '*VENDOR "none"', '*PROGRAM "make_flat_cases.py"', '*VERSION "1"',
               '*DESIGN_FLOW "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
@@ -80,7 +81,7 @@ def spef(module, ports, cells, scale):
     for net, nodes in sorted(members.items()):
         driver = [node for node, kind, is_port in nodes if (kind == "I") == is_port]
         loads = [node for node, kind, is_port in nodes if (kind == "I") != is_port]
-        if len(driver) != 1 or not loads:
+        if len(driver) != 1 or not loads or net in skip:
             continue
         cap = 1.0 * scale
         body += ["", f"*D_NET {net} {cap * len(loads):.4f}", "*CONN"]
@@ -96,14 +97,14 @@ def spef(module, ports, cells, scale):
     return "\n".join(header + body) + "\n"
 
 
-def write_level(folder, module, ports, cells):
+def write_level(folder, module, ports, cells, skip=()):
     os.makedirs(os.path.join(folder, "layout"), exist_ok=True)
     os.makedirs(os.path.join(folder, "parasitics"), exist_ok=True)
     with open(os.path.join(folder, "layout", "final.v"), "w") as handle:
         handle.write(verilog(module, ports, cells))
     for corner, scale in zip(CORNERS, [1.1, 1.0, 0.9]):
         with open(os.path.join(folder, "parasitics", f"{corner}.spef"), "w") as handle:
-            handle.write(spef(module, ports, cells, scale))
+            handle.write(spef(module, ports, cells, scale, skip))
 
 
 SDC = """\
@@ -147,6 +148,10 @@ def main():
     write_level(os.path.join(cases, "no_spef", "port"), "tiny_part", *partition())
     write_level(os.path.join(cases, "no_spef", "top"), "tiny_top", *top())
     os.remove(os.path.join(cases, "no_spef", "port", "parasitics", "SS.spef"))
+
+    # Unannotated: a loaded net of the partition is missing from its SPEF
+    write_level(os.path.join(cases, "unannotated", "port"), "tiny_part", *partition(), skip={"n0"})
+    write_level(os.path.join(cases, "unannotated", "top"), "tiny_top", *top())
 
     # Unlinked: the top instantiates a partition that no netlist holds
     write_level(os.path.join(cases, "unlinked", "port"), "tiny_part", *partition())
