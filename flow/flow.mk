@@ -40,6 +40,7 @@ TOP_FLOORPLAN_INPUTS  = flow/fdp_top/config.mk constraints/fdp_top.*.sdc flow/sc
                         flow/scripts/top_macros.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl \
                         flow/scripts/top_pins.tcl
 FLOW_PLACE_INPUTS     = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+TOP_PLACE_INPUTS      = $(FLOW_PLACE_INPUTS) flow/scripts/top_groups.tcl
 PORT_CTS_INPUTS       = flow/scripts/set_rc.tcl flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl
 TOP_CTS_INPUTS        = flow/scripts/set_rc.tcl flow/scripts/top_cts_trunk.tcl flow/scripts/top_gate_clone.tcl \
                         flow/scripts/top_cts_post.tcl flow/scripts/cts_repair.tcl
@@ -239,7 +240,7 @@ fdp_top-synth: flow-files-fdp_top
 
 fdp_top-place: fdp_top-synth fdp_port-abstract
 	@$(call flow_stale,$(FDP_TOP_RESULTS)/2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS) $(FDP_PORT_LEF),$(FDP_TOP_RESULTS)/2_* $(FDP_TOP_RESULTS)/3_*)
-	@$(call flow_stale,$(FDP_TOP_RESULTS)/3_3_place_gp.odb,$(FLOW_PLACE_INPUTS),$(FDP_TOP_RESULTS)/3_*)
+	@$(call flow_stale,$(FDP_TOP_RESULTS)/3_3_place_gp.odb,$(TOP_PLACE_INPUTS),$(FDP_TOP_RESULTS)/3_*)
 	$(FDP_TOP_ORFS) place
 
 # Clock tree, routing and the final database with its GDS

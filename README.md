@@ -52,7 +52,7 @@ reason from a report or a failing test, are listed in the same section.
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
-| Slowest port and direction | 3.2 GB/s | **1.95 GB/s** on the frozen RTL; **3.02 GB/s** (3.02 to 3.21 at seeds 1 to 4) with the RTL changes after the pass | bench `test=workload` |
+| Slowest port and direction | 3.2 GB/s | **3.262 GB/s** over 20 us (3.26 to 3.34 at seeds 1 to 8); 1.95 GB/s on the frozen RTL | bench `test=workload`, RTL `8fc8f0b` |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
 | Cells | about 191,000 (estimate) | 484,000 at synthesis: 8 x 56,650 + 30,613 | port-synth-d2 |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
@@ -98,9 +98,10 @@ Open (rows in `signoff/pending`, details in the run records and the
   trunk needs its own routing before the signal nets. Slew misses on the
   gate clones' scan-enable pins, port register skew, 288 router violations
   and the LVS shorts and DRC markers at those violations.
-- The workload's slowest port: 3.02 GB/s against 3.2 with the changes above
-  (review O2). Because the run fails, mutants, coverage, gate-level
-  simulation, power and IR cannot be judged and are not in CI.
+- Gate-level simulation, power and IR have not been run on the present RTL,
+  whose bench now passes every run (the workload's rate is read over 20 us,
+  run record Workload Rate at DESC_DEPTH 2, section 7). Coverage and mutants
+  pass their bars at both levels and are part of CI.
 - `make signoff` from a clean checkout has run the partition's part only
   (1 h 42 min, run record Sign-off from a Clean Checkout); the flow has changed since.
 - The ECO needs about 2,900 buffers against the 1,500 allowed (review O1).
@@ -115,7 +116,7 @@ needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test (about 12 minutes): `signoff run --only lock,design,bench` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
+| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
 | `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its two repair rounds; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
