@@ -39,7 +39,11 @@ scan_in        in    35    Scan chain inputs
 scan_out       out   35    Scan chain outputs
 ============== ===== ===== =====================================================
 
-`scan_en` and `test_mode` must be low in functional operation.
+`scan_en` and `test_mode` must be low in functional operation. With
+`test_mode` high and `scan_en` low, each reset pin drives its domain's
+registers directly: an asserted reset clears the same registers and forces
+the same outputs low as in functional operation, and the logic is released
+as soon as the pin is released.
 
 2.2 Link Ports
 --------------
@@ -484,7 +488,9 @@ The top and the partition keep the rules below.
   each request. One credit is kept for descriptor reads, so a payload read is
   issued only while 2 credits are held. Eight read tags are kept for
   descriptor reads in the same way, so at most 24 payload reads are
-  outstanding. A read tag is reused only after the last beat of its read.
+  outstanding. All 32 tags can be in use at once, 24 by payload reads and the
+  rest by descriptor reads. A read tag is reused only after the last beat of
+  its read.
 - Write requests: the partition starts with 1 write credit. A write tag is
   reused only after its write response.
 - Return: the top starts with 7 beat credits for each partition and sends a

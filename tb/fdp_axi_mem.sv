@@ -58,6 +58,7 @@ module fdp_axi_mem
   real             read_due    [256];
   bit              read_error  [256];
   bit              read_slow   [256];
+  int              read_kind   [256];
   int              read_order  [$];
   int              last_read_id = -1;
 
@@ -110,6 +111,10 @@ module fdp_axi_mem
     end
     kind = 3;
     return int'((offset - TXBUF_BASE) >> 19);
+  endfunction
+
+  function automatic bit read_held(int id);
+    return (read_kind[id] < 2) ? hold_desc_reads[id >> 5] : hold_payload_reads[id >> 5];
   endfunction
 
   function automatic bit burst_rules(string channel, int id, longint unsigned address,
@@ -224,6 +229,7 @@ module fdp_axi_mem
                              arid, araddr + 32 * k));
           end
           read_busy[arid]  = 1'b1;
+          read_kind[arid]  = kind;
           read_addr[arid]  = araddr;
           read_len[arid]   = arlen;
           read_beat[arid]  = 0;
@@ -244,6 +250,17 @@ module fdp_axi_mem
             end
           end
           read_order.push_back(arid);
+
+          // A port keeps eight read tags for descriptor fetches
+          if (kind == 3) begin
+            int payload;
+            payload = 0;
+            for (int i = 32 * port; i < 32 * port + 32; i++)
+              if (read_busy[i] && read_kind[i] == 3)
+                payload++;
+            if (payload > 24)
+              fail($sformatf("port %0d has %0d payload reads outstanding, more than 24", port, payload));
+          end
         end
       end
 
@@ -287,7 +304,7 @@ module fdp_axi_mem
           foreach (read_order[i]) begin
             int id;
             id = read_order[i];
-            if (read_due[id] <= $realtime && !(rvalid && rready && rlast && rid == id))
+            if (read_due[id] <= $realtime && !(rvalid && rready && rlast && rid == id) && !read_held(id))
               candidates.push_back(id);
             if (candidates.size() == read_candidates)
               break;

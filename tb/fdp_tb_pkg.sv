@@ -33,6 +33,10 @@ package fdp_tb_pkg;
   int           read_extra_port   [int];
   real          slow_read_done    [8];
 
+  // R data of a port's payload or descriptor reads is held while set
+  bit           hold_payload_reads [8];
+  bit           hold_desc_reads    [8];
+
   // Memory behaviour
   bit           axi_pauses        = 1'b1;
   int           ready_pause_max   = 0;
@@ -393,12 +397,13 @@ package fdp_tb_pkg;
           word1[18:16] != 3'(frame_class(expected[0], expected[8])) || word1[47:24] != s_id ||
           word1[60] != rx_expect_write_error.exists(key) || word1[61] != truncated ||
           word1[62] != 1'b1 || word1[63] != 1'b0)
-        fail($sformatf({"port %0d block %0d completion 0x%016h_%016h, expected bytes %0d OX_ID 0x%04h ",
-                        "parameter 0x%08h R_CTL 0x%02h TYPE 0x%02h class %0d S_ID 0x%06h ",
-                        "write error %0d truncated %0d"},
-                       port, key % 65536, word1, word0, written, ox_id, parameter_field,
-                       expected[0], expected[8], frame_class(expected[0], expected[8]), s_id,
-                       rx_expect_write_error.exists(key), truncated));
+        // Each part is formatted on its own, because a concatenated format
+        // string is taken as a number by the simulator
+        fail({$sformatf("port %0d block %0d completion 0x%016h_%016h, expected bytes %0d OX_ID 0x%04h ",
+                        port, key % 65536, word1, word0, written, ox_id),
+              $sformatf("parameter 0x%08h R_CTL 0x%02h TYPE 0x%02h class %0d S_ID 0x%06h ",
+                        parameter_field, expected[0], expected[8], frame_class(expected[0], expected[8]), s_id),
+              $sformatf("write error %0d truncated %0d", rx_expect_write_error.exists(key), truncated)});
 
       for (int i = 0; i < written; i++)
         if (read_byte(rx_block_buffer[key] + i) != expected[i]) begin
@@ -541,6 +546,8 @@ package fdp_tb_pkg;
       tx_link_bytes[p]   = 0;
       rx_completion_next[p] = 0;
       slow_read_done[p]  = 0.0;
+      hold_payload_reads[p] = 1'b0;
+      hold_desc_reads[p] = 1'b0;
       for (int q = 0; q < 8; q++)
         w_pair_count[p][q] = 0;
     end

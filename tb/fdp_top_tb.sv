@@ -23,6 +23,7 @@ module fdp_top_tb;
   logic   reg_clk     = 1'b0;
   logic   core_rst_n  = 1'b1;
   logic   reg_rst_n   = 1'b1;
+  logic   test_mode   = 1'b0;
 
   // Power-on reset with a falling edge, so the asynchronous reset of the
   // synchronizers acts at once from any start state
@@ -141,7 +142,7 @@ module fdp_top_tb;
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (35'h0),
     .scan_out      (scan_out),
     .csr_req       (csr_req),
@@ -611,6 +612,52 @@ module fdp_top_tb;
     rx_request_len[port].push_back(length);
   endtask
 
+  // Each filter case on one port, first with the D_ID checked and then with
+  // any D_ID accepted. The good frame that ends a phase completes only after
+  // the frames before it have been resolved, so CTRL can change after it.
+  task automatic rx_filter_cases(int port);
+    int completed;
+    completed = chains.rx_completed[port];
+    for (int i = 0; i < 3; i++)
+      void'(chains.rx_add_block(port, 2200));
+    u_host.post(2 * port);
+
+    u_host.csr_write(u_host.port_reg(port, u_host.CTRL), 32'h1);
+    rx_send(port, RX_MAC_ERR, 300);
+    rx_send(port, RX_CRC_DID, 200);
+    rx_send(port, RX_DID, 100);
+    rx_send(port, RX_ERR_CRC, 150);
+    rx_send(port, RX_GOOD, 80);
+    u_host.rx_wait(port, completed + 1, 10000.0);
+
+    u_host.csr_write(u_host.port_reg(port, u_host.CTRL), 32'h5);
+    u_host.csr_expect(u_host.port_reg(port, u_host.CTRL), 32'h5, 32'h5,
+                      $sformatf("port %0d CTRL with any D_ID accepted", port));
+    rx_send(port, RX_DID_ANY, 120);
+    rx_send(port, RX_CRC_DID, 90);
+    rx_send(port, RX_GOOD, 60);
+    u_host.rx_wait(port, completed + 3, 10000.0);
+  endtask
+
+  // The filter cases of one port in a process of their own, ending with the
+  // port's counters
+  int rx_filter_running = 0;
+
+  task automatic start_filter_cases(int port, bit setup);
+    rx_filter_running++;
+    fork
+      begin
+        if (setup)
+          u_host.port_setup(port, 1'b1, 1'b0, 0, 1'b0);
+        rx_filter_cases(port);
+        wait_rx_idle(port);
+        check_counters(port, 0);
+        u_host.csr_expect(u_host.port_reg(port, u_host.STATUS), 32'hFFF, 32'h0, $sformatf("port %0d STATUS", port));
+        rx_filter_running--;
+      end
+    join_none
+  endtask
+
   task automatic test_rx_errors();
     int          lengths [$];
     int          blocks  [$];
@@ -622,6 +669,10 @@ module fdp_top_tb;
     u_host.port_setup(1, 1'b1, 1'b0, 0, 1'b1);
     u_host.port_setup(2, 1'b1, 1'b0, 0, 1'b0);
     u_host.port_setup(3, 1'b1, 1'b0, 0, 1'b0);
+
+    // Ports 4 to 7: the filter cases, beside the other ports
+    for (int p = 4; p < 8; p++)
+      start_filter_cases(p, 1'b1);
 
     // Port 0: every drop case, with good frames between
     for (int i = 0; i < 20; i++)
@@ -692,12 +743,16 @@ module fdp_top_tb;
       void'(chains.rx_add_block(2, 2200));
     u_host.post(4);
 
+    // Ports 0, 1 and 3 go on to the filter cases once their own frames are
+    // through, port 2 after its credit check
     u_host.rx_wait(0, 8, 20000.0);
+    start_filter_cases(0, 1'b0);
     u_host.rx_wait(1, 4, 20000.0);
-    u_host.rx_wait(2, 4, 20000.0);
+    start_filter_cases(1, 1'b0);
     u_host.rx_wait(3, 12, 20000.0);
-    for (int p = 0; p < 4; p++)
-      wait_rx_idle(p);
+    start_filter_cases(3, 1'b0);
+    u_host.rx_wait(2, 4, 20000.0);
+    wait_rx_idle(2);
 
     // The peer credit only climbs back, so the wait can end when it is whole
     begin
@@ -708,10 +763,10 @@ module fdp_top_tb;
     end
     if (rx_credit[2] != 3)
       fail($sformatf("port 2 peer credit is %0d after every frame completed, expected 3", rx_credit[2]));
-    for (int p = 0; p < 4; p++) begin
-      check_counters(p, 0);
-      u_host.csr_expect(u_host.port_reg(p, u_host.STATUS), 32'hFFF, 32'h0, $sformatf("port %0d STATUS", p));
-    end
+
+    start_filter_cases(2, 1'b0);
+    while (rx_filter_running > 0)
+      u_host.core_cycles(20);
 
     // Register map corners
     u_host.csr_expect(16'h0100, 32'hFFFF_FFFF, 32'h0, "unmapped top address");
@@ -733,7 +788,39 @@ module fdp_top_tb;
   // Transmit credit, slow pieces and odd pieces
   // ---------------------------------------------------------------------------
 
+  // Payload reads are held until the payload limit stops them, and then the
+  // descriptor fetches of both queues as well, so that every read tag of the
+  // port can be in use at once
+  task automatic fill_read_tags(int port);
+    hold_payload_reads[port] = 1'b1;
+    for (int i = 0; i < 2; i++)
+      void'(chains.tx_add_frame(port, 1600, 2136, 1'b1));
+    u_host.post(2 * port + 1);
+
+    // Long enough for the two descriptor fetches and every payload read
+    // that the limit lets out
+    #1200;
+    hold_desc_reads[port] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      void'(chains.tx_add_frame(port, 100, 512, 1'b1));
+    u_host.post(2 * port + 1);
+    for (int i = 0; i < 4; i++)
+      void'(chains.rx_add_block(port, 512));
+    u_host.post(2 * port);
+  endtask
+
+  // Ports 4 to 7 are set up during the waits of port 0, for the read tag case
+  task automatic fork_port_setup(int port);
+    fork
+      u_host.port_setup(port, 1'b1, 1'b1, 8, 1'b0);
+    join_none
+  endtask
+
   task automatic test_tx_checks();
+    int          outstanding;
+    int          port_reads [8];
+    logic [31:0] value;
+
     power_on();
     for (int p = 0; p < 4; p++)
       u_host.port_setup(p, 1'b0, 1'b1, (p == 0) ? 0 : 8, 1'b0);
@@ -768,11 +855,15 @@ module fdp_top_tb;
       u_host.post(2 * p + 1);
     end
 
+    fork_port_setup(4);
+    fork_port_setup(5);
     #1500;
     if (tx_received[0] != 0)
       fail($sformatf("port 0 sent %0d frames with transmit credit 0", tx_received[0]));
     u_host.csr_expect(u_host.port_reg(0, u_host.BB_CREDIT), 32'hFF, 32'h0, "port 0 BB_CREDIT at 0");
     tx_rrdy_manual[0] = 1;
+    fork_port_setup(6);
+    fork_port_setup(7);
     #1500;
     if (tx_received[0] != 1)
       fail($sformatf("port 0 sent %0d frames for one R_RDY", tx_received[0]));
@@ -802,6 +893,46 @@ module fdp_top_tb;
     finish_ports(8'h0F, 8'h0F, 500.0);
     if (slow_read_done[1] == 0.0)
       fail("port 1 slow piece read never returned");
+    wait_idle(5000.0);
+
+    // Every port fills its read tags while all read data is held. TAGS_IN_USE
+    // is then steady and must count every read outstanding. Ports 0 to 3
+    // enable receive here for their descriptor fetches.
+    for (int p = 0; p < 4; p++)
+      u_host.csr_write(u_host.port_reg(p, u_host.CTRL), 32'h3);
+    fork
+      begin
+        for (int p = 0; p < 8; p++) begin
+          automatic int port = p;
+          fork
+            fill_read_tags(port);
+          join_none
+        end
+        wait fork;
+      end
+    join
+    #400;
+    u_host.csr_read(u_host.TOP_TAGS_IN_USE, value);
+    outstanding = 0;
+    for (int p = 0; p < 8; p++)
+      port_reads[p] = 0;
+    for (int i = 0; i < 256; i++)
+      if (u_mem.read_busy[i]) begin
+        outstanding++;
+        port_reads[i >> 5]++;
+      end
+    $display("reads outstanding with read data held: %0d, by port %p", outstanding, port_reads);
+    if (value[8:0] != 9'(outstanding))
+      fail($sformatf("TAGS_IN_USE reads %0d with %0d reads outstanding", value[8:0], outstanding));
+    for (int p = 0; p < 8; p++) begin
+      hold_payload_reads[p] = 1'b0;
+      hold_desc_reads[p]    = 1'b0;
+    end
+    for (int p = 0; p < 8; p++)
+      wait_until_sent(p, 20000.0);
+    #500;
+    for (int p = 0; p < 8; p++)
+      check_counters(p, 0, 4, 4);
     wait_idle(5000.0);
   endtask
 
@@ -1198,6 +1329,31 @@ module fdp_top_tb;
     traffic_start(600, 2136);
     #700;
     traffic_finish();
+
+    // Core reset in test mode, where the pin drives the resets without the
+    // synchronizers. The top's own registers must be cleared as well.
+    stray_b_request = 1;
+    u_host.csr_expect(u_host.TOP_STATUS, 32'h2, 32'h2, "top STATUS unknown ID flag before the test-mode reset");
+    u_host.csr_read(u_host.TOP_TAGS_PEAK, value);
+    if (value[8:0] == 0)
+      fail("TAGS_PEAK is 0 after traffic, before the test-mode reset");
+    u_host.csr_write(u_host.port_reg(2, u_host.NPORT_ID), 32'h00ABCD);
+    @(posedge core_clk);
+    test_mode = 1'b1;
+    #(5.3);
+    core_rst_n = 1'b0;
+    core_reset_bookkeeping();
+    #40;
+    core_rst_n = 1'b1;
+    fork
+      check_ready_rise();
+    join_none
+    #20;
+    test_mode = 1'b0;
+    #20;
+    u_host.csr_expect(u_host.TOP_STATUS, 32'h3, 32'h1, "top STATUS after a core reset in test mode");
+    u_host.csr_expect(u_host.TOP_TAGS_PEAK, 32'h1FF, 32'h0, "TAGS_PEAK after a core reset in test mode");
+    u_host.csr_expect(u_host.port_reg(2, u_host.NPORT_ID), 32'hFFFF_FFFF, 32'h0, "port 2 NPORT_ID after a core reset in test mode");
   endtask
 
   task automatic test_reset_reg();
