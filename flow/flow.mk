@@ -141,7 +141,7 @@ $(FDP_PORT_ROUND1): $(FDP_PORT_BASE) flow/scripts/eco_repair.tcl
 	rm -rf $(FDP_PORT_ECO1) && mkdir -p $(FDP_PORT_ECO1)
 	$(FDP_PORT_ORFS) FLOW_VARIANT=eco1 $(FDP_PORT_ECO_ARGS) FDP_ECO_ODB=$(FDP_PORT_BASE) \
 	  FDP_ECO_SPEF_DIR=$(FDP_PORT_ECO_SPEF)/parasitics FDP_ECO_VT=0 FDP_ECO_SETUP_MARGIN=2 \
-	  FDP_ECO_HOLD_MARGIN=7 run
+	  FDP_ECO_HOLD_MARGIN=3 run
 	cp $(FDP_PORT_ECO1)/6_1_fill.sdc $(FDP_PORT_ECO1)/6_final.sdc
 	$(FDP_PORT_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 

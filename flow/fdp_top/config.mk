@@ -98,13 +98,13 @@ export FDP_SDC                = constraints/fdp_top.func.sdc
 export FDP_CLOCK_LAYERS     = M4-M7
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_prep.tcl
 
-# Global route from placement ends with a few hundred overflow at the centre
-# (565 without the tree's hold buffers). It is allowed through, and the
-# detailed router stops after four iterations, so that the layout reaches
-# GDS and sign-off with what is left counted.
+# Global route from placement ends with a few hundred overflow at the centre.
+# It is allowed through, and the detailed router gets sixteen iterations:
+# in the second pass four left 288 violations, which its later iterations,
+# on a few small regions each, are there to clear.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                       -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # Timing is repaired at the clock tree on placement parasitics only, because
 # the repair after global route and its incremental reroute stop on overflow.
