@@ -124,15 +124,21 @@ fdp_port-final: fdp_port-route
 	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_PORT_FINAL)
 
 # The last slew, setup and hold misses are repaired on the routed database
-# in two rounds, each against sign-off's own extraction of its start and in
+# in three rounds, each against sign-off's own extraction of its start and in
 # a flow variant of its own, which then gets its final report and GDS. The
 # first round (eco1) adds and sizes cells and routes their nets again. The
-# second (eco) swaps threshold voltage flavours only, so that no wire moves
-# and sign-off reads the slack that the round read. It also times hold at
-# the typical corner, which sign-off checks.
+# second (eco2) swaps threshold voltage flavours, and adds buffers for what
+# the swaps leave. The last (eco) only swaps flavours, so that no wire moves
+# and sign-off reads the slack that the round read; it takes the few
+# picoseconds that the second round's rerouting moves. The last two also time
+# hold at the typical corner, which sign-off checks.
 FDP_PORT_ECO_SPEF  = build/signoff/fdp_port.pre_eco
 FDP_PORT_ECO1_SPEF = build/signoff/fdp_port.eco1
+FDP_PORT_ECO2_SPEF = build/signoff/fdp_port.eco2
+FDP_PORT_ECO2      = $(FDP_PORT_WORK)/results/asap7/fdp_port/eco2
+FDP_PORT_ROUND2    = $(FDP_PORT_ECO2)/6_final.odb
 FDP_PORT_ECO_ARGS  = RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=flow/scripts/eco_repair.tcl FDP_ECO_CLOCK_SLEW=60
+FDP_PORT_ECO_TYP   = CORNERS='slow fast typ' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 $(FDP_PORT_ROUND1): $(FDP_PORT_BASE) flow/scripts/eco_repair.tcl
 	test $(FDP_PORT_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_PORT_BASE) || \
@@ -145,15 +151,27 @@ $(FDP_PORT_ROUND1): $(FDP_PORT_BASE) flow/scripts/eco_repair.tcl
 	cp $(FDP_PORT_ECO1)/6_1_fill.sdc $(FDP_PORT_ECO1)/6_final.sdc
 	$(FDP_PORT_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 
-$(FDP_PORT_FINAL): $(FDP_PORT_ROUND1) flow/scripts/eco_repair.tcl
+$(FDP_PORT_ROUND2): $(FDP_PORT_ROUND1) flow/scripts/eco_repair.tcl
 	test $(FDP_PORT_ECO1_SPEF)/parasitics/FF.spef -nt $(FDP_PORT_ROUND1) || \
 	  $(SIGNOFF) run signoff/fdp_port.toml -D stage=eco1 --only parasitics -j 2 --out $(FDP_PORT_ECO1_SPEF)
 	test -s $(FDP_PORT_ECO1_SPEF)/parasitics/SS.spef && test -s $(FDP_PORT_ECO1_SPEF)/parasitics/FF.spef && \
 	  test -s $(FDP_PORT_ECO1_SPEF)/parasitics/TT.spef
-	rm -rf $(FDP_PORT_ECO) && mkdir -p $(FDP_PORT_ECO)
-	$(FDP_PORT_ORFS) FLOW_VARIANT=eco $(FDP_PORT_ECO_ARGS) FDP_ECO_ODB=$(FDP_PORT_ROUND1) \
+	rm -rf $(FDP_PORT_ECO2) && mkdir -p $(FDP_PORT_ECO2)
+	$(FDP_PORT_ORFS) FLOW_VARIANT=eco2 $(FDP_PORT_ECO_ARGS) FDP_ECO_ODB=$(FDP_PORT_ROUND1) \
 	  FDP_ECO_SPEF_DIR=$(FDP_PORT_ECO1_SPEF)/parasitics FDP_ECO_VT=1 FDP_ECO_SETUP_MARGIN=5 \
-	  FDP_ECO_HOLD_MARGIN=6 CORNERS='slow fast typ' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
+	  FDP_ECO_HOLD_MARGIN=6 $(FDP_PORT_ECO_TYP) run
+	cp $(FDP_PORT_ECO2)/6_1_fill.sdc $(FDP_PORT_ECO2)/6_final.sdc
+	$(FDP_PORT_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
+$(FDP_PORT_FINAL): $(FDP_PORT_ROUND2) flow/scripts/eco_repair.tcl
+	test $(FDP_PORT_ECO2_SPEF)/parasitics/FF.spef -nt $(FDP_PORT_ROUND2) || \
+	  $(SIGNOFF) run signoff/fdp_port.toml -D stage=eco2 --only parasitics -j 2 --out $(FDP_PORT_ECO2_SPEF)
+	test -s $(FDP_PORT_ECO2_SPEF)/parasitics/SS.spef && test -s $(FDP_PORT_ECO2_SPEF)/parasitics/FF.spef && \
+	  test -s $(FDP_PORT_ECO2_SPEF)/parasitics/TT.spef
+	rm -rf $(FDP_PORT_ECO) && mkdir -p $(FDP_PORT_ECO)
+	$(FDP_PORT_ORFS) FLOW_VARIANT=eco $(FDP_PORT_ECO_ARGS) FDP_ECO_ODB=$(FDP_PORT_ROUND2) \
+	  FDP_ECO_SPEF_DIR=$(FDP_PORT_ECO2_SPEF)/parasitics FDP_ECO_VT=1 FDP_ECO_SWAP_ONLY=1 FDP_ECO_SETUP_MARGIN=3 \
+	  FDP_ECO_HOLD_MARGIN=3 $(FDP_PORT_ECO_TYP) run
 	cp $(FDP_PORT_ECO)/6_1_fill.sdc $(FDP_PORT_ECO)/6_final.sdc
 	$(FDP_PORT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -192,8 +192,12 @@ if {[env_var_equals FDP_ECO_VT 1]} {
     incr left [llength [path_ends min $scene 0]]
   }
   incr left [sta::max_slew_violation_count]
-  if {$left == 0} {
-    utl::info FLW 976 "Nothing left for buffers or sizing, so no wire is routed again"
+  if {$left == 0 || [env_var_equals FDP_ECO_SWAP_ONLY 1]} {
+    if {$left == 0} {
+      utl::info FLW 976 "Nothing left for buffers or sizing, so no wire is routed again"
+    } else {
+      utl::info FLW 977 "Swaps only: $left misses left for the next round, and no wire is routed again"
+    }
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
