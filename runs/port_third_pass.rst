@@ -92,3 +92,28 @@ Cells placed                        70,129
 The partition views written from that database record a mean register
 latency of 257.9 ps at the slow corner, 205.6 at the typical and 178.3 at the
 fast (252.1, 200.9 and 174.4 in run port-h-eco2).
+
+4 Sign-off of the Final Database
+================================
+
+The whole `signoff run` on the third round's database (run port-i-signoff,
+`signoff run signoff/fdp_port.toml -j 8 --record`, 23 minutes) ended in
+SIGNOFF PASS, the partition's first.
+
+.. code-block:: text
+
+   SIGNOFF PASS fdp_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Hold is +3.26 ps at the fast corner, +9.72 ps at the typical and +14.69 ps at
+the slow, and setup +5.24 ps at the slow corner. Every other figure of
+section 3 is unchanged, as the round moved no wire. runs/signoff.csv holds
+the recorded figures.
+
+The points below were not checked or stay weak:
+
+- Hold at the fast corner is 3.26 ps, below the 4 to 6 ps that flat timing
+  reads inside a partition in the whole hierarchy, so flat timing may still
+  show hold misses inside the partitions. The 7 ps margin that would cover it
+  stopped the router (section 2).
+- The SRAM has a typical-only timing view, so every path through it is an
+  estimate.

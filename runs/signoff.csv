@@ -6,9 +6,9 @@ fdp_port,core_area_um2,21516.6
 fdp_port,die_area_um2,22222.3
 fdp_port,excepted_endpoints,8
 fdp_port,exceptions,5
-fdp_port,hold_slack_ns,-0.000577
+fdp_port,hold_slack_ns,0.003255
 fdp_port,period_ns,1
-fdp_port,power_mw,45.0964
+fdp_port,power_mw,45.0963
 fdp_port,setup_slack_ns,0.005244
 fdp_port,synth_cells,58080
 fdp_port,timed_endpoints,58428
