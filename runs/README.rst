@@ -123,6 +123,20 @@ h1-c         fdp_top  global route (5    -34.57  -391      +4.62    137,124  n/r
                       passes), trial                                                after global placement; at the
                                                                                     tree (Host Grant Loop and Gate
                                                                                     Enables)
+port-i       fdp_port GDS, whole         +5.24   0.0       +3.26    0        0      RTL of 8fc8f0b, three repair
+                      sign-off run                                                  rounds (the last swaps flavours
+                                                                                    only); SIGNOFF PASS; slack from
+                                                                                    sign-off
+top-s5a      fdp_top  clock tree, trial  -191.64 n/a       +4.95    n/a      n/r    RTL of 8fc8f0b, repeated trunk,
+                                                                                    enable repair after cloning,
+                                                                                    views of port-h-eco2
+top-s5b      fdp_top  global route       -589.45 n/a       -233.48  423      n/r    as top-s5a, grant loop control
+                                         (GRT)             (GRT)                    drawn to the centre; tree
+                                                                                    -33.37 / +4.88 ps, 3,302 hold
+                                                                                    buffers
+top-s5c      fdp_top  global route,      -1,001  n/a       -370.93  432      n/r    as top-s5b, trunk as an H-tree
+                      trial              (GRT)             (GRT)                    over the partitions with buffers
+                                                                                    in the channels; views of port-i
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.
@@ -160,6 +174,15 @@ flat-top-f        both     FLAT TIMING FAIL, 14 limits missed, 5 errors (Flat
                            Timing Across the Hierarchy, section 8)
 eco-trial-f       fdp_top  2,857 buffers against 1,500; -87.2 ps at placement (W
                            and R Channel Move Trial, section 6)
+func-top,         both     bench, coverage and mutants pass their bars for the first
+func-port                  time (Coverage and Surviving Mutants)
+func-top-2        fdp_top  bench, coverage and mutants pass on the bench with the new
+                           checks: 29 of 30 and 19 of 20 caught (same record)
+port-i-eco2-      fdp_port FAIL: hold -0.58 ps at FF on two paths, the rest passing or
+signoff                    failing only on stale pending rows (Partition Third Pass on
+                           the Rate RTL, section 3)
+port-i-signoff    fdp_port SIGNOFF PASS, 27 passed (Partition Third Pass on the
+                           Rate RTL, section 4)
 ================= ======== ========================================================
 
 2 Commands
@@ -200,4 +223,11 @@ top-f            make fdp_top-final FLOW_THREADS=8, then signoff run
 eco-trial-f      make -j2 fdp_top-eco-trial FLOW_THREADS=2
 h1-c             flow/scripts/top_groups.tcl in place of the stitching hook, four
                  threads, in a scratch build folder
+port-i           make fdp_port-abstract FLOW_THREADS=8 (commits 8c847c6 to
+                 4dbc227), then signoff run signoff/fdp_port.toml -j 8 --record
+top-s5a, top-s5b ORFS from synthesis with the flow of commits 8c847c6 and ff6ea40,
+                 the views of port-h-eco2, four threads to placement and global
+                 route and eight for the tree, in scratch build folders
+top-s5c          as top-s5b from its placement, with the trunk script of the
+                 trial (not committed), four threads
 ================ ==============================================================
