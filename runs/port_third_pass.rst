@@ -117,3 +117,25 @@ The points below were not checked or stay weak:
   stopped the router (section 2).
 - The SRAM has a typical-only timing view, so every path through it is an
   estimate.
+
+5 Own Checks
+============
+
+The project's checks were run on the partition alone (the top's final
+database of this pass does not exist yet):
+
+=============================== ===================================================
+Check                           Result
+=============================== ===================================================
+Scan shift, final netlist       SCAN SHIFT PASS: 4 chains return the pattern
+                                (lengths 3,498, 3,499, 3,499, 3,499; 13,995 flops)
+SLVT share, final database      SLVT SHARE PASS: 7.2% of 70,129 cells
+Floorplan and scan targets,     check_floorplan passed 11 checks; utilization
+placed database                 55.6% (57,725 cells, 9,155.0 um2 over 16,454.3 um2
+                                free), inside the check's band of 50 to 56% but
+                                above the specification's 53%
+=============================== ===================================================
+
+The utilization grew from 52.9% with the rate changes (`DESC_DEPTH` 4, the
+return staging and the read cap), and the outline was kept, since it is
+fixed at RTL freeze and the partition closes on it.
