@@ -41,8 +41,8 @@ after the freeze are listed in the same section, each with its reason.
 | Skew across the hierarchy | 100 ps | **491.5 ps** derated, 389.7 ps nominal, at SS; the eight branches spread by 208.0 ps, a partition's registers by 65.7 ps | flat-top-f |
 | Flat timing across the levels | met | setup **-1,227.7 ps** at SS, hold **-224.1 ps** at FF (second pass; not run on the third) | flat-top-f |
 | Port budgets: link, AXI4, register port | 400 ps, 400 ps, 5 ns | 400 ps + 20 ps neighbour clock mismatch, from the mean clock arrival; 5 ns; early checks pass on both levels | CI |
-| SLVT share | 28% of cells | 8.1% partition, 11.9% top (second pass's final databases) | port-h-eco2, top-f |
-| Partition utilization | 53% | 55.6% at global placement of the present RTL (own check's band 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
+| SLVT share | 28% of cells | 7.2% partition; 11.9% top (second pass) | port-i, top-f |
+| Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
 | Channels between partitions | 12 um | 10.37 um | outline in `flow/` |
 | Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top not measured | port-i |
 | Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs | port-i |
@@ -92,7 +92,10 @@ Open (rows in `signoff/pending`, details in the run records and the
   top's sign-off figures are of the frozen RTL (run top-f). Its slew, port
   skew, routing, LVS and DRC misses, gate-level simulation, power and IR
   drop are open with it.
-- Flat timing and the own checks have not run on the third pass.
+- Flat timing and the top's own checks have not run on the third pass; the
+  partition's scan shift, SLVT share and floorplan checks pass on it.
+- The partition's utilization is 55.6% at placement against the
+  specification's 53%.
 - `make signoff` from a clean checkout has run the partition's part only
   (1 h 42 min, run record Sign-off from a Clean Checkout); the flow has
   changed since.
