@@ -161,3 +161,7 @@ The points below were not checked:
   after global route already miss setup and hold by the trunk's spread.
 - No trial changed the width of the loop's stretch at the centre, which
   raised the overflow from 162 to 423.
+- The trunk and branch drivers are now fixed after their first
+  legalization (flow/scripts/top_cts_trunk.tcl), as in run top-s5c, because
+  tap 2's branch driver had moved 66 um in run top-s5b. No run has used this
+  with the repeated trunk yet.

@@ -144,6 +144,12 @@ foreach tap $taps index {0 1 2 3 4 5 6 7} {
 
 source flow/scripts/top_gate_clone.tcl
 
+# The trunk and branch drivers are fixed once legalized, since a later
+# legalization moved a branch driver 66 um from its tap (run top-s5b).
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk_|tap\d|regs\d)} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 # Top registers and clock gates by nearest tap
 # Each clone is placed among its own registers before it is put on a branch.
 # A group left on the branch of its original spread along the spine, and
