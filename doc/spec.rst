@@ -571,9 +571,10 @@ RTL change needs a reason from a report, a review or a failing test.
 
 The changes made after the freeze and their reasons are listed below. They
 were made after the first full pass of both levels (runs port-h-eco2 and
-top-f), which used the frozen RTL, and have not yet been taken through
-layout. The cell counts and the utilization above are those of the frozen
-RTL.
+top-f), which used the frozen RTL. The partition was taken through layout
+with them and signs off (run port-i), at 58,080 cells and a utilization of
+55.6% at placement. The top's third pass with them has reached detailed
+route (run top-s5b).
 
 =============================== ============================================
 Change                          Reason
