@@ -165,3 +165,32 @@ The points below were not checked:
   legalization (flow/scripts/top_cts_trunk.tcl), as in run top-s5c, because
   tap 2's branch driver had moved 66 um in run top-s5b. No run has used this
   with the repeated trunk yet.
+
+8 Detailed Route of Run top-s5b
+===============================
+
+Run top-s5b went on through the detailed router with sixteen iterations and
+eight threads. The first attempt was stopped by the out-of-memory killer in
+its second iteration (19.4 GB), while the partition's sign-off compiled its
+gate-level benches beside it, and the stage was run again from its start.
+The violations fell as below and ended at 416 (288 after four iterations in
+run top-f, on a global route with 162 overflow against 423 here).
+
+.. code-block:: text
+
+   iteration   0      1      2      3      4      5      6      7
+   violations  52,835 10,282 8,533  2,613  1,881  1,705  1,504  1,402
+   iteration   8      9      10     11     12     13     14     15
+   violations  1,225  1,132  1,020  588    574    550    416    416
+
+   Viol/Layer   M2   M3   M4   M5   M6   cuts
+   Short        38   20   29    7    2   3
+   eolKeepOut   39   17   93   24    6   0
+   EOL           9    5   16    6    1   0
+   Spacing       9   20   11    4    1   0
+   CutSpcTbl     0    0    0    0    0  46
+
+The wire is 1,668,863 um, 10% less than global route's estimate, with
+970,744 vias. Each iteration after the fourth took 3 to 5 minutes, and the
+last two made no progress. The remaining violations lie where global route
+overflowed.
