@@ -130,8 +130,8 @@ port-i       fdp_port GDS, whole         +5.24   0.0       +3.26    0        0  
 top-s5a      fdp_top  clock tree, trial  -191.64 n/a       +4.95    n/a      n/r    RTL of 8fc8f0b, repeated trunk,
                                                                                     enable repair after cloning,
                                                                                     views of port-h-eco2
-top-s5b      fdp_top  global route       -589.45 n/a       -233.48  423      n/r    as top-s5a, grant loop control
-                                         (GRT)             (GRT)                    drawn to the centre; tree
+top-s5b      fdp_top  detailed route     -589.45 n/a       -233.48  423      371    as top-s5a, grant loop control
+                      (16 iterations)    (GRT)             (GRT)                    drawn to the centre; tree
                                                                                     -33.37 / +4.88 ps, 3,302 hold
                                                                                     buffers
 top-s5c      fdp_top  global route,      -1,001  n/a       -370.93  432      n/r    as top-s5b, trunk as an H-tree

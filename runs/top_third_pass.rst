@@ -173,7 +173,7 @@ Run top-s5b went on through the detailed router with sixteen iterations and
 eight threads. The first attempt was stopped by the out-of-memory killer in
 its second iteration (19.4 GB), while the partition's sign-off compiled its
 gate-level benches beside it, and the stage was run again from its start.
-The violations fell as below and ended at 416 (288 after four iterations in
+The violations fell as below and ended at 371 (288 after four iterations in
 run top-f, on a global route with 162 overflow against 423 here).
 
 .. code-block:: text
@@ -181,16 +181,16 @@ run top-f, on a global route with 162 overflow against 423 here).
    iteration   0      1      2      3      4      5      6      7
    violations  52,835 10,282 8,533  2,613  1,881  1,705  1,504  1,402
    iteration   8      9      10     11     12     13     14     15
-   violations  1,225  1,132  1,020  588    574    550    416    416
+   violations  1,225  1,132  1,020  588    574    550    416    371
 
-   Viol/Layer   M2   M3   M4   M5   M6   cuts
-   Short        38   20   29    7    2   3
-   eolKeepOut   39   17   93   24    6   0
-   EOL           9    5   16    6    1   0
-   Spacing       9   20   11    4    1   0
-   CutSpcTbl     0    0    0    0    0  46
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6     V6
+   CutSpcTbl            0      0      0      0     19      0      8      0      0      2
+   EOL                  0     16      0      9      0      8      0      2      1      0
+   Metal Spacing        2     13      0     26      0      3      0      2      1      0
+   Recheck              0      2      0      3      0      0      0      0      0      0
+   Short                0     38      2     16      0     26      0      4      2      0
+   eolKeepOut           0     57      0     27      0     64      0     12      6      0
 
-The wire is 1,668,863 um, 10% less than global route's estimate, with
-970,744 vias. Each iteration after the fourth took 3 to 5 minutes, and the
-last two made no progress. The remaining violations lie where global route
-overflowed.
+The wire is 1,668,902 um, 12% less than global route's estimate, with
+about 970,000 vias. Each iteration after the fourth took 3 to 12 minutes.
+Where the violations lie was not read.
