@@ -18,8 +18,9 @@ frozen RTL and the second pass's flow (commit `4ad48e0`) and fails setup by
 balance in routing, and the slew, skew, routing, LVS and DRC checks below.
 The top's third pass on the present RTL (run top-s5b, flow of commit
 `5b8e2cf`) closes the grant loop at the clock tree (-33.4 ps) but not after
-global route, where the trunk again spread its taps over 164 ps (run record
-Top Trunk Repeaters and Grant Loop Control).
+global route, where the trunk again spread its taps over 164 ps, and its
+detailed route ends with 371 violations (run record Top Trunk Repeaters and
+Grant Loop Control).
 
 The partition's figures below come from run port-i, the top's from run
 top-f unless a row names another run. Each figure names its run
