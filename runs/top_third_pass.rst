@@ -194,3 +194,43 @@ run top-f, on a global route with 162 overflow against 423 here).
 The wire is 1,668,902 um, 12% less than global route's estimate, with
 about 970,000 vias. Each iteration after the fourth took 3 to 12 minutes.
 Where the violations lie was not read.
+
+9 Sign-off of Run top-s5b
+=========================
+
+The final database of run top-s5b, with its GDS merged again with the final
+partition GDS of run port-i, was moved into the flow's folder and read by
+`signoff run signoff/fdp_top.toml --only slack,clocks,electrical,routing,lvs
+-j 8` (run top-s5b-signoff, its own output folder). The whole run, with DRC,
+gate-level simulation, power and IR drop, was not started for want of time
+in this stop. The top was placed and its tree built on the partition views of
+run port-h-eco2, whose mean register latency is 6 ps below that of port-i,
+while sign-off reads the views of port-i. The results are below.
+
+============ ================================================================
+Check        Result
+============ ================================================================
+slack        setup -680.2 ps at SS (3,968 of 26,969 endpoints, queue 7's
+             `head_valid` to the east payload register), -443.9 ps at TT,
+             -339.0 ps at FF; hold -234.1 ps at FF (2,360 endpoints, east
+             half to west half scan paths in the write gather), output hold
+             -46.8 ps at FF on 189 outputs
+electrical   3,401 slew misses at SS, worst 1.154 ns (4.6 ns in run top-f),
+             85 capacitance misses
+clocks       port registers up to 118.2 ps from the mean at SS (162 of 727
+             over 50 ps; 142.5 ps and 525 in run top-f), clock pin slew
+             203.6 ps at TT on 17 of 11,719 pins
+routing      26 of 29 items fail, on the router's 371 violations
+lvs          42 shorts (24 in run top-f)
+============ ================================================================
+
+All 366 violations that sign-off lists lie between x = 408 and 428 um in
+the spine, 363 of them between 410 and 425 um: around the column into which
+the grant loop's control was drawn (within 4.2 um of x = 420.3 um, section
+4). The loop needs a wider stretch of the spine.
+
+The setup and hold misses are the trunk's spread of section 5: the grant
+loop meets at the tree and misses once its launch and capture branches
+differ by up to 200 ps, and the cross-half scan paths miss hold by about the
+same amount. The slew misses are no longer on the clock-gate clones' test
+enables.
