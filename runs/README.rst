@@ -183,6 +183,9 @@ signoff                    failing only on stale pending rows (Partition Third P
                            the Rate RTL, section 3)
 port-i-signoff    fdp_port SIGNOFF PASS, 27 passed (Partition Third Pass on the
                            Rate RTL, section 4)
+top-s5b-signoff   fdp_top  slack, clocks, electrical, routing and LVS only: all open;
+                           setup -680.2 ps, hold -234.1 ps, 42 shorts (Top Trunk
+                           Repeaters and Grant Loop Control, section 9)
 ================= ======== ========================================================
 
 2 Commands
@@ -230,4 +233,8 @@ top-s5a, top-s5b ORFS from synthesis with the flow of commits 8c847c6 and ff6ea4
                  route and eight for the tree, in scratch build folders
 top-s5c          as top-s5b from its placement, with the trunk script of the
                  trial (not committed), four threads
+top-s5b-signoff  the final database and GDS of top-s5b copied into
+                 build/flow/fdp_top, then signoff run signoff/fdp_top.toml --only
+                 slack,clocks,electrical,routing,lvs -j 8 --out
+                 build/signoff/fdp_top.s5b
 ================ ==============================================================

@@ -7,23 +7,23 @@ adapter, implemented in ASAP7 at 1.0 GHz. Eight hardened port partitions
 return and write-gather buses, the AXI4 manager and the register port. The
 link MACs sit to the south and the PCIe controller to the north.
 
-![fdp_top routed, run top-f](doc/images/fdp_top_routed.png)
+![fdp_top routed, run top-s5b](doc/images/fdp_top_routed_s5b.png)
 
 The design is **not signed off**. The partition `fdp_port` is: its whole
 `signoff run` on the RTL of commit `8fc8f0b` ends in **SIGNOFF PASS** (run
 port-i-signoff, flow of commit `4dbc227`, recorded in runs/signoff.csv). The
-top `fdp_top` is not. Its last whole `signoff run` (top-f-signoff) is of the
-frozen RTL and the second pass's flow (commit `4ad48e0`) and fails setup by
-1.2 ns on its host grant loop, hold by 0.22 ns where its clock trunk lost
-balance in routing, and the slew, skew, routing, LVS and DRC checks below.
-The top's third pass on the present RTL (run top-s5b, flow of commit
-`5b8e2cf`) closes the grant loop at the clock tree (-33.4 ps) but not after
-global route, where the trunk again spread its taps over 164 ps, and its
-detailed route ends with 371 violations (run record Top Trunk Repeaters and
-Grant Loop Control).
+top `fdp_top` is not. Its third pass on the same RTL (run top-s5b, flow of
+commit `5b8e2cf`, pictured above) is routed to GDS with 371 router
+violations, all around the centre column of the spine, and was signed off in
+part (slack, clocks, electrical, routing, LVS; run top-s5b-signoff). The
+grant loop that failed by 1.2 ns in the second pass now meets at the clock
+tree, but the clock trunk spreads its taps over about 160 ps after routing,
+so setup misses by 680 ps and hold by 234 ps (run record Top Trunk Repeaters
+and Grant Loop Control). The top's last whole `signoff run` is that of the
+frozen RTL (top-f-signoff).
 
 The partition's figures below come from run port-i, the top's from run
-top-f unless a row names another run. Each figure names its run
+top-s5b unless a row names another run. Each figure names its run
 ([runs/](runs/README.rst)). The SRAM has a typical-only timing view, so every
 timing figure with an SRAM path is an estimate. The outline is that of
 Deauville-FDP Specification, section 7.1: a die of 840.672 x 280.26 um,
@@ -32,12 +32,12 @@ after the freeze are listed in the same section, each with its reason.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-1,228 ps** at sign-off (host grant loop, frozen RTL); third pass -33.37 ps at the tree and -589.45 ps on global-route estimates | port-i, top-f, top-s5b |
-| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-223.7 ps** (2,348 endpoints, trunk east half about 210 ps late after routing); third pass -233.48 ps on global-route estimates | port-i, top-f, top-s5b |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 162, 288 router violations, LVS 24 shorts, DRC 79 markers of 6 rules in the windows run; third pass overflow 423 | port-i, top-f, top-s5b |
-| Slew and capacitance | 320 ps | partition passes; top 4,198 slew and 93 capacitance misses at SS (clock-gate clones' SE pins, repaired after cloning in the third pass) | port-i, top-f |
-| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 194.4 ps at TT on 8 of 10,434 pins | port-i, top-f |
-| Port register skew | 50 ps | partition 31.7 ps; top 142.5 ps at SS (525 of 725 port registers over) | port-i, top-f |
+| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-680.2 ps** at sign-off (3,968 of 26,969 endpoints, grant loop across unbalanced trunk branches; -33.37 ps at the tree) | port-i, top-s5b |
+| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-234.1 ps** (2,360 endpoints, east-half to west-half scan paths) | port-i, top-s5b |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 423, 371 router violations, LVS 42 shorts, DRC not run (79 markers of 6 rules in run top-f) | port-i, top-s5b |
+| Slew and capacitance | 320 ps | partition passes; top 3,401 slew misses (worst 1.154 ns) and 85 capacitance misses at SS | port-i, top-s5b |
+| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 203.6 ps at TT on 17 of 11,719 pins | port-i, top-s5b |
+| Port register skew | 50 ps | partition 31.7 ps; top 118.2 ps at SS (162 of 727 port registers over) | port-i, top-s5b |
 | Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **1,011.8 ps** at SS, of which up to 618.0 ps is the top's trunk to an east partition pin | port-i, flat-top-f |
 | Skew across the hierarchy | 100 ps | **491.5 ps** derated, 389.7 ps nominal, at SS; the eight branches spread by 208.0 ps, a partition's registers by 65.7 ps | flat-top-f |
 | Flat timing across the levels | met | setup **-1,227.7 ps** at SS, hold **-224.1 ps** at FF (second pass; not run on the third) | flat-top-f |
@@ -89,10 +89,11 @@ Open (rows in `signoff/pending`, details in the run records and the
   ps), and an H-tree over the partitions with its buffers in the channels
   was worse (run top-s5c, same record). The trunk needs routes of its own
   before the signal nets.
-- The top on the present RTL has not been routed to GDS and signed off; the
-  top's sign-off figures are of the frozen RTL (run top-f). Its slew, port
-  skew, routing, LVS and DRC misses, gate-level simulation, power and IR
-  drop are open with it.
+- The top on the present RTL is routed (run top-s5b) but misses setup, hold,
+  port skew, clock slew, slew and capacitance, routing and LVS; its DRC,
+  gate-level simulation, power and IR drop were not run. Every router
+  violation lies around the centre column into which the grant loop's
+  control was drawn, which needs a wider stretch.
 - Flat timing and the top's own checks have not run on the third pass; the
   partition's scan shift, SLVT share and floorplan checks pass on it.
 - The partition's utilization is 55.6% at placement against the
