@@ -51,7 +51,7 @@ after the freeze are listed in the same section, each with its reason.
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
 | Slowest port and direction | 3.2 GB/s | **3.262 GB/s** over 20 us (3.26 to 3.34 at seeds 1 to 8); 1.95 GB/s on the frozen RTL | bench `test=workload`, RTL `8fc8f0b` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition 100% and 100%, mutants 100% and 95%; top bench catches 29 of 30 and 19 of 20 | port-i-signoff, func-top-2 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition: lines and branches 100%, mutants 100% and 95%; top: the bench catches 29 of 30 and 19 of 20 | port-i-signoff, func-top-2 |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
 | Cells | about 191,000 (estimate) | 498,000 at synthesis: 8 x 58,080 + 33,734 in the top | port-i, top-s5a |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
