@@ -13,8 +13,14 @@
 # wires as it is; such a net's guides from the trunk's route are kept, or
 # written again where global route took them away, so that the detailed
 # router keeps to them.
+# FDP_GRT_INPUT names another input database and its SDC, for a global route
+# from scratch on a later database (such as the repaired one).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_2_trunk.odb 4_cts.sdc
+if {[info exists ::env(FDP_GRT_INPUT)] && $::env(FDP_GRT_INPUT) ne ""} {
+  load_design {*}$::env(FDP_GRT_INPUT)
+} else {
+  load_design 4_2_trunk.odb 4_cts.sdc
+}
 source_step_tcl PRE GLOBAL_ROUTE
 
 set routed_guides {}

@@ -12,6 +12,9 @@ set ::die_y1 [expr {[$die yMax] / double($dbu)}]
 source flow/scripts/pin_util.tcl
 source flow/scripts/top_plan.tcl
 
+# The channels' extra M5 straps come first, so that the pins avoid them too
+source flow/scripts/top_channel_straps.tcl
+
 # Placed after the grid, so that the M5 slots can avoid its straps
 set straps [strap_columns M5]
 
