@@ -46,8 +46,7 @@ TOP_CTS_INPUTS        = flow/scripts/set_rc.tcl flow/scripts/top_cts_trunk.tcl f
                         flow/scripts/top_cts_post.tcl flow/scripts/cts_repair.tcl
 FLOW_ROUTE_INPUTS     = flow/scripts/cts_layers.tcl flow/scripts/top_route_prep.tcl \
                         flow/scripts/global_route_congested.tcl
-TOP_ROUTE_INPUTS      = $(FLOW_ROUTE_INPUTS) flow/scripts/top_trunk_route.tcl flow/scripts/top_global_route.tcl \
-                        flow/scripts/top_grt_repair.tcl
+TOP_ROUTE_INPUTS      = $(FLOW_ROUTE_INPUTS) flow/scripts/top_trunk_route.tcl flow/scripts/top_global_route.tcl
 flow_stale = sum=$$(cat $(2) | md5sum | cut -c1-32); \
              if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" != "$$sum" ]; then rm -f $(3); fi; \
              mkdir -p $(dir $(1)) && echo $$sum > $(1).inputs
@@ -292,9 +291,39 @@ fdp_top-final: fdp_top-route
 fdp_top-do-%:
 	$(FDP_TOP_ORFS) do-$*
 
+# Repair on the routed database (flow variant eco), against sign-off's own
+# extraction of the base's final database, one corner a session: slew and
+# capacitance, setup and hold by eco_repair.tcl, as the partition's first
+# round. Only new, resized and moved cells are placed, and only their nets
+# and their neighbours' are routed again.
+.PHONY: fdp_top-eco
+FDP_TOP_ECO      = $(FDP_TOP_WORK)/results/asap7/fdp_top/eco
+FDP_TOP_ECO_SPEF = $(FDP_TOP_WORK)/signoff_base
+FDP_TOP_ECO_ODB  = $(FDP_TOP_ECO)/6_final.odb
+
+fdp_top-eco: fdp_top-final
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_TOP_ECO_ODB)
+
+$(FDP_TOP_ECO_ODB): $(FDP_TOP_FINAL) flow/scripts/eco_repair.tcl
+	test $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_TOP_FINAL) || \
+	  $(SIGNOFF) run signoff/fdp_top.toml -D work=$(FDP_TOP_WORK) -D stage=base --only parasitics -j 2 \
+	    --out $(FDP_TOP_ECO_SPEF)
+	test -s $(FDP_TOP_ECO_SPEF)/parasitics/SS.spef && test -s $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef
+	rm -rf $(FDP_TOP_ECO) && mkdir -p $(FDP_TOP_ECO)
+	$(FDP_TOP_ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=flow/scripts/eco_repair.tcl \
+	  FDP_ECO_CLOCK_SLEW=60 FDP_ECO_ODB=$(FDP_TOP_FINAL) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
+	  FDP_ECO_VT=0 FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 run
+	cp $(FDP_TOP_ECO)/6_1_fill.sdc $(FDP_TOP_ECO)/6_final.sdc
+	$(FDP_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # The clock trunk is routed alone first (top_trunk_route.tcl), then every
 # other net globally with the overflow kept (top_global_route.tcl), and the
-# repair on global-route parasitics follows (top_grt_repair.tcl).
+# detailed router takes that global route as it is. Timing is repaired on
+# the routed database (fdp_top-eco). A repair on global-route parasitics with
+# incremental reroutes put its new nets on M2 in the spine, and the detailed
+# route of that database did not converge (run top-s6a route); the same
+# global route without the repair routed (run top-s8a, Top Fourth Pass
+# Routed).
 # Each step writes its database only at its end, so a step that was stopped
 # is run again and the ones before it are kept.
 fdp_top-grt-congested:
@@ -302,7 +331,8 @@ fdp_top-grt-congested:
 	  $(FDP_TOP_ORFS) RUN_LOG_NAME_STEM=4_2_trunk RUN_SCRIPT=flow/scripts/top_trunk_route.tcl run
 	test -e $(FDP_TOP_RESULTS)/5_1_1_groute.odb || \
 	  $(FDP_TOP_ORFS) RUN_LOG_NAME_STEM=5_1_1_groute RUN_SCRIPT=flow/scripts/top_global_route.tcl run
-	$(FDP_TOP_ORFS) RUN_LOG_NAME_STEM=5_1_grt RUN_SCRIPT=flow/scripts/top_grt_repair.tcl run
+	cp $(FDP_TOP_RESULTS)/5_1_1_groute.sdc $(FDP_TOP_RESULTS)/5_1_grt.sdc
+	cp $(FDP_TOP_RESULTS)/5_1_1_groute.odb $(FDP_TOP_RESULTS)/5_1_grt.odb
 
 fdp_top-grt-repaired:
 	$(FDP_TOP_ORFS) do-5_1_grt

@@ -8,8 +8,8 @@
 # repairs skipped. This stage routes once, keeps the overflow and writes the
 # stage's results for the detailed router.
 # It is global_route_congested.tcl on the database of the trunk's own route
-# (top_trunk_route.tcl, 4_2_trunk.odb); the repair after it is a stage of
-# its own (top_grt_repair.tcl). Global route leaves a net that has
+# (top_trunk_route.tcl, 4_2_trunk.odb); the detailed router takes its result
+# as it is, and timing is repaired on the routed database. Global route leaves a net that has
 # wires as it is; such a net's guides from the trunk's route are kept, or
 # written again where global route took them away, so that the detailed
 # router keeps to them.
