@@ -239,8 +239,10 @@ FDP_TOP_SYNTH   = $(FDP_TOP_RESULTS)/1_synth.odb
 FDP_TOP_PLACED  = $(FDP_TOP_RESULTS)/3_place.odb
 FDP_TOP_CTS     = $(FDP_TOP_RESULTS)/4_cts.odb
 FDP_TOP_ROUTED  = $(FDP_TOP_RESULTS)/5_route.odb
-FDP_TOP_FINAL   = $(FDP_TOP_RESULTS)/6_final.odb
-FDP_TOP_GDS     = $(FDP_TOP_RESULTS)/6_final.gds
+FDP_TOP_BASE    = $(FDP_TOP_RESULTS)/6_final.odb
+FDP_TOP_ECO     = $(FDP_TOP_WORK)/results/asap7/fdp_top/eco
+FDP_TOP_FINAL   = $(FDP_TOP_ECO)/6_final.odb
+FDP_TOP_GDS     = $(FDP_TOP_ECO)/6_final.gds
 
 # The top runs every stage at eight threads (its runs repeat exactly only at
 # a fixed count); the partition at FLOW_THREADS.
@@ -287,6 +289,7 @@ fdp_top-route: fdp_top-grt
 
 fdp_top-final: fdp_top-route
 	$(FDP_TOP_ORFS) finish
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_TOP_FINAL)
 
 fdp_top-do-%:
 	$(FDP_TOP_ORFS) do-$*
@@ -295,23 +298,18 @@ fdp_top-do-%:
 # extraction of the base's final database, one corner a session: slew and
 # capacitance, setup and hold by eco_repair.tcl, as the partition's first
 # round. Only new, resized and moved cells are placed, and only their nets
-# and their neighbours' are routed again.
-.PHONY: fdp_top-eco
-FDP_TOP_ECO      = $(FDP_TOP_WORK)/results/asap7/fdp_top/eco
+# and their neighbours' are routed again. Its result is the top's final
+# database and GDS.
 FDP_TOP_ECO_SPEF = $(FDP_TOP_WORK)/signoff_base
-FDP_TOP_ECO_ODB  = $(FDP_TOP_ECO)/6_final.odb
 
-fdp_top-eco: fdp_top-final
-	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_TOP_ECO_ODB)
-
-$(FDP_TOP_ECO_ODB): $(FDP_TOP_FINAL) flow/scripts/eco_repair.tcl
-	test $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_TOP_FINAL) || \
+$(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/eco_repair.tcl
+	test $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_TOP_BASE) || \
 	  $(SIGNOFF) run signoff/fdp_top.toml -D work=$(FDP_TOP_WORK) -D stage=base --only parasitics -j 2 \
 	    --out $(FDP_TOP_ECO_SPEF)
 	test -s $(FDP_TOP_ECO_SPEF)/parasitics/SS.spef && test -s $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef
 	rm -rf $(FDP_TOP_ECO) && mkdir -p $(FDP_TOP_ECO)
 	$(FDP_TOP_ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=flow/scripts/eco_repair.tcl \
-	  FDP_ECO_CLOCK_SLEW=60 FDP_ECO_ODB=$(FDP_TOP_FINAL) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
+	  FDP_ECO_CLOCK_SLEW=60 FDP_ECO_ODB=$(FDP_TOP_BASE) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
 	  FDP_ECO_VT=0 FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 run
 	cp $(FDP_TOP_ECO)/6_1_fill.sdc $(FDP_TOP_ECO)/6_final.sdc
 	$(FDP_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -319,11 +317,11 @@ $(FDP_TOP_ECO_ODB): $(FDP_TOP_FINAL) flow/scripts/eco_repair.tcl
 # The clock trunk is routed alone first (top_trunk_route.tcl), then every
 # other net globally with the overflow kept (top_global_route.tcl), and the
 # detailed router takes that global route as it is. Timing is repaired on
-# the routed database (fdp_top-eco). A repair on global-route parasitics with
-# incremental reroutes put its new nets on M2 in the spine, and the detailed
-# route of that database did not converge (run top-s6a route); the same
-# global route without the repair routed (run top-s8a, Top Fourth Pass
-# Routed).
+# the routed database (the eco variant, above). A repair on global-route
+# parasitics with incremental reroutes put its new nets on M2 in the spine,
+# and the detailed route of that database did not converge (run top-s6a
+# route); the same global route without the repair routed (run top-s8a, Top
+# Fourth Pass Routed).
 # Each step writes its database only at its end, so a step that was stopped
 # is run again and the ones before it are kept.
 fdp_top-grt-congested:

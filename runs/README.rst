@@ -74,8 +74,9 @@ global route's total. Records: Partition Clock Tree and Detailed Route,
 Top Clock Trunk, Partition Sign-off, First Pass, Partition Pins on Tracks,
 Top Spine, Clock Gates and Second Pass, Host Grant Loop and Gate Enables,
 Partition RTL Comparison, Flat Timing Across the Hierarchy, Top Trunk
-Repeaters and Grant Loop Control, and Top Trunk Routed First and Wider Loop
-(runs top-s6a to top-s6c). TNS of top-s6a and top-s6b is in ps, the end
+Repeaters and Grant Loop Control, Top Trunk Routed First and Wider Loop
+(runs top-s6a to top-s6c), Top Fourth Pass in Detail and Detours, and Top
+Fourth Pass Routed (runs top-s8a to top-s8c). TNS of top-s6a and top-s6b is in ps, the end
 points' total. DRC counts
 the router's violations. Slack of port-h, port-h-eco, port-h-eco2 and top-f
 is sign-off's.
@@ -163,6 +164,17 @@ region                trial              (GRT)             (GRT)                
 top-s7-bus   fdp_top  global route,      -2,291  n/a       -31.35   2,664    n/r    as top-s7-crit, 3,796 nets over
                       trial              (GRT)             (GRT)                    100 um routed first with the spine
                                                                                     closed to them
+top-s8b      fdp_top  global route,      -780.82 n/a       -74.33   30       n/r    top-s6a's repaired database routed
+                      trial              (GRT)             (GRT)                    globally again from scratch, four
+                                                                                    threads (Top Fourth Pass Routed)
+top-s8a      fdp_top  GDS, whole         -740.7  -844,700  -219.9   48       0      top-s6a's global route without the
+                      sign-off run                                                  repair after it, routed in 1 h 48
+                                                                                    min (10 iterations); slack from
+                                                                                    sign-off
+top-s8c      fdp_top  global route       -1,112  n/a       -98.16   87       n/r    flow of commit 515630a from
+                                         (GRT)             (GRT)                    synthesis: channel straps at
+                                                                                    2.7 um, no repair after global
+                                                                                    route; in build/flow/fdp_top
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.
@@ -234,6 +246,16 @@ clean-1dd0195     both     make signoff from a clean clone: the partition's sign
                            step ended with exit 2 when the out-of-memory killer
                            stopped its first repair round; still running at the end
                            of the pass (Sign-off from a Clean Checkout, section 3)
+top-s8a-whole     fdp_top  SIGNOFF FAIL, 22 passed; routing, DRC and LVS fail only on
+                           their stale pending rows; slack, clocks (clock-pin slew
+                           only), electrical and IR open (Top Fourth Pass Routed,
+                           section 4)
+own-s8a           both     scan shift (4 and 3 chains), SLVT share (7.2% and 11.2%),
+                           four-state reset and the top's floorplan checker pass on
+                           port-i and top-s8a (Top Fourth Pass Routed, section 6)
+top-ir-s8a        fdp_top  TOP IR FAIL: 1.059% on VDD at the spine's lowest row over
+                           u_port3, VSS 0.851%; partition pins at most 0.129% (same
+                           record, section 6)
 ================= ======== ========================================================
 
 2 Commands
@@ -322,4 +344,20 @@ top-s7-bus       global route (region), or with a trial script that routes the
                  global route at two (bus); not committed
 clean-1dd0195    make signoff on a fresh clone of commit 1dd0195 with an empty
                  build folder
+top-s8b          flow/scripts/top_global_route.tcl through fdp_top-run with
+                 FDP_GRT_INPUT on a copy of top-s6a's 5_1_grt.odb, FDP_TOP_THREADS=4
+                 (commit 6b95c9d)
+top-s8a          top-s6a's 5_1_1_groute.odb copied as 5_1_grt.odb into build/s8a,
+                 then make -f flow/flow.mk fdp_top-do-5_2_route, fdp_top-do-5_3_fillcell,
+                 do-5_route, do-5_route.sdc, do-finish and do-gds with
+                 FDP_TOP_WORK=build/s8a (eight threads)
+top-s8a-whole    signoff run signoff/fdp_top.toml -D work=build/s8a -D stage=base -j 6
+                 --record --out build/signoff/fdp_top.s8a_whole (the stage variable
+                 came in after the run; base was its only layout)
+own-s8a          make -f scripts/checks.mk scan-shift slvt-share fourstate with
+                 CHECK_PORT_ODB on port-i's final database and CHECK_TOP_ODB on
+                 top-s8a's, and scripts/check_floorplan.py --level fdp_top on it
+top-ir-s8a       make -f scripts/checks.mk top-ir with TOP_IR_ODB and TOP_IR_POWER
+                 from build/signoff/fdp_top.s8a_whole (50 s, one thread)
+top-s8c          make fdp_top-grt (commit 515630a, eight threads)
 ================ ==============================================================

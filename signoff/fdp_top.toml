@@ -8,16 +8,18 @@ design  = "designs/fdp_top.json"
 
 # The partition's views: "placed" for a run on the placed or routed top,
 # "blackbox" for the early check of the synthesized netlist. The top's
-# build folder can be set for a run record of another build.
+# build folder can be set for a run record of another build, and the flow
+# variant ("base", or "eco" after the repair on the routed database).
 [vars]
 views = "placed"
 work  = "build/flow/fdp_top"
+stage = "eco"
 
 # Layout and netlists from the flow
 [files]
 synth = "$work/results/asap7/fdp_top/base/1_2_yosys.v"
-odb   = "$work/results/asap7/fdp_top/base/6_final.odb"
-gds   = "$work/results/asap7/fdp_top/base/6_final.gds"
+odb   = "$work/results/asap7/fdp_top/$stage/6_final.odb"
+gds   = "$work/results/asap7/fdp_top/$stage/6_final.gds"
 
 # Modes
 [[mode]]

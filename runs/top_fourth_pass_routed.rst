@@ -1,0 +1,159 @@
+==========================
+Top Fourth Pass Routed
+==========================
+
+1 Starting Point
+================
+
+The fourth pass's detailed route (run top-s6a route) was stopped after
+four iterations with 17,889 violations, most of them shorts on M2 (Top
+Fourth Pass in Detail and Detours, section 3). Its global route had less
+overflow than that of run top-s5b, which routed (48 against 423), and
+nearly the same demand on every layer. The one step between the two that
+run top-s5b did not have was the repair on global-route parasitics
+(flow/scripts/top_grt_repair.tcl of commit 0fab15f), which added 2,003
+buffers for slew, 105 for setup and 2,609 hold buffers and resized 1,399
+cells, each repair followed by detailed placement inside an incremental
+global route. This record reads what that repair did to the routes,
+routes the same global route without it, and signs the result off. All
+runs use the RTL of commit 8fc8f0b, the partition views of run port-i,
+eight threads and seed 17 unless a row says otherwise.
+
+2 The Repair's Incremental Routes
+=================================
+
+The guides of the three databases, summed per layer (scratch script over
+every signal net's guides, run on each database in a session of its own),
+show where the repair's reroutes put their wire:
+
+=========================== ============== ============== ==============
+Figure                      top-s6a global top-s6a after  top-s8b, global
+                            route          the repair     route again
+=========================== ============== ============== ==============
+M2 guides                   317,348 um     358,877 um     319,907 um
+M5 guides                   212,598 um     159,856 um     210,905 um
+M6 guides                   393,630 um     358,007 um     394,632 um
+M7 guides                   103,802 um     53,007 um      113,928 um
+Nets over 100 um longer     2,561          1,360          1,904
+than their half perimeter
+Overflow                    48             not reported   30
+Setup, slow corner          -743.68 ps     -252.68 ps     -780.82 ps
+Hold, fast corner           -163.68 ps     +1.84 ps       -74.33 ps
+=========================== ============== ============== ==============
+
+The incremental reroutes after each repair took 41,500 um more wire onto
+M2 and 139,000 um less on M5 to M7. In the spine the cut at x = 525 um
+crosses 931 M2 guides after the repair against 822 before it. The
+incremental route reports no overflow of its own, and run top-s6a route's
+first iteration then left 15,601 shorts on M2 against 4,121 in run
+top-s5b. The repair's timing came from routes that did not fit.
+
+Run top-s8b routed the repaired placement again from scratch (the stage's
+global route, flow/scripts/top_global_route.tcl with FDP_GRT_INPUT on
+run top-s6a's repaired database, four threads, 1 h 26 min). Its layers and
+overflow are those of a normal route again (30), but the repair's gain is
+gone with the reroutes: -780.82 ps of setup. It was not routed in detail.
+
+The repair on global-route parasitics was therefore dropped from the flow
+(commit 515630a). The detailed router takes the stage's global route as it
+is, and timing is repaired on the routed database against sign-off's
+extraction (section 5).
+
+3 Detailed Route of Run top-s8a
+===============================
+
+Run top-s8a is run top-s6a's global route (5_1_1_groute.odb: trunk routed
+first, overflow 48, no repair after it) given to the detailed router
+under the name of the stage's result (`make -f flow/flow.mk
+fdp_top-do-5_2_route FDP_TOP_WORK=build/s8a`, router settings unchanged
+since commit 0fab15f, eight threads). It routed clean in 1 h 48 min at a
+peak of 19.6 GB:
+
+========== ================ ================ ==============================
+Iteration  top-s5b          top-s6a route    top-s8a
+========== ================ ================ ==============================
+0          52,835           98,654           52,602 (34 min)
+1          10,282           29,261           3,772 (39 min)
+2          8,533            20,511           1,996 (16 min)
+3          2,613            17,889 at 90%    318 (6 min)
+4          not recorded     stopped          98
+5 to 8                                       80, 20, 8, 8
+9          not recorded                      0 (5 min)
+End        371 after 16                      0 after 10
+========== ================ ================ ==============================
+
+Its wire per layer is close to run top-s5b's (M2 277,529 um against
+279,867, M6 391,149 against 391,591, M7 98,154 against 74,654 um), with
+917,712 vias. Fill, the final report and the GDS merge followed through
+the flow's own steps (`fdp_top-do-5_3_fillcell`, `do-5_route`,
+`do-finish`, `do-gds`, 8 minutes). The layout picture
+doc/images/fdp_top_routed_s8a.png is of this database
+(`flow/scripts/save_image.tcl` with FDP_IMAGE_PIXELS = 900).
+
+.. image:: ../doc/images/fdp_top_routed_s8a.png
+
+4 Whole Sign-off of Run top-s8a
+===============================
+
+`signoff run signoff/fdp_top.toml -D work=build/s8a -j 6 --record --out
+build/signoff/fdp_top.s8a_whole` (signoff 1.6d, 109 minutes, commit
+515630a's configuration) ends in SIGNOFF FAIL with 22 checks passed.
+Routing, DRC and LVS fail only on their pending rows, which the run finds
+with nothing under them: the routed top has no router violation, the deck
+finds no marker in a judged rule on the 493 windows it ran, and the GDS's
+metal traces to the cells' pins with no short or open. The clock check's
+port-register skew passes too, so the trunk that was routed first holds
+through extraction. What stays open:
+
+=================== ================================================================
+Check               Figure (run top-s8a-whole)
+=================== ================================================================
+slack               setup -740.7 ps at SS (6,599 of 26,978 endpoints, u_port2's
+                    host_wd_data[174] to the write gather's gather_beat[208], through
+                    a BUFx3 into 96 fF and then 935 ps in an OR4x1); hold -219.9 ps
+                    at FF (1,598 endpoints, gather_beat[175] to west_beat[171]/SI: a
+                    scan path between the write gather's halves); output setup
+                    -138.4 ps on 4 scan outputs
+clocks              clock-pin slew 158.5 ps at TT on 4 of 11,719 pins
+                    (u_wr_gather.east_start_delay[0]); port registers pass
+electrical          3,400 slew and 127 capacitance misses at SS, worst 1.647 ns
+                    against 0.32 ns
+ir                  2.72% (VDD) and 3.31% (VSS) at u_port4's own node, where the
+                    analysis puts each partition's current at one point ('tool:'
+                    row; the own check top-ir stands in)
+=================== ================================================================
+
+Gate-level simulation, power (384.26 mW), equivalence, crossings, the
+bench, coverage and mutants pass as before. The run wrote its figures to
+runs/signoff.csv.
+
+6 Own Checks and IR Drop on Run top-s8a
+=======================================
+
+The own checks ran on port-i's final database and run top-s8a's (run
+own-s8a, the commands of runs/README.rst): scan shift returns the pattern
+through the partition's 4 chains (3,498 to 3,499 flops) and the top's 3
+(5,809, 5,810 and 83 flops); the SLVT share is 7.2% of 70,129 cells in the
+partition and 11.2% of 49,097 in the top, against 28%; the four-state run
+finds all 47 control outputs of the top known after reset; and the top's
+floorplan checker passes all 8 of its items on the routed database.
+
+The own IR check (run top-ir-s8a, on the whole sign-off run's database and
+workload power) fails:
+
+.. code-block:: text
+
+   VDD  7.415    1.059   (367.470, 239.490) M1  clkbuf_leaf_26_clknet_regs3
+   VSS  5.959    0.851   (424.008, 200.880) M1  clkbuf_leaf_23_clknet_regs4
+   TOP IR FAIL (VDD 1.059%, limit 1%); partition pins at most 0.129%
+
+Run top-s8a's grid is that of commit 0fab15f, without the channel straps
+of commit 6b95c9d. Its worst VDD drop is not at a channel mouth, as in run
+top-s5b, but in the spine's lowest row over u_port3, where a clock leaf
+buffer and repair buffers (place21094, place21129, place21137 and more)
+stand between x = 367 and 371 um. That row's VDD rail (y = 239.49 um) is
+the lowest one that the spine's M5 straps reach; the partition lies below
+it. The channel straps, 50 um away, do not help there, so the channel
+straps alone do not close the check. The next grid change has to feed the spine's lowest
+rows over the partitions, or the placement has to keep clusters of
+repair buffers out of them; neither is in this pass.

@@ -7,30 +7,28 @@ adapter, implemented in ASAP7 at 1.0 GHz. Eight hardened port partitions
 return and write-gather buses, the AXI4 manager and the register port. The
 link MACs sit to the south and the PCIe controller to the north.
 
-![fdp_top routed, run top-s5b](doc/images/fdp_top_routed_s5b.png)
+![fdp_top routed, run top-s8a](doc/images/fdp_top_routed_s8a.png)
 
 The design is **not signed off**. The partition `fdp_port` is: its whole
 `signoff run` on the RTL of commit `8fc8f0b` ends in **SIGNOFF PASS** (run
 port-i-signoff, flow of commit `4dbc227`, recorded in runs/signoff.csv). The
-top `fdp_top` is not. Its last routed layout (run top-s5b, flow of commit
-`5b8e2cf`, pictured above) has 371 router violations around the centre
-column of the spine, and its whole `signoff run` ends in SIGNOFF FAIL (run
-top-s5b-whole): setup misses by 680 ps and hold by 234 ps, because global
-route sent the clock trunk round its overflow and spread the taps over about
-160 ps. The fourth pass (flow of commit `0fab15f` and after) routes the trunk
-first and widens the grant loop's stretch: the taps stand within 0.5 ps
-after global route and overflow fell from 423 to 48, but its detailed route
-did not converge (17,889 violations in the fourth iteration against 2,613
-in run top-s5b, stopped). Global route reaches its low overflow by
-detouring about 2,600 nets through a spine that is full across the middle
-of the strip, while M6 over the partitions stays nearly unused (run record
-Top Fourth Pass in Detail and Detours). Three global-route settings that
-tried to move the long nets there were worse, so the buses' way onto that
-M6 has to come from placement and buffering; that is the next step for the
-top.
+top `fdp_top` is not. Its last routed layout (run top-s8a, pictured above)
+is the fourth pass's global route (clock trunk routed first, overflow 48)
+routed in detail without the repair that the flow used to make after global
+route; the detailed router ended with **0 violations** after ten
+iterations. Its whole `signoff run` (run top-s8a-whole) ends in SIGNOFF
+FAIL with 22 checks passed: routing, DRC and LVS now pass and fail only on
+their stale pending rows, and the port-register skew passes; setup misses
+by 741 ps, hold by 220 ps, and 3,400 pins miss the slew limit, because
+nothing was repaired after global route. The repair on the routed database
+(the flow's new eco variant) is the next step (run record Top Fourth Pass
+Routed). The repair after global route was dropped because its incremental
+reroutes had crowded M2 in the spine, which stopped the earlier detailed
+route of the same database (run top-s6a route).
 
-The partition's figures below come from run port-i, the top's from runs
-top-s5b and top-s5b-whole unless a row names another run. Each figure names its run
+The figures below come from the commit that last changed this README; the
+partition's come from run port-i, the top's from runs top-s8a and
+top-s8a-whole unless a row names another run. Each figure names its run
 ([runs/](runs/README.rst)). The SRAM has a typical-only timing view, so every
 timing figure with an SRAM path is an estimate. The outline is that of
 Deauville-FDP Specification, section 7.1: a die of 840.672 x 280.26 um,
@@ -39,21 +37,21 @@ after the freeze are listed in the same section, each with its reason.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-680.2 ps** at sign-off (3,968 of 26,969 endpoints, grant loop across unbalanced trunk branches); fourth pass -18.33 ps at the tree, -252.68 ps after global route and its repair (reset tree, before the synchronizer was moved) | port-i, top-s5b-whole, top-s6c, top-s6a |
-| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-234.1 ps** (2,360 endpoints, east-half to west-half scan paths) | port-i, top-s5b |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 423, 371 router violations, LVS 42 shorts, DRC 32 markers of 6 rules, all at the centre column; fourth pass: overflow 48, detailed route stopped at 17,889 violations in its fourth iteration | port-i, top-s5b-whole, top-s6a |
-| Slew and capacitance | 320 ps | partition passes; top 3,401 slew misses (worst 1.154 ns) and 85 capacitance misses at SS | port-i, top-s5b |
-| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 203.6 ps at TT on 17 of 11,719 pins | port-i, top-s5b |
-| Port register skew | 50 ps | partition 31.7 ps; top 118.2 ps at SS (162 of 727 port registers over) | port-i, top-s5b |
+| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-740.7 ps** at sign-off before its repair (6,599 of 26,978 endpoints, a partition output through a BUFx3 into 96 fF); the third pass read -680.2 ps | port-i, top-s8a-whole, top-s5b-whole |
+| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-219.9 ps** before its repair (1,598 endpoints, scan paths between the write gather's halves) | port-i, top-s8a-whole |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 48, **0 router violations**, DRC (493 of 2,465 windows) and LVS pass | port-i, top-s8a-whole |
+| Slew and capacitance | 320 ps | partition passes; top 3,400 slew misses (worst 1.647 ns) and 127 capacitance misses at SS before its repair | port-i, top-s8a-whole |
+| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 158.5 ps at TT on 4 of 11,719 pins | port-i, top-s8a-whole |
+| Port register skew | 50 ps | partition 31.7 ps; top passes (trunk routed first) | port-i, top-s8a-whole |
 | Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **994.9 ps** at SS, the routed trunk reaching the partition pins in 329 to 493 ps (top-s5b); the fourth pass's trunk reaches them at 264 ps, within 0.8 ps, on global-route estimates | port-i, flat-top-s5b, top-s6a |
 | Skew across the hierarchy | 100 ps | **547.9 ps** derated, 449.7 ps nominal, at SS; the eight branches spread by 163.6 ps, a partition's registers by 65.2 ps | flat-top-s5b |
 | Flat timing across the levels | met | setup **-715.9 ps** at SS, hold **-234.5 ps** at FF (third pass, top-s5b with port-i) | flat-top-s5b |
 | Port budgets: link, AXI4, register port | 400 ps, 400 ps, 5 ns | 400 ps + 20 ps neighbour clock mismatch, from the mean clock arrival; 5 ns; early checks pass on both levels | CI |
-| SLVT share | 28% of cells | 7.2% partition; 11.9% top (second pass) | port-i, top-f |
+| SLVT share | 28% of cells | 7.2% partition; 11.2% top | own-s8a |
 | Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
 | Channels between partitions | 12 um | 10.37 um | outline in `flow/` |
-| Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item); own check with the partitions' current on their pins **1.177%** VDD, **1.070%** VSS at a channel mouth, partition pins 0.129%, and 0.857% with the channels' M5 straps at 2.7 um (scratch grid) | port-i, top-s5b-whole, top-ir-s5b, top-ir-s5b-channels |
-| Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.04 mW | port-i, top-s5b-whole |
+| Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item); own check with the partitions' current on their pins **1.059%** VDD, 0.851% VSS, in the spine's lowest row over u_port3, partition pins 0.129%; the channels' M5 straps at 2.7 um (commit `6b95c9d`) are not in a routed top yet | port-i, top-s8a-whole, top-ir-s8a |
+| Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.26 mW | port-i, top-s8a-whole |
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
@@ -82,18 +80,18 @@ Closed at this stage:
   loop's control drawn to the centre after global placement, and the slew
   of the clock-gate clones' enables (run record Top Trunk Repeaters and
   Grant Loop Control).
-- The top's clock trunk through global route: routed alone before every
-  other net and kept, it leaves the taps within 0.5 ps and the partitions'
-  clock pins within 0.8 ps on global-route estimates (run top-s6a, run
-  record Top Trunk Routed First and Wider Loop). Detailed route and
-  extraction have not confirmed it yet.
+- The top's routing: run top-s8a routed the fourth pass's global route
+  with 0 violations, and its whole sign-off run passes routing, DRC and
+  LVS. The clock trunk, routed alone before every other net, holds
+  through extraction: the port-register skew check passes (run record Top
+  Fourth Pass Routed).
 - The top's gate-level simulation and power on the present RTL (run
-  top-s5b-whole).
-- The own checks on the third pass's final databases (run own-s5b): scan
-  shift through all 4 partition and 3 top chains, four-state reset, SLVT
-  share, the floorplan and scan targets, each seen to fail on bad inputs in
-  CI (13 floorplan cases, 25 check cases). Flat timing tells unannotated
-  drivers with a load from those without one.
+  top-s8a-whole).
+- The own checks on the final databases of port-i and top-s8a (run
+  own-s8a): scan shift through all 4 partition and 3 top chains, four-state
+  reset, SLVT share and the top's floorplan and scan targets, each seen to
+  fail on bad inputs in CI (13 floorplan cases, 25 check cases). Flat
+  timing tells unannotated drivers with a load from those without one.
 - An own static IR check of the top (`make top-ir`), which spreads each
   partition's current over its own supply pins, stands in for the sign-off
   command's analysis. It is seen to pass a case solved by hand and to fail
@@ -102,28 +100,26 @@ Closed at this stage:
 Open (rows in `signoff/pending`, details in the run records and the
 [design review](doc/design_review.rst)):
 
-- The top's fourth pass is not routed. Its detailed route (run top-s6a)
-  fell from 98,654 to 17,889 violations in four iterations, against 2,613
-  in run top-s5b, and was stopped. Its global route detours about 2,600
-  nets by more than 100 um inside a spine that is full across the middle
-  of the strip, while about 300 of some 3,400 M6 tracks over each partition
-  are used; the buses have to be moved onto that M6 first. Setup after global
-  route and its repair is -252.7 ps on the core reset's tree.
-- The last routed top (run top-s5b) misses setup, hold, port skew, clock
-  slew, slew and capacitance, routing, DRC, LVS and IR drop in its whole
-  sign-off run; gate-level simulation and power pass. Its router and DRC
-  faults all lie in the centre column that the wider stretch now relieves.
+- The top's timing: run top-s8a was routed without any repair after
+  global route, so its whole sign-off run misses setup (-740.7 ps), hold
+  (-219.9 ps, scan paths), output setup on 4 scan outputs, slew and
+  capacitance (3,400 and 127 pins) and clock-pin slew (4 pins). The
+  flow's repair on the routed database (eco variant, `make fdp_top-final`)
+  ran on it as run top-s8a-eco; see the run record for its state.
 - The top's IR drop reads 2.72% and 3.31% against its 1% share in
   sign-off, at the partitions' own nodes. The sign-off command's analysis
   puts each partition's whole current into one node at its centre (0.42 of
   0.55 A on one M6 strap), so the row is a 'tool:' item. The own check
-  that stands in reads 1.177% and 1.070% (run top-ir-s5b), at the spine's
-  lowest row over the channel mouth between u_port4 and u_port5, whose
-  rail is fed by one M5 strap. M5 straps at 2.7 um in the channels take it
-  to 0.857% on a scratch copy of the grid; the top's grid does not have
-  them yet.
-- Flat timing misses every limit on the third pass (run flat-top-s5b) and
-  has not run on the fourth, which has no routed database.
+  that stands in reads 1.059% on VDD on run top-s8a, in the spine's lowest
+  row over u_port3. The channels' M5 straps at 2.7 um (commit `6b95c9d`),
+  which cured the third pass's worst place on a scratch grid, are in the
+  flow but in no routed top yet, and they do not reach that row.
+- Flat timing on the fourth pass: see the run record (run flat-s8a); the
+  third pass missed every limit (run flat-top-s5b).
+- The canonical top build (run top-s8c, `build/flow/fdp_top`, flow of
+  commit `515630a` with the channel straps) has reached global route
+  (overflow 87, setup -1,112 ps before any repair); its detailed route and
+  repair are next.
 - The partition's utilization is 55.6% at placement against the
   specification's 53%.
 - `make signoff` from a clean checkout has not run to the end. The run of
