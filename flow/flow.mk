@@ -297,20 +297,22 @@ fdp_top-do-%:
 # Repair on the routed database (flow variant eco), against sign-off's own
 # extraction of the base's final database, one corner a session: slew and
 # capacitance, setup and hold by eco_repair.tcl, as the partition's first
-# round. Only new, resized and moved cells are placed, and only their nets
-# and their neighbours' are routed again. Its result is the top's final
-# database and GDS.
+# round, with its global route bounded (top_eco_repair.tcl). Only new,
+# resized and moved cells are placed, and only their nets and their
+# neighbours' are routed again. Its result is the top's final database and
+# GDS.
 FDP_TOP_ECO_SPEF = $(FDP_TOP_WORK)/signoff_base
 
-$(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/eco_repair.tcl
+$(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/eco_repair.tcl flow/scripts/top_eco_repair.tcl
 	test $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_TOP_BASE) || \
 	  $(SIGNOFF) run signoff/fdp_top.toml -D work=$(FDP_TOP_WORK) -D stage=base --only parasitics -j 2 \
 	    --out $(FDP_TOP_ECO_SPEF)
 	test -s $(FDP_TOP_ECO_SPEF)/parasitics/SS.spef && test -s $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef
 	rm -rf $(FDP_TOP_ECO) && mkdir -p $(FDP_TOP_ECO)
-	$(FDP_TOP_ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=flow/scripts/eco_repair.tcl \
+	$(FDP_TOP_ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=flow/scripts/top_eco_repair.tcl \
 	  FDP_ECO_CLOCK_SLEW=60 FDP_ECO_ODB=$(FDP_TOP_BASE) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
-	  FDP_ECO_VT=0 FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 run
+	  FDP_ECO_VT=0 FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 \
+	  FDP_ECO_GRT_ARGS='-congestion_iterations 10 -verbose' run
 	cp $(FDP_TOP_ECO)/6_1_fill.sdc $(FDP_TOP_ECO)/6_final.sdc
 	$(FDP_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
