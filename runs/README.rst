@@ -256,6 +256,16 @@ own-s8a           both     scan shift (4 and 3 chains), SLVT share (7.2% and 11.
 top-ir-s8a        fdp_top  TOP IR FAIL: 1.059% on VDD at the spine's lowest row over
                            u_port3, VSS 0.851%; partition pins at most 0.129% (same
                            record, section 6)
+flat-s8a          both     func mode at SS and FF: setup -894.1 and -433.6 ps, hold
+                           -192.3 and -220.0 ps, insertion 822.3 ps, derated skew
+                           393.7 ps, branches within 11.7 ps; the other sessions
+                           were still running when recorded (Top Fourth Pass
+                           Routed, section 7)
+top-s8a-eco       fdp_top  repair on the routed database: setup -318.70 ps, hold
+                           -15.91 ps before its reroute; global route with the
+                           default passes stopped after about 2 h 30 min; again
+                           with 10 passes (flow variant ecob), overflow 1,188, then
+                           detailed route (same record, section 5)
 ================= ======== ========================================================
 
 2 Commands
@@ -360,4 +370,12 @@ own-s8a          make -f scripts/checks.mk scan-shift slvt-share fourstate with
 top-ir-s8a       make -f scripts/checks.mk top-ir with TOP_IR_ODB and TOP_IR_POWER
                  from build/signoff/fdp_top.s8a_whole (50 s, one thread)
 top-s8c          make fdp_top-grt (commit 515630a, eight threads)
+flat-s8a         python3 scripts/flat_timing.py --port-dir build/signoff/fdp_port
+                 --top-dir build/signoff/fdp_top.s8a_whole --jobs 1 --build
+                 build/flat_s8a (commit d4db244)
+top-s8a-eco      make -f flow/flow.mk build/s8a/results/asap7/fdp_top/eco/6_final.odb
+                 FDP_TOP_WORK=build/s8a (commit d4db244), stopped in its global
+                 route; then the same stage through fdp_top-run with
+                 FLOW_VARIANT=ecob, RUN_SCRIPT=flow/scripts/top_eco_repair.tcl and
+                 the rule's variables (commit 10bb688)
 ================ ==============================================================

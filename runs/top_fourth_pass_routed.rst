@@ -127,6 +127,44 @@ Gate-level simulation, power (384.26 mW), equivalence, crossings, the
 bench, coverage and mutants pass as before. The run wrote its figures to
 runs/signoff.csv.
 
+5 Repair on the Routed Database (Run top-s8a-eco)
+=================================================
+
+The top's final stage is now the partition's first repair round on the
+routed database (flow/scripts/eco_repair.tcl, flow variant eco of
+flow/flow.mk): sign-off's own extraction of the base database
+(`signoff run --only parasitics`, 8 minutes), each corner's SPEF read with
+`read_spef -corner`, repair_design, repair_timing for setup at no margin
+and for hold at 3 ps, legalization of the new, resized and moved cells
+only, then global and detailed route of their nets and their neighbours'.
+On run top-s8a (eight threads, commit 10bb688's stage, in flow variant
+ecob of build/s8a):
+
+.. code-block:: text
+
+   before    setup -740.70 ps (TNS -844.8 ns), hold -219.87 ps at fast, -191.94 ps at slow, slew misses 3411
+   design    2,134 slew and 7 capacitance misses found; 995 buffers in 1,710 nets, 591 cells resized
+   setup     5,369 endpoints; 1,519 cells resized (1,025 of them to another flavour), 29 cloned, 132 pin swaps, no buffer
+   hold      2,020 endpoints; 95 hold buffers
+   repaired  setup -318.70 ps (TNS -224.5 ns), hold -15.91 ps at fast, 13.52 ps at slow, slew misses 1058
+   routing   4,729 cells new, resized or moved; 35,169 nets routed again
+
+Three weaknesses of the round show in its log. The repairs ran with the
+SPEF's parasitics on the nets it covers and none on the new ones
+(EST-0027: "no estimated parasitics. Using wire load models"), so the
+figures after the repair are optimistic for every net that it made. The
+setup repair's buffer moves all failed (RSZ-0075, more than 1,000 times),
+so setup was repaired by sizing, flavour swaps and cloning alone. And the
+hold repair stopped at -15.91 ps with 95 buffers (RSZ-0064).
+
+The round's global route of the 35,169 nets first ran with the router's
+default congestion passes (run top-s8a-eco, flow variant eco). It printed
+nothing for about 2 h 30 min and was stopped; a stack sample showed it in the
+maze router's overflow passes. The stage now bounds that route to 10
+passes and reports them (flow/scripts/top_eco_repair.tcl around
+eco_repair.tcl, commit 10bb688). Bounded, it took 17 min 38 s and left
+overflow 1,188 (M4 433, M6 378, M2 361) for the detailed router.
+
 6 Own Checks and IR Drop on Run top-s8a
 =======================================
 
@@ -157,3 +195,36 @@ it. The channel straps, 50 um away, do not help there, so the channel
 straps alone do not close the check. The next grid change has to feed the spine's lowest
 rows over the partitions, or the placement has to keep clusters of
 repair buffers out of them; neither is in this pass.
+
+7 Flat Timing on Run top-s8a
+============================
+
+`python3 scripts/flat_timing.py --port-dir build/signoff/fdp_port
+--top-dir build/signoff/fdp_top.s8a_whole --jobs 1 --build build/flat_s8a`
+times port-i's netlist and SPEF in each of the eight instances under run
+top-s8a's (run flat-s8a). Its first attempt at two sessions side by side
+was stopped after 14 minutes, when it and the top's repair round held 36
+of the machine's 47 GB; the run again at one session a time takes about
+25 minutes a session. The functional mode's slow and fast sessions read:
+
+================================ ================== ============ ==================
+Figure (func mode)               Slow corner        Fast corner  top-s5b, slow
+================================ ================== ============ ==================
+Setup slack                      -894.1 ps          -433.6 ps    -715.9 ps
+Hold slack                       -192.3 ps          -220.0 ps    -234.5 ps (FF)
+Hold across the levels           -21.2 ps           -73.5 ps
+Insertion, max                   822.3 ps                        994.9 ps
+Trunk to the partitions' pins    301.0 to 312.6 ps               329.3 to 492.6 ps
+Branch spread                    11.7 ps                         163.6 ps
+Nominal skew                     305.6 ps                        449.7 ps
+Derated skew                     393.7 ps                        547.9 ps
+Unannotated drivers with a load  0
+================================ ================== ============ ==================
+
+The worst setup path at both corners runs from u_rsp_bus.west_beat[246]
+to u_port0's u_host_if.rsp_data[244]. The routed trunk now reaches the
+eight partitions within 11.6 ps, against
+163.6 ps in the third pass. Setup across the levels is worse than the
+top's own (-740.7 ps), because the worst path ends inside u_port0, past
+the partition view's pin. The other sessions and the verdict are in run
+flat-s8a's log when it ends; they were not read for this record.

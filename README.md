@@ -43,9 +43,9 @@ after the freeze are listed in the same section, each with its reason.
 | Slew and capacitance | 320 ps | partition passes; top 3,400 slew misses (worst 1.647 ns) and 127 capacitance misses at SS before its repair | port-i, top-s8a-whole |
 | Clock pin slew | 60 ps | partition 53.1 ps at TT; top 158.5 ps at TT on 4 of 11,719 pins | port-i, top-s8a-whole |
 | Port register skew | 50 ps | partition 31.7 ps; top passes (trunk routed first) | port-i, top-s8a-whole |
-| Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **994.9 ps** at SS, the routed trunk reaching the partition pins in 329 to 493 ps (top-s5b); the fourth pass's trunk reaches them at 264 ps, within 0.8 ps, on global-route estimates | port-i, flat-top-s5b, top-s6a |
-| Skew across the hierarchy | 100 ps | **547.9 ps** derated, 449.7 ps nominal, at SS; the eight branches spread by 163.6 ps, a partition's registers by 65.2 ps | flat-top-s5b |
-| Flat timing across the levels | met | setup **-715.9 ps** at SS, hold **-234.5 ps** at FF (third pass, top-s5b with port-i) | flat-top-s5b |
+| Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **822.3 ps** at SS, the routed trunk reaching the eight partitions' pins in 301.0 to 312.6 ps (func mode, slow session of flat-s8a) | port-i, flat-s8a |
+| Skew across the hierarchy | 100 ps | **393.7 ps** derated, 305.6 ps nominal, at SS; the eight branches spread by 11.7 ps (163.6 ps in the third pass), a partition's registers by 65.2 ps | flat-s8a |
+| Flat timing across the levels | met | func mode: setup **-894.1 ps** at SS, **-433.6 ps** at FF; hold **-220.0 ps** at FF, on the routed top before its repair; the other four sessions had not ended when this README was written | flat-s8a |
 | Port budgets: link, AXI4, register port | 400 ps, 400 ps, 5 ns | 400 ps + 20 ps neighbour clock mismatch, from the mean clock arrival; 5 ns; early checks pass on both levels | CI |
 | SLVT share | 28% of cells | 7.2% partition; 11.2% top | own-s8a |
 | Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
@@ -114,8 +114,10 @@ Open (rows in `signoff/pending`, details in the run records and the
   row over u_port3. The channels' M5 straps at 2.7 um (commit `6b95c9d`),
   which cured the third pass's worst place on a scratch grid, are in the
   flow but in no routed top yet, and they do not reach that row.
-- Flat timing on the fourth pass: see the run record (run flat-s8a); the
-  third pass missed every limit (run flat-top-s5b).
+- Flat timing on the fourth pass (run flat-s8a, before the top's repair)
+  misses setup, hold, insertion and skew in its functional sessions; its
+  shift and typical sessions and its verdict had not ended when this
+  README was written.
 - The canonical top build (run top-s8c, `build/flow/fdp_top`, flow of
   commit `515630a` with the channel straps) has reached global route
   (overflow 87, setup -1,112 ps before any repair); its detailed route and
