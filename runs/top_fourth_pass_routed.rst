@@ -165,6 +165,22 @@ passes and reports them (flow/scripts/top_eco_repair.tcl around
 eco_repair.tcl, commit 10bb688). Bounded, it took 17 min 38 s and left
 overflow 1,188 (M4 433, M6 378, M2 361) for the detailed router.
 
+The detailed route of the round (flow variant ecob) then began far worse
+than the base's own route: 94,990 violations after iteration 0 (44 min,
+22.2 GB at its peak) against 52,602, with shorts on every layer from M2 to
+M6 (M2 8,498, M3 6,126, M4 8,775, M6 5,042). Its wire left M7 for the lower
+layers: M7 43,863 um against 98,154 in the base, M2 295,828 um against
+277,529. The round's global route sources the platform's FASTROUTE_TCL,
+which derates M6 and M7 by 25% where the top's stage takes 10%
+(top_route_prep.tcl), and it rerouted 35,169 of the top's nets, since
+eco_repair.tcl also frees the nets of every neighbour of a changed cell.
+The stage now sets the top's own layers and capacity for that route
+(flow/scripts/top_eco_route.tcl, commit bb2d3da); this has not been run
+yet. The neighbour rule was written for the partition, whose round
+changed 92 cells; at the top it frees most of the spine's nets, and a
+round that frees only the changed cells' own nets is the next thing to
+try.
+
 6 Own Checks and IR Drop on Run top-s8a
 =======================================
 

@@ -105,7 +105,11 @@ Open (rows in `signoff/pending`, details in the run records and the
   (-219.9 ps, scan paths), output setup on 4 scan outputs, slew and
   capacitance (3,400 and 127 pins) and clock-pin slew (4 pins). The
   flow's repair on the routed database (eco variant, `make fdp_top-final`)
-  ran on it as run top-s8a-eco; see the run record for its state.
+  took it to -318.7 ps of setup and -15.9 ps of hold before its reroute
+  (run top-s8a-eco), but the reroute of its 35,169 nets began with 94,990
+  router violations, on a global route that had the platform's smaller
+  M6/M7 capacity; the stage now uses the top's own (not yet run), and
+  freeing fewer nets is the next step. No repaired top has been routed.
 - The top's IR drop reads 2.72% and 3.31% against its 1% share in
   sign-off, at the partitions' own nodes. The sign-off command's analysis
   puts each partition's whole current into one node at its centre (0.42 of
