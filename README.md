@@ -20,9 +20,10 @@ iterations. Its whole `signoff run` (run top-s8a-whole) ends in SIGNOFF
 FAIL with 22 checks passed: routing, DRC and LVS now pass and fail only on
 their stale pending rows, and the port-register skew passes; setup misses
 by 741 ps, hold by 220 ps, and 3,400 pins miss the slew limit, because
-nothing was repaired after global route. The repair on the routed database
-(the flow's new eco variant) is the next step (run record Top Fourth Pass
-Routed). The repair after global route was dropped because its incremental
+nothing was repaired after global route. The flow's new repair on the
+routed database (eco variant) took setup to -318.7 ps and hold to -15.9 ps
+before its reroute, but that reroute did not converge and was stopped, so
+no repaired top exists yet (run record Top Fourth Pass Routed). The repair after global route was dropped because its incremental
 reroutes had crowded M2 in the spine, which stopped the earlier detailed
 route of the same database (run top-s6a route).
 
@@ -148,7 +149,7 @@ needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI test (about 14 minutes): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
-| `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds; the top needs the partition's views, `make fdp_port-abstract`) |
+| `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds, the top with its one repair round on the routed database; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
 | `make fdp_top-eco-trial` | The W and R pin move trial on the placed top (run record W and R Channel Move Trial) |
