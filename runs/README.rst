@@ -264,8 +264,9 @@ flat-s8a          both     func mode at SS and FF: setup -894.1 and -433.6 ps, h
 top-s8a-eco       fdp_top  repair on the routed database: setup -318.70 ps, hold
                            -15.91 ps before its reroute; global route with the
                            default passes stopped after about 2 h 30 min; again
-                           with 10 passes (flow variant ecob), overflow 1,188, then
-                           detailed route (same record, section 5)
+                           with 10 passes (flow variant ecob), overflow 1,188; its
+                           detailed route, 94,990 violations after iteration 0,
+                           was stopped in iteration 1 (same record, section 5)
 ================= ======== ========================================================
 
 2 Commands

@@ -170,7 +170,8 @@ than the base's own route: 94,990 violations after iteration 0 (44 min,
 22.2 GB at its peak) against 52,602, with shorts on every layer from M2 to
 M6 (M2 8,498, M3 6,126, M4 8,775, M6 5,042). Its wire left M7 for the lower
 layers: M7 43,863 um against 98,154 in the base, M2 295,828 um against
-277,529. The round's global route sources the platform's FASTROUTE_TCL,
+277,529. It still held 91,830 at 10% of iteration 1 and was stopped there,
+so that the canonical top's detailed route could have the machine. The round's global route sources the platform's FASTROUTE_TCL,
 which derates M6 and M7 by 25% where the top's stage takes 10%
 (top_route_prep.tcl), and it rerouted 35,169 of the top's nets, since
 eco_repair.tcl also frees the nets of every neighbour of a changed cell.
