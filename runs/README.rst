@@ -267,6 +267,9 @@ top-s8a-eco       fdp_top  repair on the routed database: setup -318.70 ps, hold
                            with 10 passes (flow variant ecob), overflow 1,188; its
                            detailed route, 94,990 violations after iteration 0,
                            was stopped in iteration 1 (same record, section 5)
+top-ir-s8a-stubs  fdp_top  TOP IR PASS at 0.744% (VDD) and 0.851% (VSS) with copies of
+                           the spine's M5 straps over their lowest 2 um in a scratch
+                           grid (Top Fourth Pass Routed, section 6)
 ================= ======== ========================================================
 
 2 Commands
@@ -379,4 +382,6 @@ top-s8a-eco      make -f flow/flow.mk build/s8a/results/asap7/fdp_top/eco/6_fina
                  route; then the same stage through fdp_top-run with
                  FLOW_VARIANT=ecob, RUN_SCRIPT=flow/scripts/top_eco_repair.tcl and
                  the rule's variables (commit 10bb688)
+top-ir-s8a-stubs scripts/top_ir.py --grid on a copy of top-ir-s8a's grid file with
+                 the copies written in by a few lines of Python (not committed)
 ================ ==============================================================

@@ -209,9 +209,26 @@ buffer and repair buffers (place21094, place21129, place21137 and more)
 stand between x = 367 and 371 um. That row's VDD rail (y = 239.49 um) is
 the lowest one that the spine's M5 straps reach; the partition lies below
 it. The channel straps, 50 um away, do not help there, so the channel
-straps alone do not close the check. The next grid change has to feed the spine's lowest
-rows over the partitions, or the placement has to keep clusters of
-repair buffers out of them; neither is in this pass.
+straps alone do not close the check.
+
+A scratch grid measured the cure (run top-ir-s8a-stubs: a few lines of
+Python on the check's grid file, not committed). Each of the spine's 285
+M5 straps that start at the partitions' top got a copy 2.7 um to the east
+over its lowest 2 um, with its 3,705 vias there, where the copy keeps
+clear of every other M5 strap. The check then passes on VDD, and the worst
+place moves to the channel between u_port3 and u_port4, which the channel
+straps feed:
+
+.. code-block:: text
+
+   VDD  5.211    0.744   (424.008, 201.150) M1
+   VSS  5.959    0.851   (424.008, 200.880) M1
+   TOP IR PASS: worst VSS 0.851% (5.959 mV), limit 1%
+
+Such copies are not in the flow. They would stand in the lowest 2 um of
+the spine, where the partitions' 430 north pin shapes on M5 climb into the
+spine, so they have to keep out of those pins' columns, and the route
+then has to be judged again.
 
 7 Flat Timing on Run top-s8a
 ============================
