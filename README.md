@@ -51,7 +51,7 @@ after the freeze are listed in the same section, each with its reason.
 | SLVT share | 28% of cells | 7.2% partition; 11.2% top | own-s8a |
 | Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
 | Channels between partitions | 12 um | 10.37 um | outline in `flow/` |
-| Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item); own check with the partitions' current on their pins **1.059%** VDD, 0.851% VSS, in the spine's lowest row over u_port3, partition pins 0.129%; the channels' M5 straps at 2.7 um (commit `6b95c9d`) are not in a routed top yet | port-i, top-s8a-whole, top-ir-s8a |
+| Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item); own check with the partitions' current on their pins **1.059%** VDD, 0.851% VSS, in the spine's lowest row over u_port3, partition pins 0.129%; the channels' M5 straps at 2.7 um (commit `6b95c9d`) are not in a routed top yet; copies of the spine's M5 straps over its lowest 2 um pass at 0.744% on a scratch grid | port-i, top-s8a-whole, top-ir-s8a, top-ir-s8a-stubs |
 | Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.26 mW | port-i, top-s8a-whole |
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
@@ -118,7 +118,10 @@ Open (rows in `signoff/pending`, details in the run records and the
   that stands in reads 1.059% on VDD on run top-s8a, in the spine's lowest
   row over u_port3. The channels' M5 straps at 2.7 um (commit `6b95c9d`),
   which cured the third pass's worst place on a scratch grid, are in the
-  flow but in no routed top yet, and they do not reach that row.
+  flow but in no routed top yet, and they do not reach that row. On a
+  scratch grid, copies of the spine's M5 straps over its lowest 2 um pass
+  the check (0.744%), but they would stand in the partitions' north pin
+  columns (run top-ir-s8a-stubs).
 - Flat timing on the fourth pass (run flat-s8a, before the top's repair)
   misses setup, hold, insertion and skew in its functional sessions; its
   shift and typical sessions and its verdict had not ended when this
