@@ -256,11 +256,10 @@ own-s8a           both     scan shift (4 and 3 chains), SLVT share (7.2% and 11.
 top-ir-s8a        fdp_top  TOP IR FAIL: 1.059% on VDD at the spine's lowest row over
                            u_port3, VSS 0.851%; partition pins at most 0.129% (same
                            record, section 6)
-flat-s8a          both     func mode at SS and FF: setup -894.1 and -433.6 ps, hold
-                           -192.3 and -220.0 ps, insertion 822.3 ps, derated skew
-                           393.7 ps, branches within 11.7 ps; the other sessions
-                           were still running when recorded (Top Fourth Pass
-                           Routed, section 7)
+flat-s8a          both     FLAT TIMING FAIL, 14 limits missed, no error: setup
+                           -894.1 ps at SS, hold -220.0 ps at FF, insertion 822.3
+                           ps, derated skew 393.7 ps, branches within 11.7 ps (Top
+                           Fourth Pass Routed, section 7)
 top-s8a-eco       fdp_top  repair on the routed database: setup -318.70 ps, hold
                            -15.91 ps before its reroute; global route with the
                            default passes stopped after about 2 h 30 min; again

@@ -238,8 +238,9 @@ then has to be judged again.
 times port-i's netlist and SPEF in each of the eight instances under run
 top-s8a's (run flat-s8a). Its first attempt at two sessions side by side
 was stopped after 14 minutes, when it and the top's repair round held 36
-of the machine's 47 GB; the run again at one session a time takes about
-25 minutes a session. The functional mode's slow and fast sessions read:
+of the machine's 47 GB; run again at one session a time, its five
+sessions took 1 h 40 min. It ends in FLAT TIMING FAIL with 14 limits
+missed and no error. The functional mode's slow and fast sessions read:
 
 ================================ ================== ============ ==================
 Figure (func mode)               Slow corner        Fast corner  top-s5b, slow
@@ -257,8 +258,10 @@ Unannotated drivers with a load  0
 
 The worst setup path at both corners runs from u_rsp_bus.west_beat[246]
 to u_port0's u_host_if.rsp_data[244]. The routed trunk now reaches the
-eight partitions within 11.6 ps, against
-163.6 ps in the third pass. Setup across the levels is worse than the
-top's own (-740.7 ps), because the worst path ends inside u_port0, past
-the partition view's pin. The other sessions and the verdict are in run
-flat-s8a's log when it ends; they were not read for this record.
+eight partitions within 11.6 ps, against 163.6 ps in the third pass.
+Setup across the levels is worse than the top's own (-740.7 ps), because
+the worst path ends inside u_port0, past the partition view's pin. At the
+typical corner setup reads -606.0 ps and hold -209.8 ps. In shift mode
+setup passes (+4,714.5 ps at SS) and hold misses as in the functional mode
+(-192.3 ps at SS, -220.0 ps at FF), on the same scan paths between the
+write gather's halves.

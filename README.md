@@ -46,7 +46,7 @@ after the freeze are listed in the same section, each with its reason.
 | Port register skew | 50 ps | partition 31.7 ps; top passes (trunk routed first) | port-i, top-s8a-whole |
 | Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **822.3 ps** at SS, the routed trunk reaching the eight partitions' pins in 301.0 to 312.6 ps (func mode, slow session of flat-s8a) | port-i, flat-s8a |
 | Skew across the hierarchy | 100 ps | **393.7 ps** derated, 305.6 ps nominal, at SS; the eight branches spread by 11.7 ps (163.6 ps in the third pass), a partition's registers by 65.2 ps | flat-s8a |
-| Flat timing across the levels | met | func mode: setup **-894.1 ps** at SS, **-433.6 ps** at FF; hold **-220.0 ps** at FF, on the routed top before its repair; the other four sessions had not ended when this README was written | flat-s8a |
+| Flat timing across the levels | met | FLAT TIMING FAIL, 14 limits missed: setup **-894.1 ps** at SS (func), hold **-220.0 ps** at FF (func and shift), on the routed top before its repair; shift-mode setup passes | flat-s8a |
 | Port budgets: link, AXI4, register port | 400 ps, 400 ps, 5 ns | 400 ps + 20 ps neighbour clock mismatch, from the mean clock arrival; 5 ns; early checks pass on both levels | CI |
 | SLVT share | 28% of cells | 7.2% partition; 11.2% top | own-s8a |
 | Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
@@ -123,9 +123,9 @@ Open (rows in `signoff/pending`, details in the run records and the
   the check (0.744%), but they would stand in the partitions' north pin
   columns (run top-ir-s8a-stubs).
 - Flat timing on the fourth pass (run flat-s8a, before the top's repair)
-  misses setup, hold, insertion and skew in its functional sessions; its
-  shift and typical sessions and its verdict had not ended when this
-  README was written.
+  ends in FLAT TIMING FAIL with 14 limits missed: setup, hold, insertion
+  (822.3 ps) and derated skew (393.7 ps); the trunk itself reaches the
+  eight partitions within 11.7 ps.
 - The canonical top build (run top-s8c, `build/flow/fdp_top`, flow of
   commit `515630a` with the channel straps) has reached global route
   (overflow 87, setup -1,112 ps before any repair); its detailed route and
