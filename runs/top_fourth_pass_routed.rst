@@ -265,3 +265,39 @@ typical corner setup reads -606.0 ps and hold -209.8 ps. In shift mode
 setup passes (+4,714.5 ps at SS) and hold misses as in the functional mode
 (-192.3 ps at SS, -220.0 ps at FF), on the same scan paths between the
 write gather's halves.
+
+8 The Canonical Top Build (Run top-s8c)
+=======================================
+
+Run top-s8c is the flow of commit 515630a from synthesis in the build
+folder that `make` uses (build/flow/fdp_top): the channel straps are in its
+grid, and no repair follows its global route. Placement and the tree took
+about 25 minutes, the trunk's own route 7 minutes and global route
+1 h 49 min, which ended with overflow 87 (M4 49, M6 20, M2 16) and, before
+any repair, setup -1,111.99 ps and hold -98.16 ps on global-route
+estimates. Its worst start against run top-s6a's -743.68 ps comes with
+the core reset synchronizer held at the middle of the spine, as in run
+top-s6c (-1,570 ps); that path was not read for this record. Its detailed
+route (`make fdp_top-route`) was started once the repair round's reroute
+had been stopped, since the two routes together would have needed more
+than the machine's memory.
+
+9 Result
+========
+
+- The fourth pass's global route routes clean once the repair after it is
+  left out (run top-s8a, 0 violations). The repair had crowded M2 in the
+  spine through its incremental reroutes; it is dropped from the flow.
+- The routed top passes routing, DRC and LVS in its whole sign-off run for
+  the first time, and the trunk that was routed first passes the port
+  skew check and reaches the partitions within 11.7 ps across the
+  hierarchy. Setup, hold, slew and the IR drop stay open.
+- The repair on the routed database, now the top's final stage, takes
+  setup from -740.7 to -318.7 ps and hold from -219.9 to -15.9 ps on its
+  own estimate, but its reroute of 35,169 nets did not converge. Its
+  global route now uses the top's own layer capacity; freeing fewer nets
+  and buffering for setup on estimated wires are the next changes.
+- The own IR check fails at 1.059% in the spine's lowest row over u_port3.
+  The channel straps do not reach it; copies of the spine's M5 straps over
+  its lowest 2 um pass on a scratch grid but would block the partitions'
+  north pins.
