@@ -23,13 +23,16 @@ by 741 ps, hold by 220 ps, and 3,400 pins miss the slew limit, because
 nothing was repaired after global route. The flow's new repair on the
 routed database (eco variant) took setup to -318.7 ps and hold to -15.9 ps
 before its reroute, but that reroute did not converge and was stopped, so
-no repaired top exists yet (run record Top Fourth Pass Routed). The repair after global route was dropped because its incremental
-reroutes had crowded M2 in the spine, which stopped the earlier detailed
-route of the same database (run top-s6a route).
+no repaired top exists yet (run record Top Fourth Pass Routed). The repair
+after global route was dropped because its incremental reroutes had
+crowded M2 in the spine, which stopped the earlier detailed route of the
+same database (run top-s6a route).
 
-The figures below come from the commit that last changed this README; the
-partition's come from run port-i, the top's from runs top-s8a and
-top-s8a-whole unless a row names another run. Each figure names its run
+The partition's figures below come from run port-i (flow of commit
+`4dbc227`). The top's come from run top-s8a (placement to global route
+with the flow of commit `0fab15f`, detailed route with the stage of commit
+`515630a`) and its sign-off run top-s8a-whole (configuration of commit
+`515630a`, signoff 1.6d), unless a row names another run. Each figure names its run
 ([runs/](runs/README.rst)). The SRAM has a typical-only timing view, so every
 timing figure with an SRAM path is an estimate. The outline is that of
 Deauville-FDP Specification, section 7.1: a die of 840.672 x 280.26 um,
