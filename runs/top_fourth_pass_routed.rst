@@ -280,7 +280,10 @@ the core reset synchronizer held at the middle of the spine, as in run
 top-s6c (-1,570 ps); that path was not read for this record. Its detailed
 route (`make fdp_top-route`) was started once the repair round's reroute
 had been stopped, since the two routes together would have needed more
-than the machine's memory.
+than the machine's memory. It converged as run top-s8a's did: 53,426
+violations after iteration 0 (41 min, while a partition sign-off run
+shared the machine) and 3,864 after iteration 1, against 52,602 and
+3,772. It had not ended when this record was last written.
 
 9 Result
 ========
