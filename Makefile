@@ -64,6 +64,8 @@ test: ci
 # must not share a job server with the others.
 CI_LOGS := build/ci
 
+# CI's short partition flow runs at four threads beside the bench checks
+ci: export FDP_PORT_THREADS = 4
 ci:
 	mkdir -p $(CI_LOGS)
 	set -o pipefail; \
@@ -84,36 +86,60 @@ ci:
 # Full sign-off of every level
 # -----------------------------------------------------------------------------
 # Every level is built to GDS, then signed off whole, then the own checks run
-# on the final databases. A level that fails does not stop the others; the
-# target fails at the end if any step did.
+# on the final databases. Steps that do not depend on each other overlap: the
+# partition's sign-off runs while the top is built (six jobs beside the
+# top's eight threads), and the own checks that
+# read only the layouts run beside the top's sign-off; flat timing and the
+# top's IR check read that sign-off's extraction and power, so they come
+# last. Each step has its own log and exit status in the summary; a step
+# that fails does not stop the others, and the target fails at the end if
+# any step did.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PORT_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff/logs
+LAYOUT_CHECKS := check-floorplan-placed scan-shift fourstate slvt-share
+SIGNOFF_CHECKS := $(LAYOUT_CHECKS) flat-timing top-ir
 
-.PHONY: signoff signoff-fdp_port signoff-fdp_top signoff-checks
+.PHONY: signoff signoff-fdp_port signoff-fdp_top signoff-checks signoff-run-fdp_port signoff-run-fdp_top \
+        $(SIGNOFF_CHECKS:%=signoff-check-%)
+
+signoff_step = { start=$$(date +%s); MAKEFLAGS= $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+                 code=$$?; echo "$(1): exit $$code, $$(( ($$(date +%s) - start) / 60 )) min" >> $(SIGNOFF_LOGS)/summary.txt; \
+                 test $$code = 0; }
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	status=0; \
-	for step in signoff-fdp_port signoff-fdp_top signoff-checks; do \
-	  MAKEFLAGS= $(MAKE) $$step 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; \
-	  code=$${PIPESTATUS[0]}; echo "$$step: exit $$code" >> $(SIGNOFF_LOGS)/summary.txt; \
-	  test $$code = 0 || status=1; \
-	done; \
+	$(call signoff_step,fdp_port-abstract) || status=1; \
+	( $(call signoff_step,signoff-run-fdp_port) ) & port=$$!; \
+	$(call signoff_step,fdp_top-final) || status=1; \
+	( $(call signoff_step,signoff-run-fdp_top) ) & top=$$!; \
+	for check in $(LAYOUT_CHECKS); do $(call signoff_step,signoff-check-$$check) || status=1; done; \
+	wait $$port || status=1; wait $$top || status=1; \
+	for check in flat-timing top-ir; do $(call signoff_step,signoff-check-$$check) || status=1; done; \
 	cat $(SIGNOFF_LOGS)/summary.txt; exit $$status
 
+# One level built and signed off, or the own checks, each on its own
 signoff-fdp_port: fdp_port-abstract
-	$(SIGNOFF) run signoff/fdp_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/fdp_port
+	$(MAKE) --no-print-directory signoff-run-fdp_port
 
 signoff-fdp_top: fdp_top-final
-	$(SIGNOFF) run signoff/fdp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fdp_top
+	$(MAKE) --no-print-directory signoff-run-fdp_top
 
-# Own checks. The floorplan targets hold at the end of placement, where the
-# specification defines utilization; the rest run on the final databases.
 signoff-checks: fdp_port-final fdp_top-final
 	status=0; \
-	for check in check-floorplan-placed scan-shift fourstate slvt-share flat-timing top-ir; do \
-	  $(MAKE) $$check CHECK_PORT_ODB=$(FDP_PORT_FINAL) CHECK_TOP_ODB=$(FDP_TOP_FINAL) || status=1; \
-	done; exit $$status
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory signoff-check-$$check || status=1; done; \
+	exit $$status
+
+# The sign-off runs and checks alone, on what the flow has built
+signoff-run-fdp_port:
+	$(SIGNOFF) run signoff/fdp_port.toml -j $(SIGNOFF_PORT_JOBS) --out build/signoff/fdp_port
+
+signoff-run-fdp_top:
+	$(SIGNOFF) run signoff/fdp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fdp_top
+
+$(SIGNOFF_CHECKS:%=signoff-check-%): signoff-check-%:
+	$(MAKE) --no-print-directory $* CHECK_PORT_ODB=$(FDP_PORT_FINAL) CHECK_TOP_ODB=$(FDP_TOP_FINAL)
 
 clean:
 	rm -rf build/*

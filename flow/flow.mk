@@ -24,6 +24,10 @@ FDP_TOP_FILES  ?= $(call fdp_files,fdp_top)
 # line. DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_THREADS   ?= 4
+# The partition's flow runs at eight threads, as its signed-off run port-i
+# did; its runs repeat exactly only at a fixed count. CI's short flow sets
+# it to four.
+FDP_PORT_THREADS ?= 8
 FLOW_SEED      ?= 17
 
 FLOW_BUILD     = build/flow
@@ -85,7 +89,7 @@ FDP_PORT_LIB_FAST = $(FDP_PORT_VIEWS)/fdp_port_fast.lib
 FDP_PORT_LIB_TYP  = $(FDP_PORT_VIEWS)/fdp_port_typ.lib
 FDP_PORT_LATENCY  = $(FDP_PORT_VIEWS)/fdp_port_slow_latency.txt
 
-FDP_PORT_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/fdp_port/config.mk \
+FDP_PORT_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/fdp_port/config.mk NUM_CORES=$(FDP_PORT_THREADS) \
                 WORK_HOME=$(FDP_PORT_WORK) FDP_PORT_FILES='$(FDP_PORT_FILES)'
 
 .PHONY: fdp_port-synth fdp_port-floorplan fdp_port-gpl fdp_port-place fdp_port-abstract
@@ -240,9 +244,10 @@ FDP_TOP_PLACED  = $(FDP_TOP_RESULTS)/3_place.odb
 FDP_TOP_CTS     = $(FDP_TOP_RESULTS)/4_cts.odb
 FDP_TOP_ROUTED  = $(FDP_TOP_RESULTS)/5_route.odb
 FDP_TOP_BASE    = $(FDP_TOP_RESULTS)/6_final.odb
+FDP_TOP_FINAL   = $(FDP_TOP_BASE)
+FDP_TOP_GDS     = $(FDP_TOP_RESULTS)/6_final.gds
 FDP_TOP_ECO     = $(FDP_TOP_WORK)/results/asap7/fdp_top/eco
-FDP_TOP_FINAL   = $(FDP_TOP_ECO)/6_final.odb
-FDP_TOP_GDS     = $(FDP_TOP_ECO)/6_final.gds
+FDP_TOP_ECO_FINAL = $(FDP_TOP_ECO)/6_final.odb
 
 # The top runs every stage at eight threads (its runs repeat exactly only at
 # a fixed count); the partition at FLOW_THREADS.
@@ -289,7 +294,13 @@ fdp_top-route: fdp_top-grt
 
 fdp_top-final: fdp_top-route
 	$(FDP_TOP_ORFS) finish
-	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_TOP_FINAL)
+
+# The repair round on the routed database is a target of its own until its
+# reroute converges (run top-s8a-eco stopped at 94,990 violations); the
+# top's final database is the base's.
+.PHONY: fdp_top-eco
+fdp_top-eco: fdp_top-final
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_TOP_ECO_FINAL)
 
 fdp_top-do-%:
 	$(FDP_TOP_ORFS) do-$*
@@ -300,10 +311,9 @@ fdp_top-do-%:
 # round, with its global route bounded (top_eco_repair.tcl) and on the top's
 # own layer capacity (top_eco_route.tcl). Only new, resized and moved cells
 # are placed, and only their nets and their neighbours' are routed again.
-# Its result is the top's final database and GDS.
 FDP_TOP_ECO_SPEF = $(FDP_TOP_WORK)/signoff_base
 
-$(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/eco_repair.tcl flow/scripts/top_eco_repair.tcl \
+$(FDP_TOP_ECO_FINAL): $(FDP_TOP_BASE) flow/scripts/eco_repair.tcl flow/scripts/top_eco_repair.tcl \
                   flow/scripts/top_eco_route.tcl flow/scripts/top_route_prep.tcl
 	test $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_TOP_BASE) || \
 	  $(SIGNOFF) run signoff/fdp_top.toml -D work=$(FDP_TOP_WORK) -D stage=base --only parasitics -j 2 \
@@ -319,8 +329,9 @@ $(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/eco_repair.tcl flow/scripts/top_e
 
 # The clock trunk is routed alone first (top_trunk_route.tcl), then every
 # other net globally with the overflow kept (top_global_route.tcl), and the
-# detailed router takes that global route as it is. Timing is repaired on
-# the routed database (the eco variant, above). A repair on global-route
+# detailed router takes that global route as it is. Timing is to be
+# repaired on the routed database (fdp_top-eco, above), once its reroute
+# converges. A repair on global-route
 # parasitics with incremental reroutes put its new nets on M2 in the spine,
 # and the detailed route of that database did not converge (run top-s6a
 # route); the same global route without the repair routed (run top-s8a, Top

@@ -108,12 +108,14 @@ Open (rows in `signoff/pending`, details in the run records and the
   global route, so its whole sign-off run misses setup (-740.7 ps), hold
   (-219.9 ps, scan paths), output setup on 4 scan outputs, slew and
   capacitance (3,400 and 127 pins) and clock-pin slew (4 pins). The
-  flow's repair on the routed database (eco variant, `make fdp_top-final`)
+  flow's repair on the routed database (eco variant, `make fdp_top-eco`)
   took it to -318.7 ps of setup and -15.9 ps of hold before its reroute
   (run top-s8a-eco), but the reroute of its 35,169 nets began with 94,990
   router violations, on a global route that had the platform's smaller
   M6/M7 capacity; the stage now uses the top's own (not yet run), and
-  freeing fewer nets is the next step. No repaired top has been routed.
+  freeing fewer nets is the next step. No repaired top has been routed,
+  so the round is a target of its own and the top's final database is the
+  base's (`make fdp_top-final`).
 - The top's IR drop reads 2.72% and 3.31% against its 1% share in
   sign-off, at the partitions' own nodes. The sign-off command's analysis
   puts each partition's whole current into one node at its centre (0.42 of
@@ -155,11 +157,11 @@ needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI test (about 14 minutes): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
-| `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds, the top with its one repair round on the routed database; the top needs the partition's views, `make fdp_port-abstract`) |
+| `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds, at eight threads; the top without repair on the routed database, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
 | `make fdp_top-eco-trial` | The W and R pin move trial on the placed top (run record W and R Channel Move Trial) |
-| `make signoff` | Both levels to GDS, `signoff run` of each, then the own checks on the final databases (hours) |
+| `make signoff` | Both levels to GDS, `signoff run` of each, then the own checks on the final databases (hours); the partition's sign-off overlaps the top's build, and the layout checks the top's sign-off; each step's log and time are in `build/signoff/logs` |
 
 `build/` holds every result. It is not committed; a link to a folder outside
 the checkout keeps results from one checkout to the next.
