@@ -47,7 +47,7 @@ mutants-%:
 
 early: early-fdp_port early-fdp_top
 
-early-fdp_port: fdp_port-gpl
+early-fdp_port: $(FDP_PORT_GPL_DEP)
 	$(SIGNOFF) run signoff/fdp_port.toml --early $(FDP_PORT_GPL_ODB) -j 4 --out build/signoff/fdp_port.early
 
 early-fdp_top: fdp_top-synth
@@ -59,28 +59,34 @@ early-fdp_top: fdp_top-synth
 
 test: ci
 
-# The bench checks, the partition's flow and the top's synthesis run side by
-# side as separate makes, each with its own log, because the flow's own make
-# must not share a job server with the others.
+# The steps run side by side as separate makes, each with its own log,
+# because the flow's own make must not share a job server with the others:
+# the bench checks of both levels, the checks' bad cases, the top's
+# synthesis with its early check, and the partition's flow through global
+# placement, after which its constraint checks, its early check and the
+# floorplan checker run together. Every step runs to its end, and CI fails
+# if any did.
 CI_LOGS := build/ci
+CI_STEPS := bench-fdp_port bench-fdp_top checks-selftest check-floorplan-selftest early-fdp_top \
+            ci-flow early-fdp_port check-floorplan
 
 # CI's short partition flow runs at four threads beside the bench checks
 ci: export FDP_PORT_THREADS = 4
 ci:
-	mkdir -p $(CI_LOGS)
-	set -o pipefail; \
-	( MAKEFLAGS= $(MAKE) bench-fdp_port > $(CI_LOGS)/bench-fdp_port.log 2>&1 ) & bench_port=$$!; \
-	( MAKEFLAGS= $(MAKE) bench-fdp_top > $(CI_LOGS)/bench-fdp_top.log 2>&1 ) & bench_top=$$!; \
-	( MAKEFLAGS= $(MAKE) fdp_top-synth > $(CI_LOGS)/fdp_top-synth.log 2>&1 ) & top_synth=$$!; \
-	MAKEFLAGS= $(MAKE) ci-flow > $(CI_LOGS)/ci-flow.log 2>&1; flow=$$?; \
-	wait $$bench_port; bench_port=$$?; wait $$bench_top; bench_top=$$?; wait $$top_synth; top_synth=$$?; \
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	step() { MAKEFLAGS= $(MAKE) --no-print-directory "$$@" > $(CI_LOGS)/$$1.log 2>&1; echo "$$1 $$?" >> $(CI_LOGS)/status; }; \
+	step bench-fdp_port & step bench-fdp_top & step checks-selftest & step check-floorplan-selftest & \
+	step early-fdp_top & \
+	{ if MAKEFLAGS= $(MAKE) --no-print-directory fdp_port-gpl > $(CI_LOGS)/fdp_port-gpl.log 2>&1; then \
+	    step ci-flow FDP_PORT_GPL_DEP= & step early-fdp_port FDP_PORT_GPL_DEP= & \
+	    step check-floorplan FDP_PORT_GPL_DEP= & wait; \
+	  else tail -n 20 $(CI_LOGS)/fdp_port-gpl.log; for name in ci-flow early-fdp_port check-floorplan; do echo "$$name 2" >> $(CI_LOGS)/status; done; fi; } & \
+	wait; \
 	for name in bench-fdp_port bench-fdp_top; do grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF) |^        (fail|note)' $(CI_LOGS)/$$name.log; done; \
-	tail -n 5 $(CI_LOGS)/ci-flow.log $(CI_LOGS)/fdp_top-synth.log; \
-	echo "CI: bench fdp_port $$bench_port, bench fdp_top $$bench_top, flow $$flow, top synthesis $$top_synth"; \
-	test $$bench_port = 0 && test $$bench_top = 0 && test $$flow = 0 && test $$top_synth = 0
-	$(MAKE) early-fdp_port early-fdp_top
-	$(MAKE) check-floorplan check-floorplan-selftest checks-selftest
-	@echo "9 passed, 0 failed"
+	for name in $(CI_STEPS); do grep -q "^$$name 0$$" $(CI_LOGS)/status || tail -n 20 $(CI_LOGS)/$$name.log; done; \
+	sort $(CI_LOGS)/status; \
+	failed=0; for name in $(CI_STEPS); do grep -q "^$$name 0$$" $(CI_LOGS)/status || failed=$$((failed + 1)); done; \
+	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; test $$failed = 0
 
 # -----------------------------------------------------------------------------
 # Full sign-off of every level

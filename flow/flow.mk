@@ -73,6 +73,10 @@ FDP_PORT_NETLIST = $(FDP_PORT_RESULTS)/1_2_yosys.v
 FDP_PORT_FLOORPLAN = $(FDP_PORT_RESULTS)/2_floorplan.odb
 FDP_PORT_GPL     = $(FDP_PORT_RESULTS)/3_3_place_gp.odb
 FDP_PORT_GPL_ODB = $(FDP_PORT_GPL)
+# What needs the placement depends on this target; CI empties it for the
+# checks that it runs side by side once the placement is made, so that they
+# do not check the flow's stages at the same time.
+FDP_PORT_GPL_DEP ?= fdp_port-gpl
 FDP_PORT_PLACED  = $(FDP_PORT_RESULTS)/3_place.odb
 FDP_PORT_CTS     = $(FDP_PORT_RESULTS)/4_cts.odb
 FDP_PORT_ROUTED  = $(FDP_PORT_RESULTS)/5_route.odb
@@ -403,7 +407,7 @@ FDP_PORT_GPL_LEGAL = $(FDP_PORT_WORK)/gpl_legal.odb
 
 .PHONY: check-floorplan check-floorplan-placed check-floorplan-final check-floorplan-selftest
 
-check-floorplan: fdp_port-gpl
+check-floorplan: $(FDP_PORT_GPL_DEP)
 	$(FDP_PORT_ORFS) RUN_LOG_NAME_STEM=gpl_legal FDP_LEGAL_IN=$(FDP_PORT_GPL) \
 	  FDP_LEGAL_OUT=$(FDP_PORT_GPL_LEGAL) RUN_SCRIPT=flow/scripts/legal_copy.tcl run
 	$(CHECK_FLOORPLAN) --level fdp_port --odb $(FDP_PORT_GPL_LEGAL) --config flow/fdp_port/config.mk
@@ -423,11 +427,15 @@ check-floorplan-selftest:
 # and both sign-off modes, its macros and its supplies.
 .PHONY: ci-flow
 
-ci-flow: fdp_port-gpl
+# The three modes' checks read the same placement and run side by side
+ci-flow: $(FDP_PORT_GPL_DEP)
+	status=0; pids=; \
 	for mode in flow func shift; do \
 	  $(FDP_PORT_ORFS) RUN_LOG_NAME_STEM=ci_$$mode FDP_CI_MODE=$$mode FDP_CI_ODB=$(FDP_PORT_GPL) \
-	    RUN_SCRIPT=flow/scripts/ci_checks.tcl run || exit 1; \
-	done
+	    RUN_SCRIPT=flow/scripts/ci_checks.tcl run > $(FDP_PORT_WORK)/ci_$$mode.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(FDP_PORT_WORK)/ci_flow.out $(FDP_PORT_WORK)/ci_func.out $(FDP_PORT_WORK)/ci_shift.out; exit $$status
 
 # ==============================================================================
 # Picture of the placed top with the partitions' SRAMs and cells
