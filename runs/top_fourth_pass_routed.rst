@@ -230,6 +230,27 @@ the spine, where the partitions' 430 north pin shapes on M5 climb into the
 spine, so they have to keep out of those pins' columns, and the route
 then has to be judged again.
 
+A trial step made those copies in the layout itself (run top-stubs-fp: a
+Tcl step after the channel straps, run on the top floorplan of run
+clean-2e516e6, not committed). It found the 283 spine straps that start
+within 2 um above the partitions (0.9 to 1.3 um above their top edge at
+238.14 um) and copied each, with its via stacks, 2.7 um to the east over
+its lowest 2 um, where the copy keeps the strap spacing from every other
+M5 strap and stays out of every north M5 signal pin's column:
+
+.. code-block:: text
+
+   pin columns widened by two M5 tracks:  8 copies (104 vias), 267 kept out of 3,440 pin columns
+   pin columns widened by one M5 track:   9 copies (117 vias), 266 kept out
+
+The 430 north pins of each partition take about 430 of the 1,980 M5
+tracks over its 95.04 um width, spread along the whole edge, so nearly no
+2.7 um copy falls between them. Copies of the spine's straps are
+therefore not a cure for the spine's lowest row; the step was left out of
+the flow, and the row stays open (row top_ir). What is left to try is to
+spread the current there rather than to feed it: the hot place holds a
+clock leaf buffer and a cluster of repair buffers side by side.
+
 7 Flat Timing on Run top-s8a
 ============================
 
