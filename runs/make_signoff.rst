@@ -63,3 +63,52 @@ default partition thread count (four) also differs from that of the signed-off
 run port-i (eight), so this run rebuilds a partition of its own rather than
 port-i's. The state of the run when this pass ended is given in the run
 table.
+
+4 Clean Run of Commit 2e516e6
+=============================
+
+`make signoff` was started on a fresh clone of commit 2e516e6 (partition
+at eight threads, as run port-i; top's final database is its routed base)
+with an empty build folder and an empty HOME, at 11:32 (run
+clean-2e516e6). Two CI runs and scratch analyses of the top shared the
+machine for part of the time. Each step's time is from the step log that
+make signoff writes (build/signoff/logs/summary.txt) and the ORFS logs:
+
+================================== ============ ==================================
+Step                               Time         Result
+================================== ============ ==================================
+fdp_port synthesis                 2.5 min
+fdp_port floorplan                 1.5 min
+fdp_port placement                 11 min
+fdp_port clock tree                7 min        -1.04 / +3.19 ps, 8,946 hold
+                                                buffers (as port-i)
+fdp_port global route              16 min       672 hold buffers (as port-i)
+fdp_port detailed route            53 min       0 violations, peak 22.8 GB
+fdp_port fill, final report, GDS   4 min
+fdp_port repair round 1            46 min       92 cells, 4,092 nets routed again
+                                                (extraction 7 min)
+fdp_port repair round 2            45 min       19 cells, 839 nets, 1,117
+                                                flavour swaps
+fdp_port repair round 3            10 min       +5.24 / -0.58 ps to +5.24 /
+                                                +3.25 ps with 4 swaps
+fdp_port views, three corners      2 min        mean register latency 257.9 ps
+step fdp_port-abstract             200 min      exit 0
+signoff run of fdp_port, 6 jobs    not ended    ir passed after 22 min; no
+                                                verdict before the session's end
+fdp_top synthesis to clock tree    22 min
+fdp_top trunk route                6 min
+fdp_top global route               not ended    started at 15:20
+================================== ============ ==================================
+
+The partition from a clean checkout repeats run port-i figure for figure at
+every stage that was compared (the tree, the hold buffers of global route,
+the three repair rounds and the latency), so the eight-thread flow is
+reproducible. The run ended at about 15:35, when the machine was shut down
+with its build folder; nothing after the top's global route was measured.
+From the top's steps measured in earlier runs on the same flow (global
+route 1 h 49 min in run top-s8c, detailed route 1 h 48 min in run top-s8a,
+its whole sign-off run 1 h 49 min in run top-s8a-whole, flat timing 1 h 40
+min at one session a time in run flat-s8a), the whole target takes about
+eleven hours on this machine, the partition's sign-off running beside the
+top's build. That is longer than one working session, so the run is only
+complete where its build folder survives from one session to the next.

@@ -131,19 +131,19 @@ Open (rows in `signoff/pending`, details in the run records and the
   ends in FLAT TIMING FAIL with 14 limits missed: setup, hold, insertion
   (822.3 ps) and derated skew (393.7 ps); the trunk itself reaches the
   eight partitions within 11.7 ps.
-- The canonical top build (run top-s8c, `build/flow/fdp_top`, flow of
-  commit `515630a` with the channel straps) has reached global route
-  (overflow 87, setup -1,112 ps before any repair); its detailed route and
-  repair are next.
+- The canonical top build of the last pass (run top-s8c, flow of commit
+  `515630a` with the channel straps) reached global route (overflow 87,
+  setup -1,112 ps before any repair); its build folder was lost with the
+  machine, so no top of the present flow is routed.
 - The partition's utilization is 55.6% at placement against the
   specification's 53%.
 - `make signoff` from a clean checkout has not run to the end. The run of
-  commit 1dd0195 (run clean-1dd0195) built the partition in 1 h 39 min, lost
-  its partition sign-off step to the out-of-memory killer beside the top's
-  route, and was still in the partition's repair rounds when this pass
-  ended; its build folder is kept, so make resumes it (run record Sign-off
-  from a Clean Checkout, section 3). The default partition thread count
-  (four) is not that of the signed-off run port-i (eight).
+  commit 2e516e6 (run clean-2e516e6) built the partition in 200 minutes
+  and repeated run port-i at every stage compared; the machine was shut
+  down with its build folder while the partition's sign-off run and the
+  top's global route were running. From the top's step times in earlier
+  runs, the whole target takes about eleven hours here, longer than one
+  working session (run record Sign-off from a Clean Checkout, section 4).
 - The ECO needs about 2,900 buffers against the 1,500 allowed (review O1).
 
 ## Using the repository
