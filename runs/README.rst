@@ -75,9 +75,10 @@ Top Clock Trunk, Partition Sign-off, First Pass, Partition Pins on Tracks,
 Top Spine, Clock Gates and Second Pass, Host Grant Loop and Gate Enables,
 Partition RTL Comparison, Flat Timing Across the Hierarchy, Top Trunk
 Repeaters and Grant Loop Control, Top Trunk Routed First and Wider Loop
-(runs top-s6a to top-s6c), Top Fourth Pass in Detail and Detours, and Top
-Fourth Pass Routed (runs top-s8a to top-s8c). TNS of top-s6a and top-s6b is in ps, the end
-points' total. DRC counts
+(runs top-s6a to top-s6c), Top Fourth Pass in Detail and Detours, Top
+Fourth Pass Routed (runs top-s8a to top-s8c), and Top Global Route Detours
+and Repair Margins (runs top-t0 to top-t1b). TNS of top-s6a, top-s6b and
+the top-t runs is in ps, the end points' total. DRC counts
 the router's violations. Slack of port-h, port-h-eco, port-h-eco2 and top-f
 is sign-off's.
 
@@ -175,6 +176,22 @@ top-s8c      fdp_top  global route       -1,112  n/a       -98.16   87       n/r
                                          (GRT)             (GRT)                    synthesis: channel straps at
                                                                                     2.7 um, no repair after global
                                                                                     route; in build/flow/fdp_top
+top-t0       fdp_top  global route,      -1,033  -202,127  -184.22  109      n/r    flow of commit 6f15c75, views of
+                      trial              (GRT)   (GRT)     (GRT)                    the partition's tree (264.4 ps),
+                                                                                    four threads; tree -29.56 /
+                                                                                    +3.41 ps; 3,061 slew misses
+top-t1       fdp_top  global route,      -957.58 -125,023  -151.61  67       n/r    as top-t0, SLEW_MARGIN and
+                      trial              (GRT)   (GRT)     (GRT)                    CAP_MARGIN 50 from the resize
+                                                                                    step; tree +0.83 / -8.62 ps; 798
+                                                                                    slew misses
+top-t1a      fdp_top  global route,      -360.98 -43,201   -109.62  0        n/r    top-t1's trunk database, M6 kept
+                      trial              (GRT)   (GRT)     (GRT)                    at 0% in the global route (M7
+                                                                                    10%), three threads; 231 slew
+                                                                                    misses
+top-t1b      fdp_top  global route,      -361.04 n/r       -105.61  694      n/r    top-t1's trunk database, 10
+                      trial              (GRT)             (GRT)                    congestion passes in place of 30;
+                                                                                    its detailed route was stopped in
+                                                                                    iteration 0 for top-t1a's
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.
@@ -269,6 +286,14 @@ top-s8a-eco       fdp_top  repair on the routed database: setup -318.70 ps, hold
 top-ir-s8a-stubs  fdp_top  TOP IR PASS at 0.744% (VDD) and 0.851% (VSS) with copies of
                            the spine's M5 straps over their lowest 2 um in a scratch
                            grid (Top Fourth Pass Routed, section 6)
+top-stubs-fp      fdp_top  the same copies made in the layout clear of the partitions'
+                           north M5 pin columns: 8 of 283 fit (104 vias), so not a
+                           cure; not in the flow (same record, section 6)
+clean-2e516e6     both     make signoff from a clean clone: the partition's step
+                           (fdp_port-abstract) exit 0 in 200 min, repeating port-i at
+                           every stage compared; its sign-off run and the top's
+                           global route were running when the machine was shut down
+                           (Sign-off from a Clean Checkout, section 4)
 ================= ======== ========================================================
 
 2 Commands
@@ -383,4 +408,19 @@ top-s8a-eco      make -f flow/flow.mk build/s8a/results/asap7/fdp_top/eco/6_fina
                  the rule's variables (commit 10bb688)
 top-ir-s8a-stubs scripts/top_ir.py --grid on a copy of top-ir-s8a's grid file with
                  the copies written in by a few lines of Python (not committed)
+top-stubs-fp     a Tcl step after the channel straps on clean-2e516e6's top
+                 floorplan, through fdp_top-run (not committed)
+clean-2e516e6    make signoff on a fresh clone of commit 2e516e6 with an empty build
+                 folder and an empty HOME
+top-t0, top-t1   the views of clean-6f15c75's 4_cts.odb written by port_views.tcl
+                 (FDP_VIEW_TREE=1, one corner a session), then ORFS through a
+                 scratch makefile that includes flow/flow.mk: synthesis to global
+                 placement once, then place, cts and fdp_top-grt-congested in two
+                 copies, the second with SLEW_MARGIN=50 CAP_MARGIN=50 in the
+                 environment; FDP_TOP_THREADS=4 (commit 6f15c75)
+top-t1a, top-t1b flow/scripts/top_global_route.tcl through the same makefile on a
+                 copy of top-t1's 4_2_trunk.odb, with PRE_GLOBAL_ROUTE_TCL naming a
+                 scratch copy of top_route_prep.tcl that ends with
+                 set_global_routing_layer_adjustment M6 0.0 (a), or with
+                 GLOBAL_ROUTE_ARGS at -congestion_iterations 10 (b); three threads
 ================ ==============================================================

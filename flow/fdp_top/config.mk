@@ -81,6 +81,15 @@ export SCAN_FIRST_BIT        = 32
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
+# Slew and capacitance are repaired at placement and at the end of the tree
+# to half their limits. The global route detours the spine's nets to two to
+# four times their half perimeter, and with no margin 3,061 pins missed the
+# slew limit on its wires; with these margins 798 did, for 4,300 more
+# buffers, and overflow fell from 109 to 67 (runs top-t0 and top-t1, Top
+# Global Route Detours and Repair Margins).
+export SLEW_MARGIN = 50
+export CAP_MARGIN  = 50
+
 # ==============================================================================
 # Clock tree
 # ==============================================================================
