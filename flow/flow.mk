@@ -48,9 +48,9 @@ TOP_PLACE_INPUTS      = $(FLOW_PLACE_INPUTS) flow/scripts/top_reset_place.tcl fl
 PORT_CTS_INPUTS       = flow/scripts/set_rc.tcl flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl
 TOP_CTS_INPUTS        = flow/scripts/set_rc.tcl flow/scripts/top_cts_trunk.tcl flow/scripts/top_gate_clone.tcl \
                         flow/scripts/top_cts_post.tcl flow/scripts/cts_repair.tcl
-FLOW_ROUTE_INPUTS     = flow/scripts/cts_layers.tcl flow/scripts/top_route_prep.tcl \
-                        flow/scripts/global_route_congested.tcl
-TOP_ROUTE_INPUTS      = $(FLOW_ROUTE_INPUTS) flow/scripts/top_trunk_route.tcl flow/scripts/top_global_route.tcl
+PORT_ROUTE_INPUTS     = flow/scripts/cts_layers.tcl flow/scripts/global_route_congested.tcl
+TOP_ROUTE_INPUTS      = $(PORT_ROUTE_INPUTS) flow/scripts/top_route_prep.tcl flow/scripts/top_trunk_route.tcl \
+                        flow/scripts/top_global_route.tcl
 flow_stale = sum=$$(cat $(2) | md5sum | cut -c1-32); \
              if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" != "$$sum" ]; then rm -f $(3); fi; \
              mkdir -p $(dir $(1)) && echo $$sum > $(1).inputs
@@ -125,7 +125,7 @@ FDP_PORT_ROUTE ?= repaired
 FDP_TOP_ROUTE  ?= congested
 
 fdp_port-route: fdp_port-cts
-	@$(call flow_stale,$(FDP_PORT_RESULTS)/5_1_grt.odb,$(FLOW_ROUTE_INPUTS) $(FDP_PORT_CTS),$(FDP_PORT_RESULTS)/5_* $(FDP_PORT_RESULTS)/6_*)
+	@$(call flow_stale,$(FDP_PORT_RESULTS)/5_1_grt.odb,$(PORT_ROUTE_INPUTS) $(FDP_PORT_CTS),$(FDP_PORT_RESULTS)/5_* $(FDP_PORT_RESULTS)/6_*)
 	test -e $(FDP_PORT_ROUTED) || $(MAKE) --no-print-directory -f flow/flow.mk fdp_port-route-$(FDP_PORT_ROUTE)
 
 fdp_port-final: fdp_port-route
