@@ -112,3 +112,47 @@ min at one session a time in run flat-s8a), the whole target takes about
 eleven hours on this machine, the partition's sign-off running beside the
 top's build. That is longer than one working session, so the run is only
 complete where its build folder survives from one session to the next.
+
+5 Clean Run of Commit 6f15c75
+=============================
+
+`make signoff` was started again on a fresh clone of commit 6f15c75 with an
+empty build folder and an empty HOME at 15:37 (run clean-6f15c75), with
+trial top runs beside it from 15:52 on (runs top-t0 to top-t1b, four and
+three threads):
+
+================================== ============ ==================================
+Step                               Time         Result
+================================== ============ ==================================
+fdp_port synthesis to final, GDS   59 min       detailed route 35 min, 0
+                                                violations, peak 23.0 GB
+fdp_port repair round 1            33 min       92 cells, 4,092 nets routed again
+fdp_port repair round 2            32 min       19 cells, 839 nets, 1,117
+                                                flavour swaps
+fdp_port repair round 3            8 min        +5.24 / -0.58 ps to +5.24 /
+                                                +3.25 ps
+fdp_port views, three corners      4 min        mean register latency 257.9 ps
+step fdp_port-abstract             136 min      exit 0
+step signoff-run-fdp_port          19 min       SIGNOFF PASS, 27 passed: setup
+                                                +5.244 ps, hold +3.255 ps, power
+                                                45.1 mW, figures as run port-i
+fdp_top synthesis to clock tree    17 min       tree -74.58 / +0.38 ps
+fdp_top trunk route                4 min
+fdp_top global route               73 min       overflow 87, -1,111.99 /
+                                                -98.16 ps, as run top-s8c
+================================== ============ ==================================
+
+The partition repeated run port-i once more, and the top's global route
+repeated run top-s8c figure for figure. The partition's detailed route
+took 35 minutes here against 53 in section 4, where two CI runs shared
+the machine; the machine itself may differ too, since it was replaced
+between the two sessions. The run was
+stopped by hand after the top's global route (19:29), since that top is
+of the flow before commit 7acb70d, whose global route the trial runs had
+shown to be 600 ps worse (Top Global Route Detours and Repair Margins), and
+its detailed route would have shared the machine's memory with the
+detailed route of that trial; the partition's build and sign-off report of
+this run were copied into the project's build folder, where the top of the
+new flow was built on them (run top-s10). The top's detailed route, its
+sign-off run and the own checks were therefore not timed from a clean
+checkout.

@@ -171,6 +171,25 @@ result came, and top-t1a was given to the detailed router instead.
 
 M6 at 0% went into the flow (flow/scripts/top_route_prep.tcl).
 
+Run top-t1a's detailed route (the flow's router settings, eight threads,
+beside other runs) converges as run top-s8a's did from its 48 overflow:
+38,205 violations after iteration 0 (top-s8a 52,602) and 3,782 after
+iteration 1 (top-s8a 3,772). After iteration 2 it had 2,042 (top-s8a 1,996).
+
+A third trial, run top-t1c, routed the broadcast trees first, after the
+trunk and before every other net, as the trunk is (a scratch step: the
+output nets of u_core_rst_sync.stage[1], read_mask, fifo_free and
+east_command and every net behind a buffer or inverter of their trees,
+376 nets, globally and in detail on the otherwise empty die, all routed),
+and then the stage's global route with M6 at 0%. It ended at 0 overflow,
+-394.12 ps and -82.54 ps (analysis script: -410.32 ps, TNS -47,622 ps, 236
+slew misses), against top-t1a's -360.98 ps and -109.62 ps. The worst path
+is then a partition output (u_port2's host_wd_data[129], 521 ps from the
+partition's clock pin) through eight buffers and an OR4x1 to the write
+gather's gather_beat[163], and the reset comes second at -362.1 ps. The
+broadcasts' straight wires do not shorten their paths, which are long in
+cells: the step was not taken into the flow.
+
 7 Conclusion
 ============
 
