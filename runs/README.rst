@@ -77,7 +77,7 @@ Partition RTL Comparison, Flat Timing Across the Hierarchy, Top Trunk
 Repeaters and Grant Loop Control, Top Trunk Routed First and Wider Loop
 (runs top-s6a to top-s6c), Top Fourth Pass in Detail and Detours, Top
 Fourth Pass Routed (runs top-s8a to top-s8c), and Top Global Route Detours
-and Repair Margins (runs top-t0 to top-t1b). TNS of top-s6a, top-s6b and
+and Repair Margins (runs top-t0 to top-t1c). TNS of top-s6a, top-s6b and
 the top-t runs is in ps, the end points' total. DRC counts
 the router's violations. Slack of port-h, port-h-eco, port-h-eco2 and top-f
 is sign-off's.
@@ -188,10 +188,17 @@ top-t1a      fdp_top  global route,      -360.98 -43,201   -109.62  0        n/r
                       trial              (GRT)   (GRT)     (GRT)                    at 0% in the global route (M7
                                                                                     10%), three threads; 231 slew
                                                                                     misses
+top-t1a      fdp_top  detailed route     -360.98 -43,201   -109.62  0        1      top-t1a's global route, the flow's
+route                 (16 iterations)    (GRT)   (GRT)     (GRT)                    router settings, eight threads,
+                                                                                    1 h 29 min; one M3 spacing
+                                                                                    violation left; no fill or sign-off
 top-t1b      fdp_top  global route,      -361.04 n/r       -105.61  694      n/r    top-t1's trunk database, 10
                       trial              (GRT)             (GRT)                    congestion passes in place of 30;
                                                                                     its detailed route was stopped in
                                                                                     iteration 0 for top-t1a's
+top-t1c      fdp_top  global route,      -394.12 -47,622   -82.54   0        n/r    top-t1's trunk database, the
+                      trial              (GRT)   (GRT)     (GRT)                    broadcast trees (376 nets) routed
+                                                                                    first, M6 at 0%; not taken
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.
@@ -423,4 +430,10 @@ top-t1a, top-t1b flow/scripts/top_global_route.tcl through the same makefile on 
                  scratch copy of top_route_prep.tcl that ends with
                  set_global_routing_layer_adjustment M6 0.0 (a), or with
                  GLOBAL_ROUTE_ARGS at -congestion_iterations 10 (b); three threads
+top-t1a route    ORFS do-5_2_route through the same makefile on top-t1a's global
+                 route, FDP_TOP_THREADS=8
+top-t1c          a scratch Tcl step (the broadcast trees routed alone after the
+                 trunk, as top_trunk_route.tcl does) and then
+                 flow/scripts/top_global_route.tcl with FDP_GRT_INPUT on its
+                 result and M6 at 0%, three threads (not committed)
 ================ ==============================================================

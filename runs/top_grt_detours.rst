@@ -174,7 +174,25 @@ M6 at 0% went into the flow (flow/scripts/top_route_prep.tcl).
 Run top-t1a's detailed route (the flow's router settings, eight threads,
 beside other runs) converges as run top-s8a's did from its 48 overflow:
 38,205 violations after iteration 0 (top-s8a 52,602) and 3,782 after
-iteration 1 (top-s8a 3,772). After iteration 2 it had 2,042 (top-s8a 1,996).
+iteration 1 (top-s8a 3,772). After iteration 2 it had 2,042 (top-s8a 1,996), and the
+router's sixteen iterations (0 to 15) ended with one violation, an M3
+spacing to VSS at (411.83, 250.54) um, in 1 h 29 min at a peak of 19.2 GB:
+
+.. code-block:: text
+
+   38,205  3,782  2,042  412  179  124  104  90  90  20  20  3  3  2  1  1
+
+Its wire is 1,586,668 um (M2 244,377, M3 302,416, M4 350,590, M5 175,310,
+M6 441,506, M7 72,467 um; top-s8a had M6 391,149 and M7 98,154 um). The
+picture (doc/images/fdp_top_routed_t1a.png, from its routed database with
+flow/scripts/save_image.tcl at 900 pixels) shows M6 as a dense band over
+the upper part of every partition, more even than in run top-s8a
+(doc/images/fdp_top_routed_s8a.png), whose M6 and M7 reached deeper over
+u_port3 and u_port4. The trial was not taken further (no fill, extraction
+or sign-off), since its partition views are not the final ones.
+
+.. image:: ../doc/images/fdp_top_routed_t1a.png
+
 
 A third trial, run top-t1c, routed the broadcast trees first, after the
 trunk and before every other net, as the trunk is (a scratch step: the

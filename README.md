@@ -28,6 +28,15 @@ after global route was dropped because its incremental reroutes had
 crowded M2 in the spine, which stopped the earlier detailed route of the
 same database (run top-s6a route).
 
+Since commit `7acb70d` the top's flow repairs slew and capacitance to half
+their limits before routing and gives the global router all of M6, which
+the router already halves over the partitions. On trial partition views
+(the partition's clock tree database) these took the top's global route
+from 67 overflow and -957.58 ps to 0 overflow and -360.98 ps, with 231
+slew misses in place of 3,061, and the detailed route of that trial
+converged as run top-s8a's did (run record Top Global Route Detours and
+Repair Margins, runs top-t0 to top-t1c). CANON_SENTENCE
+
 The partition's figures below come from run port-i (flow of commit
 `4dbc227`). The top's come from run top-s8a (placement to global route
 with the flow of commit `0fab15f`, detailed route with the stage of commit
