@@ -77,7 +77,7 @@ Partition RTL Comparison, Flat Timing Across the Hierarchy, Top Trunk
 Repeaters and Grant Loop Control, Top Trunk Routed First and Wider Loop
 (runs top-s6a to top-s6c), Top Fourth Pass in Detail and Detours, Top
 Fourth Pass Routed (runs top-s8a to top-s8c), and Top Global Route Detours
-and Repair Margins (runs top-t0 to top-t1c). TNS of top-s6a, top-s6b and
+and Repair Margins (runs top-t0 to top-t1c and top-s10). TNS of top-s6a, top-s6b and
 the top-t runs is in ps, the end points' total. DRC counts
 the router's violations. Slack of port-h, port-h-eco, port-h-eco2 and top-f
 is sign-off's.
@@ -196,6 +196,11 @@ top-t1b      fdp_top  global route,      -361.04 n/r       -105.61  694      n/r
                       trial              (GRT)             (GRT)                    congestion passes in place of 30;
                                                                                     its detailed route was stopped in
                                                                                     iteration 0 for top-t1a's
+top-s10      fdp_top  global route       -448.42 -111,350  -151.25  0        n/r    flow of commit dac770d (margins,
+                                         (GRT)   (GRT)     (GRT)                    M6 at 0%) on clean-6f15c75's
+                                                                                    partition (views as port-i), eight
+                                                                                    threads; tree -153.08 / -0.96 ps;
+                                                                                    238 slew misses; in build/flow
 top-t1c      fdp_top  global route,      -394.12 -47,622   -82.54   0        n/r    top-t1's trunk database, the
                       trial              (GRT)   (GRT)     (GRT)                    broadcast trees (376 nets) routed
                                                                                     first, M6 at 0%; not taken
@@ -430,6 +435,10 @@ top-t1a, top-t1b flow/scripts/top_global_route.tcl through the same makefile on 
                  scratch copy of top_route_prep.tcl that ends with
                  set_global_routing_layer_adjustment M6 0.0 (a), or with
                  GLOBAL_ROUTE_ARGS at -congestion_iterations 10 (b); three threads
+top-s10          the partition's build and sign-off folders of clean-6f15c75 copied
+                 into the project's build folder (the route stage's input checksum
+                 written for the mended input list), then make -f flow/flow.mk
+                 fdp_top-grt (commit dac770d, eight threads)
 top-t1a route    ORFS do-5_2_route through the same makefile on top-t1a's global
                  route, FDP_TOP_THREADS=8
 top-t1c          a scratch Tcl step (the broadcast trees routed alone after the

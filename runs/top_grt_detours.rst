@@ -1,6 +1,6 @@
-==========================================
-Top Global Route Detours and Repair Margins
-==========================================
+=============================================
+ Top Global Route Detours and Repair Margins
+=============================================
 
 1 Starting Point
 ================
@@ -208,18 +208,54 @@ gather's gather_beat[163], and the reset comes second at -362.1 ps. The
 broadcasts' straight wires do not shorten their paths, which are long in
 cells: the step was not taken into the flow.
 
-7 Conclusion
+7 The Flow's Top on the Final Views (run top-s10)
+=================================================
+
+The flow of commit dac770d (both changes in, the partition's route inputs
+mended) built the top in the project's build folder on the partition of run
+clean-6f15c75, whose views equal run port-i's (`make -f flow/flow.mk
+fdp_top-grt`, eight threads, beside the trial detailed route and CI):
+
+=============================== ================== ==================
+Figure                          clean-6f15c75      top-s10
+                                (flow of 6f15c75)  (flow of dac770d)
+=============================== ================== ==================
+Tree, setup / hold              -74.58 / +0.38 ps  -153.08 / -0.96 ps
+Hold buffers at the tree        not read           6,408
+Global route overflow           87                 0
+Global route wire               not read           1,780,620 um
+Setup at global route           -1,111.99 ps       -448.42 ps
+Hold at global route            -98.16 ps          -151.25 ps
+TNS (analysis script)           not read           -111,350 ps
+Slew misses (analysis script)   not read           238
+=============================== ================== ==================
+
+On the final views the gain at global route is 664 ps of setup, with zero
+overflow, for 53 ps more hold miss, which the repair after routing is to
+take. The tree starts 79 ps worse than the old flow's on the same views,
+and the trials' tree (+0.83 ps on the tree-stage views) did not show it;
+this was not analysed. The worst paths are again the core reset
+(-463.5 ps, analysis session) and u_port2's outputs (-433.1 ps), and the
+nets that still miss slew are routed 2.9 times their half perimeter at the
+median. Its detailed route was not started in this pass: at about 90
+minutes it would not have ended before the pass did; `make fdp_top-route`
+starts it from 5_1_grt.odb.
+
+8 Conclusion
 ============
 
 The repair margins are kept: fewer slew misses, less TNS and overflow at
 no cost in routing. M6 at its full global-route capacity is kept: it takes
-the global route to zero overflow and setup from -957.58 to -360.98 ps.
-Neither closes the top. The misses that remain are
-broadcasts across the spine (reset, read mask, write-gather free count,
-partition outputs) on detoured wires, and the global router's capacity
-over the partitions is half the layer's. The detailed route of run
-top-t1a will tell whether the detailed router holds the routes that the
-full M6 allows. What is left to try: route those
-broadcast nets first, as the clock trunk is, on M6 over the partitions
-and M7; or register the broadcasts where they leave the middle, which is
-an RTL change and needs this record as its reason.
+the trial's global route to zero overflow and setup from -957.58 to
+-360.98 ps, the trial still routes in detail, and the flow's own top on the
+final views reaches global route at -448.42 ps against -1,111.99 ps. Neither
+closes the top. The misses that remain are broadcasts across the spine
+(the core reset's synchronous fan-out, read mask, write-gather free count)
+and partition outputs to the write gather, long in cells as well as in
+wire. What is left to try: repair timing on the routed database with the
+round that the flow has (make fdp_top-eco) now that the start is 650 ps
+better; build the reset's fan-out as a tree of registers or buffers placed
+along the spine rather than by the placement repair; or register the
+broadcasts where they leave the middle, which is an RTL change and needs
+this record as its reason. The tree's 79 ps loss against the old flow on
+the final views is to be read first.

@@ -29,13 +29,18 @@ crowded M2 in the spine, which stopped the earlier detailed route of the
 same database (run top-s6a route).
 
 Since commit `7acb70d` the top's flow repairs slew and capacitance to half
-their limits before routing and gives the global router all of M6, which
-the router already halves over the partitions. On trial partition views
-(the partition's clock tree database) these took the top's global route
-from 67 overflow and -957.58 ps to 0 overflow and -360.98 ps, with 231
-slew misses in place of 3,061, and the detailed route of that trial
-converged as run top-s8a's did (run record Top Global Route Detours and
-Repair Margins, runs top-t0 to top-t1c). CANON_SENTENCE
+their limits before routing and gives the global router all of M6, which the
+router already halves over the partitions. On trial partition views (the
+partition's clock tree database) these took the top's global route from 67
+overflow and -957.58 ps to 0 overflow and -360.98 ps, with 231 slew misses
+in place of 3,061, and the detailed route of that trial came to one
+violation in sixteen iterations, on the path of run top-s8a's, which ended
+at none (run record Top Global Route Detours and Repair Margins, runs top-t0
+to top-t1c). On the final partition views the flow's own top (run top-s10,
+commit `dac770d`) reaches global route with 0 overflow and -448.42 ps of
+setup (-1,111.99 ps with the earlier flow, run clean-6f15c75) and -151.25 ps
+of hold; it is not yet routed in detail, so the table below still gives run
+top-s8a's sign-off figures for the top.
 
 The partition's figures below come from run port-i (flow of commit
 `4dbc227`). The top's come from run top-s8a (placement to global route
@@ -83,7 +88,9 @@ Closed at this stage:
   threshold voltage swaps with buffers for the rest, then swaps alone, which
   move no wire). Its whole `signoff run` is SIGNOFF PASS with 27 checks,
   gate-level simulation, power, IR drop and the RTL comparison among them
-  (run record Partition Third Pass on the Rate RTL).
+  (run record Partition Third Pass on the Rate RTL). From a clean checkout
+  `make signoff` rebuilt it and signed it off with the same figures (run
+  clean-6f15c75).
 - The bench: every run passes, the workload's rate read over 20 us (run
   record Workload Rate at DESC_DEPTH 2, section 7). Coverage and mutants pass
   at both levels and run in CI; the surviving mutants got better tests,
@@ -140,19 +147,24 @@ Open (rows in `signoff/pending`, details in the run records and the
   ends in FLAT TIMING FAIL with 14 limits missed: setup, hold, insertion
   (822.3 ps) and derated skew (393.7 ps); the trunk itself reaches the
   eight partitions within 11.7 ps.
-- The canonical top build of the last pass (run top-s8c, flow of commit
-  `515630a` with the channel straps) reached global route (overflow 87,
-  setup -1,112 ps before any repair); its build folder was lost with the
-  machine, so no top of the present flow is routed.
+- No top of the present flow is routed in detail. The flow's top (run
+  top-s10, commit `dac770d`) is at global route with 0 overflow,
+  -448.42 ps of setup and -151.25 ps of hold (`build/flow/fdp_top`, `make
+  fdp_top-route` goes on from there); a trial of the same flow on the
+  partition's tree-stage views routed in detail with one violation left
+  (run top-t1a route). The worst paths are the core reset's synchronous
+  fan-out and partition outputs to the write gather (run record Top
+  Global Route Detours and Repair Margins).
 - The partition's utilization is 55.6% at placement against the
   specification's 53%.
-- `make signoff` from a clean checkout has not run to the end. The run of
-  commit 2e516e6 (run clean-2e516e6) built the partition in 200 minutes
-  and repeated run port-i at every stage compared; the machine was shut
-  down with its build folder while the partition's sign-off run and the
-  top's global route were running. From the top's step times in earlier
-  runs, the whole target takes about eleven hours here, longer than one
-  working session (run record Sign-off from a Clean Checkout, section 4).
+- `make signoff` from a clean checkout has not run to the end. On commit
+  6f15c75 (run clean-6f15c75) it built the partition in 136 minutes and
+  signed it off (SIGNOFF PASS in 19 minutes, figures as run port-i), and
+  its top reached global route as run top-s8c did; it was stopped there,
+  because the next commit changed the top's flow. The run of commit
+  2e516e6 ended with the machine. From the step times, the whole target
+  takes about eleven hours here, longer than one working session (run
+  record Sign-off from a Clean Checkout, sections 4 and 5).
 - The ECO needs about 2,900 buffers against the 1,500 allowed (review O1).
 
 ## Using the repository
@@ -165,7 +177,7 @@ needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test (about 14 minutes): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
+| `make test` | The CI test (12 to 16 minutes beside a flow run, its steps side by side): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
 | `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds, at eight threads; the top without repair on the routed database, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
