@@ -177,7 +177,7 @@ needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test (12 to 16 minutes beside a flow run, its steps side by side): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
+| `make test` | The CI test, its steps side by side (11 minutes alone, up to 16 beside a flow run): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
 | `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds, at eight threads; the top without repair on the routed database, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
