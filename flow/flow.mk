@@ -311,13 +311,13 @@ fdp_top-do-%:
 
 # Repair on the routed database (flow variant eco), against sign-off's own
 # extraction of the base's final database, one corner a session: slew and
-# capacitance, setup and hold by eco_repair.tcl, as the partition's first
-# round, with its global route bounded (top_eco_repair.tcl) and on the top's
-# own layer capacity (top_eco_route.tcl). Only new, resized and moved cells
-# are placed, and only their nets and their neighbours' are routed again.
+# capacitance, setup and hold (top_eco_repair.tcl), with an incremental
+# global route on the top's own layer capacity (top_eco_route.tcl). Only
+# new, resized and moved cells are placed; only their nets are routed again,
+# with those of the cells that abut them.
 FDP_TOP_ECO_SPEF = $(FDP_TOP_WORK)/signoff_base
 
-$(FDP_TOP_ECO_FINAL): $(FDP_TOP_BASE) flow/scripts/eco_repair.tcl flow/scripts/top_eco_repair.tcl \
+$(FDP_TOP_ECO_FINAL): $(FDP_TOP_BASE) flow/scripts/top_eco_repair.tcl \
                   flow/scripts/top_eco_route.tcl flow/scripts/top_route_prep.tcl
 	test $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_TOP_BASE) || \
 	  $(SIGNOFF) run signoff/fdp_top.toml -D work=$(FDP_TOP_WORK) -D stage=base --only parasitics -j 2 \
@@ -326,8 +326,8 @@ $(FDP_TOP_ECO_FINAL): $(FDP_TOP_BASE) flow/scripts/eco_repair.tcl flow/scripts/t
 	rm -rf $(FDP_TOP_ECO) && mkdir -p $(FDP_TOP_ECO)
 	$(FDP_TOP_ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=flow/scripts/top_eco_repair.tcl \
 	  FDP_ECO_CLOCK_SLEW=60 FDP_ECO_ODB=$(FDP_TOP_BASE) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
-	  FDP_ECO_VT=0 FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 \
-	  FDP_ECO_GRT_ARGS='-congestion_iterations 10 -verbose' FASTROUTE_TCL=flow/scripts/top_eco_route.tcl run
+	  FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 \
+	  FDP_ECO_GRT_ARGS='-congestion_iterations 10 -allow_congestion -verbose' FASTROUTE_TCL=flow/scripts/top_eco_route.tcl run
 	cp $(FDP_TOP_ECO)/6_1_fill.sdc $(FDP_TOP_ECO)/6_final.sdc
 	$(FDP_TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -1,18 +1,176 @@
 # ------------------------------------------------------------------------------
 # top_eco_repair.tcl
-# The top's repair on the routed database, with a bounded global route
+# The top's repair on the routed database, with an incremental global route
 # ------------------------------------------------------------------------------
 
-# The top's repair is the partition's (eco_repair.tcl). Its global route of
-# the nets that the repair touched runs the router's default number of
-# congestion passes, and in the top's congested spine those ran for more
-# than two hours without a line of output (run top-s8a-eco). Here global
-# route gets the passes that FDP_ECO_GRT_ARGS names and reports them; the
-# detailed router clears what overflow they leave, as it did for the stage's
-# own global route.
-rename global_route fdp_eco_global_route
-proc global_route {args} {
-  utl::info FLW 978 "Global route of the repair: $args $::env(FDP_ECO_GRT_ARGS)"
-  fdp_eco_global_route {*}$args {*}$::env(FDP_ECO_GRT_ARGS)
+# The partition's round (eco_repair.tcl) frees every net of a changed cell
+# and of each cell within 2 um and one row of it, then routes the whole
+# design globally again. At the top that freed 35,169 nets for 4,729
+# changed cells, its global route ran for more than two hours, and the
+# detailed route that followed began with 94,990 violations against the
+# base's 52,602 (run top-s8a-eco, Top Fourth Pass Routed, section 5).
+#
+# Here the global router follows the repair (global_route -start_incremental
+# before it): the nets of a new, resized or moved cell get new guides, and
+# every other net keeps its guides. Every net then loses its wires and the
+# detailed router routes the whole top again on those guides. Keeping the
+# other nets' wires was tried first (run top-eco-inc): the detailed router
+# rips up kept nets near the new cells in its first iteration and then stops
+# on a pin that it gave no access point (DRT-1231 on the scan enable of an
+# untouched W FIFO register), as `signoff help closing` reports for a block,
+# where routing every wire again on the kept guides served.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+
+read_db $::env(FDP_ECO_ODB)
+set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
+
+set ::clock_tree_built 1
+read_sdc $::env(FDP_SDC)
+set_propagated_clock [all_clocks]
+
+# Sign-off's extraction of the base, one file a corner
+set spef_dir $::env(FDP_ECO_SPEF_DIR)
+set hold_scenes {fast slow}
+foreach {corner file} {slow SS fast FF typ TT} {
+  if {$corner ni $::env(CORNERS)} continue
+  read_spef -corner $corner $spef_dir/$file.spef
+  if {$corner eq "typ"} { lappend hold_scenes typ }
 }
-source flow/scripts/eco_repair.tcl
+
+proc eco_state {label} {
+  set slow [sta::find_scene slow]
+  set holds {}
+  foreach scene $::hold_scenes {
+    lappend holds [format "%.2f ps at %s" \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] $scene]
+  }
+  utl::info FLW 971 [format "%-7s setup %.2f ps (TNS %.1f), hold %s, slew misses %d" \
+    $label [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [join $holds ", "] [sta::max_slew_violation_count]]
+}
+eco_state before
+
+# ==============================================================================
+# Cells before the repair
+# ==============================================================================
+# Fillers go first, so that the locked cells leave their room to new ones.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# The global router reads the existing guides and follows every change from
+# here on, with the top's own layers and capacity (FASTROUTE_TCL).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ==============================================================================
+# Clock pin slew
+# ==============================================================================
+# A leaf buffer whose clock pins see more than sign-off's clock slew limit
+# less 10 ps is sized up one step.
+set clock_slew_limit [expr {$::env(FDP_ECO_CLOCK_SLEW) - 10.0}]
+set sized {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {$name in $sized} continue
+    set master [get_property $cell ref_name]
+    set bigger [string map {BUFx4_ BUFx8_ BUFx8_ BUFx12f_ BUFx12f_ BUFx16f_} $master]
+    if {$bigger ne $master} {
+      replace_cell $cell $bigger
+      [$block findInst $name] setPlacementStatus PLACED
+      lappend sized $name
+    }
+  }
+}
+utl::info FLW 972 "Clock leaf buffers sized up: [llength $sized]"
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+repair_design
+repair_timing -setup -setup_margin $::env(FDP_ECO_SETUP_MARGIN) -max_utilization 100
+repair_timing -hold -hold_margin $::env(FDP_ECO_HOLD_MARGIN) -max_buffer_percent 5
+eco_state repaired
+
+# New, resized and moved cells only. A cell whose footprint changed is
+# unlocked, or it would keep its place over its neighbours; a swap between
+# threshold voltage flavours keeps the footprint and the place.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $before $name]} continue
+  if {[footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+set changed {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} continue
+    if {[lrange $was 1 2] eq [lrange $now 1 2] &&
+        [footprint [lindex $was 0]] eq [footprint [lindex $now 0]]} {
+      incr swapped
+      continue
+    }
+  }
+  lappend changed $inst
+}
+
+# The global router routes the changed cells' nets again; then every net
+# loses its wires and keeps its guides.
+global_route -end_incremental {*}$::env(FDP_ECO_GRT_ARGS)
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+utl::info FLW 973 "Cells new, resized or moved: [llength $changed] (flavour swaps in place: $swapped), nets to route: $unwired"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+  -or_seed $::env(OR_SEED) -droute_end_iter 16
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/eco_unchecked.odb
+check_placement -verbose
+
+# ==============================================================================
+# Result
+# ==============================================================================
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
