@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # top_eco_repair.tcl
-# The top's repair on the routed database, with an incremental global route
+# The top's repair on the routed database
 # ------------------------------------------------------------------------------
 
 # The partition's round (eco_repair.tcl) frees every net of a changed cell
@@ -10,15 +10,23 @@
 # detailed route that followed began with 94,990 violations against the
 # base's 52,602 (run top-s8a-eco, Top Fourth Pass Routed, section 5).
 #
-# Here the global router follows the repair (global_route -start_incremental
-# before it): the nets of a new, resized or moved cell get new guides, and
-# every other net keeps its guides. Every net then loses its wires and the
-# detailed router routes the whole top again on those guides. Keeping the
-# other nets' wires was tried first (run top-eco-inc): the detailed router
-# rips up kept nets near the new cells in its first iteration and then stops
-# on a pin that it gave no access point (DRT-1231 on the scan enable of an
-# untouched W FIFO register), as `signoff help closing` reports for a block,
-# where routing every wire again on the kept guides served.
+# Here the repair reads sign-off's extraction on every net that it leaves as
+# it is, and placement estimates on the nets that it makes or changes. With
+# the extraction alone it had no estimate for a new net (EST-0027) and every
+# buffering move failed (RSZ-0075), so that setup was repaired by sizing
+# only (run top-s10-eco-a: -453.66 to -373.25 ps, against -185.29 ps within
+# 200 passes with the estimates underneath, trial top-eco-est).
+#
+# The global router then routes again only the nets of new, resized and
+# moved cells. Its incremental mode takes up a net that is created after it
+# has read the existing guides, and no other net without guides, so each
+# such net is made anew under its name on the same pins (trial top-eco-inc).
+# Every net then loses its wires and the detailed router routes the whole
+# top again on the guides. Keeping the other nets' wires stopped the router
+# in its first iteration on a pin that it gave no access point (DRT-1231 on
+# the scan enable of an untouched W FIFO register, trial top-eco-inc), as
+# `signoff help closing` reports for a block, where routing every wire again
+# on the kept guides served.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -35,10 +43,12 @@ set_propagated_clock [all_clocks]
 # Sign-off's extraction of the base, one file a corner
 set spef_dir $::env(FDP_ECO_SPEF_DIR)
 set hold_scenes {fast slow}
-foreach {corner file} {slow SS fast FF typ TT} {
-  if {$corner ni $::env(CORNERS)} continue
-  read_spef -corner $corner $spef_dir/$file.spef
-  if {$corner eq "typ"} { lappend hold_scenes typ }
+proc read_signoff_spef {} {
+  foreach {corner file} {slow SS fast FF typ TT} {
+    if {$corner ni $::env(CORNERS)} continue
+    read_spef -corner $corner $::spef_dir/$file.spef
+    if {$corner eq "typ" && "typ" ni $::hold_scenes} { lappend ::hold_scenes typ }
+  }
 }
 
 proc eco_state {label} {
@@ -53,7 +63,6 @@ proc eco_state {label} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
     [join $holds ", "] [sta::max_slew_violation_count]]
 }
-eco_state before
 
 # ==============================================================================
 # Cells before the repair
@@ -67,11 +76,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-
-# The global router reads the existing guides and follows every change from
-# here on, with the top's own layers and capacity (FASTROUTE_TCL).
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+read_signoff_spef
+eco_state before
 
 # ==============================================================================
 # Clock pin slew
@@ -100,9 +106,16 @@ utl::info FLW 972 "Clock leaf buffers sized up: [llength $sized]"
 # ==============================================================================
 # Repair
 # ==============================================================================
+# Placement estimates on every net, then sign-off's extraction over them
+estimate_parasitics -placement
+read_signoff_spef
 repair_design
 repair_timing -setup -setup_margin $::env(FDP_ECO_SETUP_MARGIN) -max_utilization 100
-repair_timing -hold -hold_margin $::env(FDP_ECO_HOLD_MARGIN) -max_buffer_percent 5
+# The hold repair may stop at its buffer limit (RSZ-0060); the buffers that
+# it placed stay, and what is left is reported.
+if {[catch {repair_timing -hold -hold_margin $::env(FDP_ECO_HOLD_MARGIN) -max_buffer_percent 10} message]} {
+  utl::warn FLW 979 "Hold repair stopped: $message"
+}
 eco_state repaired
 
 # New, resized and moved cells only. A cell whose footprint changed is
@@ -147,10 +160,42 @@ foreach inst [$block getInsts] {
   lappend changed $inst
 }
 
-# The global router routes the changed cells' nets again; then every net
-# loses its wires and keeps its guides.
+# The global router reads the existing guides (with the top's own layers
+# and capacity, FASTROUTE_TCL), and each net of a changed cell is made anew
+# under the same name on the same pins. A net with a port of the top cannot
+# be made so; it keeps its guides, and such nets are counted.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+set remade 0
+set kept 0
+dict for {name net} $nets {
+  if {[llength [$net getBTerms]] > 0} {
+    incr kept
+    continue
+  }
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  incr remade
+}
 global_route -end_incremental {*}$::env(FDP_ECO_GRT_ARGS)
+
+# Every net loses its wires and keeps its guides.
 set unwired 0
+set unguided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
@@ -158,8 +203,14 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
     incr unwired
   }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
 }
-utl::info FLW 973 "Cells new, resized or moved: [llength $changed] (flavour swaps in place: $swapped), nets to route: $unwired"
+utl::info FLW 973 "Cells new, resized or moved: [llength $changed] (flavour swaps in place: $swapped); nets routed again globally: $remade, with a port and kept: $kept; nets without guides: $unguided; nets to route: $unwired"
+if {$unguided > 0} {
+  utl::error FLW 980 "$unguided nets have no guides for the detailed router"
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter 16
