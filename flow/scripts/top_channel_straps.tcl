@@ -87,8 +87,11 @@ proc channel_straps_add {} {
     return 1
   }
 
-  set added  0
-  set copied 0
+  set added   0
+  set copied  0
+  set skipped 0
+  # Rows keep 1.08 um from each partition
+  set edge [expr {round(1.08 * $dbu)}]
   foreach strap $straps {
     lassign $strap name xa xb ya yb channel
     lassign $channel x0 x1
@@ -109,6 +112,16 @@ proc channel_straps_add {} {
         set cx [expr {([$box xMin] + [$box xMax]) / 2}]
         set cy [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$cx < $xa || $cx > $xb || $cy < $ya || $cy > $top} continue
+        # A via array along a rail can be wider than the strap (8.2 um for
+        # M1 to M2 across a channel's row): shifted, it reached 1.6 um into
+        # the partitions beside the channel and shorted VDD to their M2
+        # obstructions (run top-s10-whole). A via whose copy would leave the
+        # channel's rows is not copied; the copy's other vias land on the
+        # rail's M2, which the grid's own arrays join to M1.
+        if {[$box xMin] + $dx < $x0 - $inset + $edge || [$box xMax] + $dx > $x1 + $inset - $edge} {
+          incr skipped
+          continue
+        }
         lassign [$box getViaXY] vx vy
         set tech_via [$box getTechVia]
         if {$tech_via ne "NULL"} {
@@ -121,6 +134,6 @@ proc channel_straps_add {} {
     }
   }
   if {$added == 0} { utl::error FLW 984 "Channel straps: no copy fits in any channel." }
-  utl::info FLW 985 "Channel straps: [llength $straps] channel straps, $added copies at 2.7 um with $copied vias."
+  utl::info FLW 985 "Channel straps: [llength $straps] channel straps, $added copies at 2.7 um with $copied vias ($skipped vias left out, wider than the channel's rows once shifted)."
 }
 channel_straps_add
