@@ -162,10 +162,38 @@ foreach inst [$block getInsts] {
 
 # The global router reads the existing guides (with the top's own layers
 # and capacity, FASTROUTE_TCL), and each net of a changed cell is made anew
-# under the same name on the same pins. A net with a port of the top cannot
-# be made so; it keeps its guides, and such nets are counted.
+# under the same name on the same pins and ports. A net that still has no
+# guides after that route is made anew in a further round (run
+# top-s10-eco-b stopped with 728 such nets after one round).
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+proc remake_net {net} {
+  set block [ord::get_db_block]
+  set name   [$net getName]
+  set type   [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+}
+proc unguided_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} { lappend nets $net }
+  }
+  return $nets
+}
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -174,24 +202,31 @@ foreach inst $changed {
     dict set nets [$net getName] $net
   }
 }
-set remade 0
-set kept 0
-dict for {name net} $nets {
-  if {[llength [$net getBTerms]] > 0} {
-    incr kept
-    continue
-  }
-  set type [$net getSigType]
-  set iterms [$net getITerms]
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  incr remade
+foreach net [unguided_nets] {
+  dict set nets [$net getName] $net
 }
-global_route -end_incremental {*}$::env(FDP_ECO_GRT_ARGS)
+set remade [dict size $nets]
+set round 1
+while {1} {
+  global_route -start_incremental
+  dict for {name net} $nets {
+    remake_net $net
+  }
+  global_route -end_incremental {*}$::env(FDP_ECO_GRT_ARGS)
+  set nets [dict create]
+  foreach net [unguided_nets] {
+    dict set nets [$net getName] $net
+  }
+  utl::info FLW 986 "Global route round $round: [dict size $nets] nets without guides left"
+  set shown 0
+  dict for {name net} $nets {
+    if {[incr shown] > 5} break
+    utl::info FLW 987 "  $name: [llength [$net getITerms]] pins, [llength [$net getBTerms]] ports, wire [expr {[$net getWire] ne "NULL"}]"
+  }
+  if {[dict size $nets] == 0 || $round == 3} break
+  incr remade [dict size $nets]
+  incr round
+}
 
 # Every net loses its wires and keeps its guides.
 set unwired 0
@@ -207,10 +242,11 @@ foreach net [$block getNets] {
     incr unguided
   }
 }
-utl::info FLW 973 "Cells new, resized or moved: [llength $changed] (flavour swaps in place: $swapped); nets routed again globally: $remade, with a port and kept: $kept; nets without guides: $unguided; nets to route: $unwired"
+utl::info FLW 973 "Cells new, resized or moved: [llength $changed] (flavour swaps in place: $swapped); nets made anew for the global router: $remade in $round rounds; nets without guides: $unguided; nets to route: $unwired"
 if {$unguided > 0} {
   utl::error FLW 980 "$unguided nets have no guides for the detailed router"
 }
+write_db $::env(RESULTS_DIR)/eco_grt.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter 16
