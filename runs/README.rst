@@ -76,11 +76,12 @@ Top Spine, Clock Gates and Second Pass, Host Grant Loop and Gate Enables,
 Partition RTL Comparison, Flat Timing Across the Hierarchy, Top Trunk
 Repeaters and Grant Loop Control, Top Trunk Routed First and Wider Loop
 (runs top-s6a to top-s6c), Top Fourth Pass in Detail and Detours, Top
-Fourth Pass Routed (runs top-s8a to top-s8c), and Top Global Route Detours
-and Repair Margins (runs top-t0 to top-t1c and top-s10). TNS of top-s6a, top-s6b and
-the top-t runs is in ps, the end points' total. DRC counts
-the router's violations. Slack of port-h, port-h-eco, port-h-eco2 and top-f
-is sign-off's.
+Fourth Pass Routed (runs top-s8a to top-s8c), Top Global Route Detours
+and Repair Margins (runs top-t0 to top-t1c and top-s10), and Top on the
+Final Views, Routed and Repaired in Place (top-s10 route, top-rst). TNS of
+top-s6a, top-s6b, the top-t runs, top-s10 route and top-rst is in ps, the
+end points' total. DRC counts the router's violations. Slack of port-h,
+port-h-eco, port-h-eco2, top-f and top-s10 route (SO) is sign-off's.
 
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 Run          Level    Stage reached      WNS ps  TNS ps    Hold ps  Overflow DRC    Settings
@@ -204,6 +205,16 @@ top-s10      fdp_top  global route       -448.42 -111,350  -151.25  0        n/r
 top-t1c      fdp_top  global route,      -394.12 -47,622   -82.54   0        n/r    top-t1's trunk database, the
                       trial              (GRT)   (GRT)     (GRT)                    broadcast trees (376 nets) routed
                                                                                     first, M6 at 0%; not taken
+top-s10      fdp_top  detailed route     -454.15 -238,828  -153.22  0        1      top-s10's global route, eight
+route                 and final (16      (SO)    (SO)      (SO)                     threads, 1 h 42 min, 19.4 GB; one
+                      iterations)                                                   M3 spacing violation left, where
+                                                                                    top-t1a left it; slack from
+                                                                                    sign-off's extraction
+top-rst      fdp_top  global route,      -354.7  -104,036  -48.4    0        n/r    flow of a502704 with three unit
+                      trial              (GRT)   (GRT)     (GRT)                    reset registers in the RTL, three
+                                                                                    threads; tree -83.93 ps; write
+                                                                                    gather's reset worse (Top on the
+                                                                                    Final Views, section 7)
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.
@@ -301,6 +312,23 @@ top-ir-s8a-stubs  fdp_top  TOP IR PASS at 0.744% (VDD) and 0.851% (VSS) with cop
 top-stubs-fp      fdp_top  the same copies made in the layout clear of the partitions'
                            north M5 pin columns: 8 of 283 fit (104 vias), so not a
                            cure; not in the flow (same record, section 6)
+top-s10-whole     fdp_top  FAIL, 22 passed: routing, DRC and LVS fail on the channel
+                           straps' copied via arrays over u_port0 and u_port1 (and the
+                           router's one spacing violation); setup -454.15 ps, hold
+                           -153.22 ps, 382 slew misses, clock-pin slew 190.12 ps, IR
+                           the 'tool:' row (Top on the Final Views, section 3)
+top-eco-inc       fdp_top  trial: the incremental global route follows a repair; kept
+                           wires stop the detailed router on DRT-1231 (same record,
+                           section 5)
+top-s10-eco-a     fdp_top  repair with the extraction alone: setup -373.25 ps by
+                           sizing only (RSZ-0075), stopped at the hold buffer limit
+                           (RSZ-0060) (section 5)
+top-eco-est       fdp_top  trial: estimates under the extraction, setup -185.29 ps in
+                           200 passes (section 5)
+top-s10-eco-b     fdp_top  repair to -164.79 ps and +3.00 ps (its own estimates),
+                           stopped on 728 nets without guides (section 5)
+top-fp-straps     fdp_top  floorplan with the strap fix: 0 supply shapes over the
+                           partitions, 866 before (section 6)
 clean-2e516e6     both     make signoff from a clean clone: the partition's step
                            (fdp_port-abstract) exit 0 in 200 min, repeating port-i at
                            every stage compared; its sign-off run and the top's
@@ -441,6 +469,24 @@ top-s10          the partition's build and sign-off folders of clean-6f15c75 cop
                  fdp_top-grt (commit dac770d, eight threads)
 top-t1a route    ORFS do-5_2_route through the same makefile on top-t1a's global
                  route, FDP_TOP_THREADS=8
+top-s10 route    make fdp_top-route, then make fdp_top-final (commit a502704, eight
+                 threads)
+top-s10-whole    signoff run signoff/fdp_top.toml -j 4 --record --out
+                 build/signoff/fdp_top.s10_whole (commit a502704)
+top-eco-inc      scratch scripts through a makefile that includes flow/flow.mk, on
+                 top-t1a's 5_2_route.odb, four threads (not committed)
+top-s10-eco-a    make -f flow/flow.mk build/flow/fdp_top/results/asap7/fdp_top/eco/
+                 6_final.odb (commit 0f1a4c2, eight threads)
+top-eco-est      a scratch script on top-s10's final database and extraction, two
+                 threads (not committed)
+top-s10-eco-b    the same target (commit 9a307c5)
+top-s10-eco      the same target (commit of the port-net rounds, eight threads)
+top-fp-straps    ORFS floorplan on a copy of top-s10's synthesis results through the
+                 same scratch makefile (commit 8a7e08c), and a scratch count of
+                 M1/M2-level supply shapes over the partitions
+top-rst          a scratch worktree of a502704 with the unit reset registers, ORFS
+                 synthesis to fdp_top-grt-congested at three threads on top-s10's
+                 partition views (not committed)
 top-t1c          a scratch Tcl step (the broadcast trees routed alone after the
                  trunk, as top_trunk_route.tcl does) and then
                  flow/scripts/top_global_route.tcl with FDP_GRT_INPUT on its
