@@ -480,7 +480,7 @@ top-s10-eco-a    make -f flow/flow.mk build/flow/fdp_top/results/asap7/fdp_top/e
 top-eco-est      a scratch script on top-s10's final database and extraction, two
                  threads (not committed)
 top-s10-eco-b    the same target (commit 9a307c5)
-top-s10-eco      the same target (commit of the port-net rounds, eight threads)
+top-s10-eco      the same target (commit a43f026, eight threads)
 top-fp-straps    ORFS floorplan on a copy of top-s10's synthesis results through the
                  same scratch makefile (commit 8a7e08c), and a scratch count of
                  M1/M2-level supply shapes over the partitions

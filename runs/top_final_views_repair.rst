@@ -32,7 +32,13 @@ and left the same one violation, at the same place:
    wire:   1,594,567 um (M2 247,186, M3 306,572, M4 347,788, M5 175,975,
            M6 439,243, M7 77,801), 864,928 vias
 
-Fill, the final report and the GDS merge took 8 minutes.
+Fill, the final report and the GDS merge took 8 minutes. The layout
+picture doc/images/fdp_top_routed_s10.png is of this database
+(flow/scripts/save_image.tcl with FDP_IMAGE_PIXELS = 900, through the
+scratch makefile, since `make fdp_top-image-routed` would now rebuild the
+top for the strap fix of section 6).
+
+.. image:: ../doc/images/fdp_top_routed_s10.png
 
 3 Whole Sign-off of Run top-s10
 ===============================
@@ -158,7 +164,7 @@ top-s10-eco-b  The round of commit 9a307c5 (estimates under the
                and 660 swapped in place. It stopped before the detailed
                route on its own check: 728 nets had no guides, and 764 nets
                with a port of the top had kept stale ones.
-top-s10-eco    The round of the next commit (ports disconnected and
+top-s10-eco    The round of commit a43f026 (ports disconnected and
                connected again, further rounds for nets without guides):
                8,310 nets routed again globally in one round, 0 without
                guides, 54,552 nets to route in detail.

@@ -7,46 +7,37 @@ adapter, implemented in ASAP7 at 1.0 GHz. Eight hardened port partitions
 return and write-gather buses, the AXI4 manager and the register port. The
 link MACs sit to the south and the PCIe controller to the north.
 
-![fdp_top routed, run top-s8a](doc/images/fdp_top_routed_s8a.png)
+![fdp_top routed, run top-s10](doc/images/fdp_top_routed_s10.png)
 
 The design is **not signed off**. The partition `fdp_port` is: its whole
 `signoff run` on the RTL of commit `8fc8f0b` ends in **SIGNOFF PASS** (run
 port-i-signoff, flow of commit `4dbc227`, recorded in runs/signoff.csv). The
-top `fdp_top` is not. Its last routed layout (run top-s8a, pictured above)
-is the fourth pass's global route (clock trunk routed first, overflow 48)
-routed in detail without the repair that the flow used to make after global
-route; the detailed router ended with **0 violations** after ten
-iterations. Its whole `signoff run` (run top-s8a-whole) ends in SIGNOFF
-FAIL with 22 checks passed: routing, DRC and LVS now pass and fail only on
-their stale pending rows, and the port-register skew passes; setup misses
-by 741 ps, hold by 220 ps, and 3,400 pins miss the slew limit, because
-nothing was repaired after global route. The flow's new repair on the
-routed database (eco variant) took setup to -318.7 ps and hold to -15.9 ps
-before its reroute, but that reroute did not converge and was stopped, so
-no repaired top exists yet (run record Top Fourth Pass Routed). The repair
-after global route was dropped because its incremental reroutes had
-crowded M2 in the spine, which stopped the earlier detailed route of the
-same database (run top-s6a route).
-
-Since commit `7acb70d` the top's flow repairs slew and capacitance to half
-their limits before routing and gives the global router all of M6, which the
-router already halves over the partitions. On trial partition views (the
-partition's clock tree database) these took the top's global route from 67
-overflow and -957.58 ps to 0 overflow and -360.98 ps, with 231 slew misses
-in place of 3,061, and the detailed route of that trial came to one
-violation in sixteen iterations, on the path of run top-s8a's, which ended
-at none (run record Top Global Route Detours and Repair Margins, runs top-t0
-to top-t1c). On the final partition views the flow's own top (run top-s10,
-commit `dac770d`) reaches global route with 0 overflow and -448.42 ps of
-setup (-1,111.99 ps with the earlier flow, run clean-6f15c75) and -151.25 ps
-of hold; it is not yet routed in detail, so the table below still gives run
-top-s8a's sign-off figures for the top.
+top `fdp_top` is not. Its flow since commit `7acb70d` (repair margins of 50%,
+all of M6 for the global router) routed the top on the partition's final
+views (run top-s10): global route with 0 overflow, then 16 detailed-route
+iterations that left one M3 spacing violation. Its whole `signoff run`
+(run top-s10-whole, flow and configuration of commit `a502704`, signoff
+1.6d) ends in SIGNOFF FAIL with 22 checks passed: setup misses by 454 ps
+(741 ps in run top-s8a), hold by 153 ps, 382 pins miss the slew limit
+(3,400), and routing, DRC and LVS fail where the channel straps' copied via
+arrays reach into u_port0 and u_port1, a fault of the strap step that
+commit `8a7e08c` mends and no routed top has yet (run record Top on the
+Final Views, Routed and Repaired in Place). The core reset's synchronous
+fan-out holds 1,216 of the 1,548 setup misses at global route. The top's
+repair on the routed database was rebuilt this pass (commits `0f1a4c2` to
+`a43f026`): on run top-s10 it repairs setup to -164.79 ps and hold to +3.00
+ps on its own estimates, and routes again only the nets it changed (8,310);
+its detailed route (run top-s10-eco) had not ended when these figures were
+written, so no repaired top is signed off. The picture above is run
+top-s10's routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue
+over the partitions' north halves, M7 in pink over the middle.
 
 The partition's figures below come from run port-i (flow of commit
-`4dbc227`). The top's come from run top-s8a (placement to global route
-with the flow of commit `0fab15f`, detailed route with the stage of commit
-`515630a`) and its sign-off run top-s8a-whole (configuration of commit
-`515630a`, signoff 1.6d), unless a row names another run. Each figure names its run
+`4dbc227`). The top's come from run top-s10 (flow of commit `a502704`) and
+its sign-off run top-s10-whole, unless a row names another run; flat
+timing, the own checks and the IR check are still those of run top-s8a
+(flow of commit `0fab15f`, detailed route with the stage of `515630a`,
+sign-off run top-s8a-whole). Each figure names its run
 ([runs/](runs/README.rst)). The SRAM has a typical-only timing view, so every
 timing figure with an SRAM path is an estimate. The outline is that of
 Deauville-FDP Specification, section 7.1: a die of 840.672 x 280.26 um,
@@ -55,12 +46,12 @@ after the freeze are listed in the same section, each with its reason.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-740.7 ps** at sign-off before its repair (6,599 of 26,978 endpoints, a partition output through a BUFx3 into 96 fF); the third pass read -680.2 ps | port-i, top-s8a-whole, top-s5b-whole |
-| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-219.9 ps** before its repair (1,598 endpoints, scan paths between the write gather's halves) | port-i, top-s8a-whole |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 48, **0 router violations**, DRC (493 of 2,465 windows) and LVS pass | port-i, top-s8a-whole |
-| Slew and capacitance | 320 ps | partition passes; top 3,400 slew misses (worst 1.647 ns) and 127 capacitance misses at SS before its repair | port-i, top-s8a-whole |
-| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 158.5 ps at TT on 4 of 11,719 pins | port-i, top-s8a-whole |
-| Port register skew | 50 ps | partition 31.7 ps; top passes (trunk routed first) | port-i, top-s8a-whole |
+| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-454.15 ps** at sign-off before its repair (2,521 of 26,962 endpoints; a partition output to the write gather; the core reset's fan-out holds most misses); -740.7 ps in run top-s8a | port-i, top-s10-whole, top-s8a-whole |
+| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-153.22 ps** before its repair (1,208 endpoints, scan paths between the units) | port-i, top-s10-whole |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 0, **1 router violation**, and 2 routing shorts, 61 DRC markers (493 of 2,465 windows) and 1 LVS short where the channel straps' copied via arrays reach into two partitions (mended in commit `8a7e08c`, not yet routed); run top-s8a passed all three | port-i, top-s10-whole, top-s8a-whole |
+| Slew and capacitance | 320 ps | partition passes; top 382 slew misses (worst 1.157 ns) at SS before its repair, capacitance passes | port-i, top-s10-whole |
+| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 190.12 ps at TT on 10 of 11,719 pins | port-i, top-s10-whole |
+| Port register skew | 50 ps | partition 31.7 ps; top passes (trunk routed first) | port-i, top-s10-whole |
 | Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **822.3 ps** at SS, the routed trunk reaching the eight partitions' pins in 301.0 to 312.6 ps (func mode, slow session of flat-s8a) | port-i, flat-s8a |
 | Skew across the hierarchy | 100 ps | **393.7 ps** derated, 305.6 ps nominal, at SS; the eight branches spread by 11.7 ps (163.6 ps in the third pass), a partition's registers by 65.2 ps | flat-s8a |
 | Flat timing across the levels | met | FLAT TIMING FAIL, 14 limits missed: setup **-894.1 ps** at SS (func), hold **-220.0 ps** at FF (func and shift), on the routed top before its repair; shift-mode setup passes | flat-s8a |
@@ -69,7 +60,7 @@ after the freeze are listed in the same section, each with its reason.
 | Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
 | Channels between partitions | 12 um | 10.37 um | outline in `flow/` |
 | Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item); own check with the partitions' current on their pins **1.059%** VDD, 0.851% VSS, in the spine's lowest row over u_port3, partition pins 0.129%; the channels' M5 straps at 2.7 um (commit `6b95c9d`) are not in a routed top yet; copies of the spine's M5 straps over its lowest 2 um pass at 0.744% on a scratch grid | port-i, top-s8a-whole, top-ir-s8a, top-ir-s8a-stubs |
-| Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.26 mW | port-i, top-s8a-whole |
+| Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.23 mW | port-i, top-s10-whole |
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
@@ -100,13 +91,14 @@ Closed at this stage:
   loop's control drawn to the centre after global placement, and the slew
   of the clock-gate clones' enables (run record Top Trunk Repeaters and
   Grant Loop Control).
-- The top's routing: run top-s8a routed the fourth pass's global route
-  with 0 violations, and its whole sign-off run passes routing, DRC and
-  LVS. The clock trunk, routed alone before every other net, holds
-  through extraction: the port-register skew check passes (run record Top
-  Fourth Pass Routed).
-- The top's gate-level simulation and power on the present RTL (run
-  top-s8a-whole).
+- The top's clock trunk, routed alone before every other net, holds
+  through extraction: the port-register skew check passes in runs top-s8a
+  and top-s10. Run top-s8a (the fourth pass) routed with 0 violations and
+  passed routing, DRC and LVS; run top-s10 (present flow) routes with one
+  violation left, and fails them on the strap fault listed below (run
+  records Top Fourth Pass Routed; Top on the Final Views).
+- The top's gate-level simulation and power on the present RTL (runs
+  top-s8a-whole and top-s10-whole).
 - The own checks on the final databases of port-i and top-s8a (run
   own-s8a): scan shift through all 4 partition and 3 top chains, four-state
   reset, SLVT share and the top's floorplan and scan targets, each seen to
@@ -120,22 +112,34 @@ Closed at this stage:
 Open (rows in `signoff/pending`, details in the run records and the
 [design review](doc/design_review.rst)):
 
-- The top's timing: run top-s8a was routed without any repair after
-  global route, so its whole sign-off run misses setup (-740.7 ps), hold
-  (-219.9 ps, scan paths), output setup on 4 scan outputs, slew and
-  capacitance (3,400 and 127 pins) and clock-pin slew (4 pins). The
-  flow's repair on the routed database (eco variant, `make fdp_top-eco`)
-  took it to -318.7 ps of setup and -15.9 ps of hold before its reroute
-  (run top-s8a-eco), but the reroute of its 35,169 nets began with 94,990
-  router violations, on a global route that had the platform's smaller
-  M6/M7 capacity; the stage now uses the top's own (not yet run), and
-  freeing fewer nets is the next step. No repaired top has been routed,
-  so the round is a target of its own and the top's final database is the
-  base's (`make fdp_top-final`).
+- The top's timing: run top-s10, routed with no repair after global route,
+  misses setup (-454.15 ps, 2,521 endpoints), hold (-153.22 ps, scan paths
+  between the units), slew (382 pins) and clock-pin slew (10 pins) in its
+  whole sign-off run (top-s10-whole). Most setup misses are the core
+  reset's synchronous fan-out to some 6,000 registers along the spine. The
+  top's repair on the routed database (`make fdp_top-eco`) was rebuilt:
+  placement estimates under sign-off's extraction, so that buffering works
+  (-164.79 ps of setup and +3.00 ps of hold on its own estimates, against
+  -373.25 ps by sizing alone), an incremental global route of only the
+  8,310 nets it changed, and a detailed route of every net on the guides.
+  Its detailed route was running at the time of writing (run top-s10-eco).
+  A trial with reset registers for the three broad units (top-rst, not
+  committed) took setup at global route from -463.5 to -354.7 ps and TNS
+  from -111.4 to -104.0 ns, but the write gather's single register then
+  led; a split by partition and by half (top-rst2) is the next trial. The
+  round is a target of its own and the top's final database is the base's
+  (`make fdp_top-final`).
+- The top's routing, DRC and LVS fail in run top-s10-whole where the
+  channel straps' copied M1-M2 via arrays reach 1.6 um into u_port0 and
+  u_port1 (2 routing shorts, 61 V1.M1.EN.1 markers, 1 LVS short), besides
+  the router's one M3 spacing violation. Commit `8a7e08c` mends the strap
+  step (no supply shape over a partition in its floorplan); no routed top
+  has it yet, and it makes the top's build stale from the floorplan on.
 - The top's IR drop reads 2.72% and 3.31% against its 1% share in
   sign-off, at the partitions' own nodes. The sign-off command's analysis
   puts each partition's whole current into one node at its centre (0.42 of
-  0.55 A on one M6 strap), so the row is a 'tool:' item. The own check
+  0.55 A on one M6 strap), so the row is a 'tool:' item; tried again on
+  run top-s10 with signoff 1.6d, it reads 2.72% and 3.31% as before. The own check
   that stands in reads 1.059% on VDD on run top-s8a, in the spine's lowest
   row over u_port3. The channels' M5 straps at 2.7 um (commit `6b95c9d`),
   which cured the third pass's worst place on a scratch grid, are in the
@@ -147,14 +151,6 @@ Open (rows in `signoff/pending`, details in the run records and the
   ends in FLAT TIMING FAIL with 14 limits missed: setup, hold, insertion
   (822.3 ps) and derated skew (393.7 ps); the trunk itself reaches the
   eight partitions within 11.7 ps.
-- No top of the present flow is routed in detail. The flow's top (run
-  top-s10, commit `dac770d`) is at global route with 0 overflow,
-  -448.42 ps of setup and -151.25 ps of hold (`build/flow/fdp_top`, `make
-  fdp_top-route` goes on from there); a trial of the same flow on the
-  partition's tree-stage views routed in detail with one violation left
-  (run top-t1a route). The worst paths are the core reset's synchronous
-  fan-out and partition outputs to the write gather (run record Top
-  Global Route Detours and Repair Margins).
 - The partition's utilization is 55.6% at placement against the
   specification's 53%.
 - `make signoff` from a clean checkout has not run to the end. On commit
@@ -177,7 +173,7 @@ needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, its steps side by side (11 minutes alone, up to 16 beside a flow run): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
+| `make test` | The CI test, its steps side by side (11 minutes alone, 17 beside two flow runs: 1,018 s for commit 3cb5bdf from a clean clone with an empty environment, 8 passed): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
 | `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds, at eight threads; the top without repair on the routed database, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
