@@ -589,6 +589,13 @@ most 24 payload reads a port
 Payload stage between the       Setup of the one-cycle grant loop at the
 request queues and the AR and   top's clock tree (run record Host Grant Loop
 AW registers                    and Gate Enables, review F12)
+Reset registers of their own    The core reset's synchronous fan-out held
+for the host arbiter, the       1,216 of the 1,548 setup misses of the
+return bus, the write gather    routed top at global route (run record Top
+and its two halves; the         on the Final Views, Routed and Repaired in
+arbiter's per-port input        Place, sections 4 and 7). These units now
+stages on their partition's     leave reset in the same cycle as the
+register                        partitions, one cycle later than before
 =============================== ============================================
 
 The long edges face the neighbours, and the short edges carry no pins. The top

@@ -6,6 +6,9 @@
 module fdp_host_arb (
   input  logic                core_clk,
   input  logic                rst_n,
+  // Each partition's own reset register, released in the same cycle as
+  // rst_n; it resets that partition's input stage, which stands beside it
+  input  logic [7:0]          port_rst_n,
   input  logic                scan_en,
 
   // Partition read requests
@@ -67,20 +70,20 @@ module fdp_host_arb (
 
     fdp_clk_gate u_read_gate (
       .clk       (core_clk),
-      .enable    (rd_valid[i] | ~rst_n),
+      .enable    (rd_valid[i] | ~port_rst_n[i]),
       .scan_en   (scan_en),
       .gated_clk (read_clk)
     );
 
     fdp_clk_gate u_write_gate (
       .clk       (core_clk),
-      .enable    (wr_valid[i] | ~rst_n),
+      .enable    (wr_valid[i] | ~port_rst_n[i]),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[i]) begin
         read_request <= '0;
       end else begin
         read_request <= {rd_addr[i], rd_len[i], rd_tag[i]};
@@ -88,7 +91,7 @@ module fdp_host_arb (
     end
 
     always_ff @(posedge write_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[i]) begin
         write_request <= '0;
       end else begin
         write_request <= {wr_addr[i], wr_len[i], wr_tag[i]};
@@ -96,7 +99,7 @@ module fdp_host_arb (
     end
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[i]) begin
         read_valid   <= 1'b0;
         write_valid  <= 1'b0;
         read_credit  <= 1'b0;
@@ -129,20 +132,20 @@ module fdp_host_arb (
 
     fdp_clk_gate u_read_gate (
       .clk       (core_clk),
-      .enable    (rd_valid[i] | ~rst_n),
+      .enable    (rd_valid[i] | ~port_rst_n[i]),
       .scan_en   (scan_en),
       .gated_clk (read_clk)
     );
 
     fdp_clk_gate u_write_gate (
       .clk       (core_clk),
-      .enable    (wr_valid[i] | ~rst_n),
+      .enable    (wr_valid[i] | ~port_rst_n[i]),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[i]) begin
         read_request <= '0;
       end else begin
         read_request <= {rd_addr[i], rd_len[i], rd_tag[i]};
@@ -150,7 +153,7 @@ module fdp_host_arb (
     end
 
     always_ff @(posedge write_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[i]) begin
         write_request <= '0;
       end else begin
         write_request <= {wr_addr[i], wr_len[i], wr_tag[i]};
@@ -158,7 +161,7 @@ module fdp_host_arb (
     end
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[i]) begin
         read_valid   <= 1'b0;
         write_valid  <= 1'b0;
         read_credit  <= 1'b0;

@@ -252,6 +252,72 @@ module fdp_top (
     );
   end
 
+  // Unit reset registers
+  // The host arbiter, the return bus and the write gather reset some 6,000
+  // registers between them, spread along the whole spine, and the central
+  // synchronizer's fan-out held most of the routed top's setup misses (run
+  // record Top on the Final Views, Routed and Repaired in Place, sections 4
+  // and 7). Each unit, and each half of the write gather, takes its reset
+  // from a register of its own, cleared at once by the pin and released one
+  // cycle after the central synchronizer, in the same cycle as the
+  // partitions; the host arbiter's per-port input stages take their own
+  // partition's register (port_rst_n).
+  logic unit_rst_arb_n;
+  logic unit_rst_rsp_n;
+  logic unit_rst_wr_n;
+  logic unit_rst_wr_west_n;
+  logic unit_rst_wr_east_n;
+
+  fdp_rst_sync #(
+    .STAGES (1)
+  ) u_arb_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .release_n (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (unit_rst_arb_n)
+  );
+
+  fdp_rst_sync #(
+    .STAGES (1)
+  ) u_rsp_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .release_n (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (unit_rst_rsp_n)
+  );
+
+  fdp_rst_sync #(
+    .STAGES (1)
+  ) u_wr_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .release_n (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (unit_rst_wr_n)
+  );
+
+  fdp_rst_sync #(
+    .STAGES (1)
+  ) u_wr_west_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .release_n (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (unit_rst_wr_west_n)
+  );
+
+  fdp_rst_sync #(
+    .STAGES (1)
+  ) u_wr_east_rst (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .release_n (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (unit_rst_wr_east_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Partition connections
   // ---------------------------------------------------------------------------
@@ -308,7 +374,8 @@ module fdp_top (
 
   fdp_host_arb u_host_arb (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_arb_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .rd_valid      (rd_valid),
     .rd_addr       (rd_addr),
@@ -367,7 +434,7 @@ module fdp_top (
 
   fdp_rsp_bus u_rsp_bus (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_rsp_n),
     .scan_en      (scan_en),
     .m_axi_rid    (m_axi_rid),
     .m_axi_rdata  (m_axi_rdata),
@@ -396,7 +463,9 @@ module fdp_top (
 
   fdp_wr_gather u_wr_gather (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_wr_n),
+    .rst_west_n    (unit_rst_wr_west_n),
+    .rst_east_n    (unit_rst_wr_east_n),
     .scan_en       (scan_en),
     .write_start   (write_start),
     .reserve_valid (reserve_valid),

@@ -6,6 +6,10 @@
 module fdp_wr_gather (
   input  logic                core_clk,
   input  logic                rst_n,
+  // Resets of the west and east halves (clock gates and beat registers),
+  // from registers of their own, released in the same cycle as rst_n
+  input  logic                rst_west_n,
+  input  logic                rst_east_n,
   input  logic                scan_en,
 
   // Grants
@@ -88,20 +92,20 @@ module fdp_wr_gather (
 
   fdp_clk_gate u_west_gate (
     .clk       (core_clk),
-    .enable    (west_outer[0] | west_beat[0] | ~rst_n),
+    .enable    (west_outer[0] | west_beat[0] | ~rst_west_n),
     .scan_en   (scan_en),
     .gated_clk (west_clk)
   );
 
   fdp_clk_gate u_east_gate (
     .clk       (core_clk),
-    .enable    (east_outer[0] | east_beat[0] | ~rst_n),
+    .enable    (east_outer[0] | east_beat[0] | ~rst_east_n),
     .scan_en   (scan_en),
     .gated_clk (east_clk)
   );
 
   always_ff @(posedge west_clk) begin
-    if (!rst_n) begin
+    if (!rst_west_n) begin
       west_beat <= '0;
     end else begin
       west_beat <= west_outer;
@@ -109,7 +113,7 @@ module fdp_wr_gather (
   end
 
   always_ff @(posedge east_clk) begin
-    if (!rst_n) begin
+    if (!rst_east_n) begin
       east_beat <= '0;
     end else begin
       east_beat <= east_outer;

@@ -78,8 +78,9 @@ Repeaters and Grant Loop Control, Top Trunk Routed First and Wider Loop
 (runs top-s6a to top-s6c), Top Fourth Pass in Detail and Detours, Top
 Fourth Pass Routed (runs top-s8a to top-s8c), Top Global Route Detours
 and Repair Margins (runs top-t0 to top-t1c and top-s10), and Top on the
-Final Views, Routed and Repaired in Place (top-s10 route, top-rst). TNS of
-top-s6a, top-s6b, the top-t runs, top-s10 route and top-rst is in ps, the
+Final Views, Routed and Repaired in Place (top-s10 route, top-rst,
+top-rst2). TNS of top-s6a, top-s6b, the top-t runs, top-s10 route,
+top-rst and top-rst2 is in ps, the
 end points' total. DRC counts the router's violations. Slack of port-h,
 port-h-eco, port-h-eco2, top-f and top-s10 route (SO) is sign-off's.
 
@@ -215,6 +216,11 @@ top-rst      fdp_top  global route,      -354.7  -104,036  -48.4    0        n/r
                                                                                     threads; tree -83.93 ps; write
                                                                                     gather's reset worse (Top on the
                                                                                     Final Views, section 7)
+top-rst2     fdp_top  global route,      -280.9  -66,149   -60.6    0        n/r    as top-rst with the arbiter's
+                      trial              (GRT)   (GRT)     (GRT)                    per-port stages on port_rst_n and
+                                                                                    two write-gather half registers
+                                                                                    (the RTL that was then committed);
+                                                                                    tree -5.54 ps; GRT log -265.60 ps
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.
@@ -487,6 +493,8 @@ top-fp-straps    ORFS floorplan on a copy of top-s10's synthesis results through
 top-rst          a scratch worktree of a502704 with the unit reset registers, ORFS
                  synthesis to fdp_top-grt-congested at three threads on top-s10's
                  partition views (not committed)
+top-rst2         as top-rst, with the split of the resets, in the same worktree
+                 (three threads)
 top-t1c          a scratch Tcl step (the broadcast trees routed alone after the
                  trunk, as top_trunk_route.tcl does) and then
                  flow/scripts/top_global_route.tcl with FDP_GRT_INPUT on its

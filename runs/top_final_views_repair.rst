@@ -240,9 +240,52 @@ arbiter's per-port input stages (west_port and east_port) take the reset
 register of their own partition (port_rst_n), and the write gather's west
 and east halves (their clock gates and beat registers) take two registers
 of their own; every one of these is released in the same cycle as before.
-The bench passes on it too.
+In the same scratch worktree, three threads:
+
+============================ ============== ============== ==============
+Figure (global-route         top-s10        top-rst        top-rst2
+estimates)
+============================ ============== ============== ==============
+Setup after the tree         -153.08 ps     -83.93 ps      -5.54 ps
+Overflow                     0              0              0
+Setup                        -463.5 ps      -354.7 ps      -280.9 ps
+Setup TNS                    -111,351 ps    -104,036 ps    -66,149 ps
+Setup endpoints missed       1,548          1,429          1,098
+Reset paths' TNS             -79,148 ps     -62,752 ps     -20,934 ps
+Hold                         -153.1 ps      -48.4 ps       -60.6 ps
+Hold TNS                     -22,328 ps     -7,118 ps      -5,498 ps
+============================ ============== ============== ==============
+
+The reset's share of TNS falls from -79.1 to -20.9 ns. What is left of it
+is mostly the write gather's centre register (-9,252 ps on 345 endpoints)
+and the west half's (-2,131 ps, with the worst path, -280.9 ps at
+west_beat[208]); the largest classes are now the host arbiter's own logic
+(-16,661 ps) and the write gather into the host arbiter (-19,997 ps, the
+free count and the read mask). With the split the bench, coverage and
+mutants pass (scratch worktree, `signoff run --only
+lock,design,bench,coverage,mutants`: design 14 of 14, bench 13 of 13,
+coverage 3 of 3, mutants 2 of 2). The split is taken into the RTL by the commit that adds this table
+(Deauville-FDP Specification, section 7.1, lists it among the changes
+after the freeze); no top has been built on it in the flow yet.
 
 8 Result
 ========
 
-Section written at the end.
+- The present flow routes the top on the final views with one router
+  violation left (run top-s10), and its whole sign-off run finishes:
+  SIGNOFF FAIL with 22 checks passed. Against the fourth pass (top-s8a)
+  setup is 287 ps better, hold 67 ps, slew misses fall from 3,400 to 382
+  and capacitance misses to none.
+- Routing, DRC and LVS fail only on the channel straps' copied via arrays
+  over u_port0 and u_port1, besides the router's one spacing violation;
+  the strap step is mended (commit 8a7e08c) and needs a routed top.
+- The core reset's synchronous fan-out is the largest class of setup
+  misses. Reset registers per unit halve the host arbiter's share but not
+  the write gather's, whose registers spread over most of the strip; split
+  by partition and by half (trial top-rst2), the reset's TNS falls from
+  -79.1 to -20.9 ns and setup at global route from -463.5 to -280.9 ps.
+  The split is in the RTL; the bench, coverage and mutants pass on it.
+- The top's repair on the routed database now buffers as well as sizes,
+  with placement estimates under sign-off's extraction, and routes again
+  only the nets it changed; its first full run (top-s10-eco) is recorded
+  in section 5 as far as it had gone.

@@ -123,10 +123,13 @@ Open (rows in `signoff/pending`, details in the run records and the
   -373.25 ps by sizing alone), an incremental global route of only the
   8,310 nets it changed, and a detailed route of every net on the guides.
   Its detailed route was running at the time of writing (run top-s10-eco).
-  A trial with reset registers for the three broad units (top-rst, not
-  committed) took setup at global route from -463.5 to -354.7 ps and TNS
-  from -111.4 to -104.0 ns, but the write gather's single register then
-  led; a split by partition and by half (top-rst2) is the next trial. The
+  The units' resets are now split (RTL change after the freeze,
+  Specification section 7.1): reset registers of their own for the host
+  arbiter, the return bus and the write gather's centre and halves, and the
+  partitions' own for the arbiter's per-port stages. On a trial build to
+  global route (top-rst2, three threads) setup went from -463.5 to
+  -280.9 ps and TNS from -111.4 to -66.1 ns; no top of the flow is built on
+  this RTL yet, so the table's top figures are of the RTL before it. The
   round is a target of its own and the top's final database is the base's
   (`make fdp_top-final`).
 - The top's routing, DRC and LVS fail in run top-s10-whole where the
