@@ -333,6 +333,10 @@ top-eco-est       fdp_top  trial: estimates under the extraction, setup -185.29 
                            200 passes (section 5)
 top-s10-eco-b     fdp_top  repair to -164.79 ps and +3.00 ps (its own estimates),
                            stopped on 728 nets without guides (section 5)
+top-s10-eco       fdp_top  the round routed: 0 violations after 13 iterations
+top-s10-eco-so    fdp_top  partial sign-off of it: setup -1,445.9 ps (4,442
+                           endpoints), hold -155.93 ps, 716 slew and 51
+                           capacitance misses; the round is not taken (section 5)
 top-fp-straps     fdp_top  floorplan with the strap fix: 0 supply shapes over the
                            partitions, 866 before (section 6)
 clean-2e516e6     both     make signoff from a clean clone: the partition's step
@@ -487,6 +491,9 @@ top-eco-est      a scratch script on top-s10's final database and extraction, tw
                  threads (not committed)
 top-s10-eco-b    the same target (commit 9a307c5)
 top-s10-eco      the same target (commit a43f026, eight threads)
+top-s10-eco-so   signoff run signoff/fdp_top.toml -D stage=eco --only
+                 parasitics,slack,electrical,clocks,routing -j 6 --out
+                 build/signoff/fdp_top.s10_eco (commit 3cb5bdf's configuration)
 top-fp-straps    ORFS floorplan on a copy of top-s10's synthesis results through the
                  same scratch makefile (commit 8a7e08c), and a scratch count of
                  M1/M2-level supply shapes over the partitions

@@ -170,9 +170,51 @@ top-s10-eco    The round of commit a43f026 (ports disconnected and
                guides, 54,552 nets to route in detail.
 ============== =============================================================
 
+Run top-s10-eco then routed every net again in detail on those guides and
+converged to no violation, faster than the base's own route:
+
+.. code-block:: text
+
+   violations after each iteration
+   52,350  8,123  6,051  251  102  71  68  66  66  7  2  2  0
+   time:   about 1 h 38 min for the detailed route, 2 h 14 min for the round
+           with fill, the final report and the GDS (eight threads, beside a
+           sign-off run, a trial and CI); peak about 21.5 GB
+   wire:   1,658,137 um (M2 252,461, M3 313,096, M4 345,406, M5 189,097,
+           M6 440,268, M7 117,807), 968,023 vias; 192,784 fillers
+
 The repair's figures are its own, with placement estimates on every net
-that it made or changed; the round's sign-off figures follow from its
-routed database.
+that it made or changed. Sign-off on the routed round (`signoff run
+signoff/fdp_top.toml -D stage=eco --only
+parasitics,slack,electrical,clocks,routing -j 6 --out
+build/signoff/fdp_top.s10_eco`, run top-s10-eco-so) reads far worse than
+the repair's estimate and than the base it started from:
+
+=================== ======================== ========================
+Figure              top-s10 (base)           top-s10-eco (routed)
+=================== ======================== ========================
+Setup, SS           -454.15 ps, 2,521        -1,445.9 ps, 4,442
+                    endpoints                endpoints (1,297 ns in all),
+                                             u_host_arb.read_mask[3] to
+                                             east_read_payload[7]
+Output setup, SS    passes                   -333.8 ps on 84 of 1,076
+                                             (m_axi_wdata from out_beat)
+Hold, FF            -153.22 ps, 1,208        -155.93 ps, 907 endpoints
+                    endpoints                (return-bus scan paths)
+Slew, SS            382 pins, worst 1.157 ns 716 pins, worst 1.962 ns
+Capacitance, SS     passes                   51 pins, worst 73.87 fF at
+                                             hold37714/Y against 23.04
+=================== ======================== ========================
+
+The round's new and changed nets were routed on guides from an
+incremental global route of 10 congestion passes in the congested spine,
+and its hold buffers drive up to 74 fF, so their wires are far longer than
+the placement estimates that the repair used; the causes were not read
+path by path in this pass. The round is not taken: the top's final
+database stays the base's (`make fdp_top-final`), as the flow already
+has it. What the round showed is that the incremental route of 8,310 nets
+and a detailed route of every net converge (0 violations), not that its
+timing holds.
 
 6 Channel Strap Vias over the Partitions
 ========================================
@@ -287,5 +329,8 @@ after the freeze); no top has been built on it in the flow yet.
   The split is in the RTL; the bench, coverage and mutants pass on it.
 - The top's repair on the routed database now buffers as well as sizes,
   with placement estimates under sign-off's extraction, and routes again
-  only the nets it changed; its first full run (top-s10-eco) is recorded
-  in section 5 as far as it had gone.
+  only the nets it changed; its routing converges (0 violations in 13
+  iterations), but sign-off on the result reads -1,445.9 ps of setup
+  against -454.15 ps before it, with 716 slew and 51 capacitance misses:
+  the repair's estimates do not hold on the rerouted wires, and the round
+  is not taken.

@@ -26,9 +26,9 @@ Final Views, Routed and Repaired in Place). The core reset's synchronous
 fan-out holds 1,216 of the 1,548 setup misses at global route. The top's
 repair on the routed database was rebuilt this pass (commits `0f1a4c2` to
 `a43f026`): on run top-s10 it repairs setup to -164.79 ps and hold to +3.00
-ps on its own estimates, and routes again only the nets it changed (8,310);
-its detailed route (run top-s10-eco) had not ended when these figures were
-written, so no repaired top is signed off. The picture above is run
+ps on its own estimates, and its reroute converges to 0 violations, but
+sign-off on the rerouted result reads -1,445.9 ps of setup, so the round is
+not taken and no repaired top is signed off (run top-s10-eco-so). The picture above is run
 top-s10's routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue
 over the partitions' north halves, M7 in pink over the middle.
 
@@ -122,7 +122,11 @@ Open (rows in `signoff/pending`, details in the run records and the
   (-164.79 ps of setup and +3.00 ps of hold on its own estimates, against
   -373.25 ps by sizing alone), an incremental global route of only the
   8,310 nets it changed, and a detailed route of every net on the guides.
-  Its detailed route was running at the time of writing (run top-s10-eco).
+  Its reroute converges (0 violations in 13 iterations, run top-s10-eco),
+  but sign-off on it reads -1,445.9 ps of setup (4,442 endpoints), -155.93
+  ps of hold, 716 slew and 51 capacitance misses (run top-s10-eco-so): the
+  rerouted nets are far longer than the repair's estimates, and the round
+  is not taken.
   The units' resets are now split (RTL change after the freeze,
   Specification section 7.1): reset registers of their own for the host
   arbiter, the return bus and the write gather's centre and halves, and the
