@@ -336,7 +336,8 @@ top-s10-eco-b     fdp_top  repair to -164.79 ps and +3.00 ps (its own estimates)
 top-s10-eco       fdp_top  the round routed: 0 violations after 13 iterations
 top-s10-eco-so    fdp_top  partial sign-off of it: setup -1,445.9 ps (4,442
                            endpoints), hold -155.93 ps, 716 slew and 51
-                           capacitance misses; the round is not taken (section 5)
+                           capacitance misses; clocks and routing stopped
+                           unfinished; the round is not taken (section 5)
 top-fp-straps     fdp_top  floorplan with the strap fix: 0 supply shapes over the
                            partitions, 866 before (section 6)
 clean-2e516e6     both     make signoff from a clean clone: the partition's step

@@ -188,7 +188,9 @@ that it made or changed. Sign-off on the routed round (`signoff run
 signoff/fdp_top.toml -D stage=eco --only
 parasitics,slack,electrical,clocks,routing -j 6 --out
 build/signoff/fdp_top.s10_eco`, run top-s10-eco-so) reads far worse than
-the repair's estimate and than the base it started from:
+the repair's estimate and than the base it started from (its clocks and
+routing checks were stopped unfinished at the end of the working session,
+so only parasitics, slack and electrical are read):
 
 =================== ======================== ========================
 Figure              top-s10 (base)           top-s10-eco (routed)
