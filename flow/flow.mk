@@ -248,7 +248,8 @@ FDP_TOP_PLACED  = $(FDP_TOP_RESULTS)/3_place.odb
 FDP_TOP_CTS     = $(FDP_TOP_RESULTS)/4_cts.odb
 FDP_TOP_ROUTED  = $(FDP_TOP_RESULTS)/5_route.odb
 FDP_TOP_BASE    = $(FDP_TOP_RESULTS)/6_final.odb
-FDP_TOP_FINAL   = $(FDP_TOP_BASE)
+FDP_TOP_SWAP    = $(FDP_TOP_WORK)/results/asap7/fdp_top/swap
+FDP_TOP_FINAL   = $(FDP_TOP_SWAP)/6_final.odb
 FDP_TOP_GDS     = $(FDP_TOP_RESULTS)/6_final.gds
 FDP_TOP_ECO     = $(FDP_TOP_WORK)/results/asap7/fdp_top/eco
 FDP_TOP_ECO_FINAL = $(FDP_TOP_ECO)/6_final.odb
@@ -298,10 +299,28 @@ fdp_top-route: fdp_top-grt
 
 fdp_top-final: fdp_top-route
 	$(FDP_TOP_ORFS) finish
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_TOP_FINAL)
 
-# The repair round on the routed database is a target of its own until its
-# reroute converges (run top-s8a-eco stopped at 94,990 violations); the
-# top's final database is the base's.
+# Threshold voltage swaps on the routed database (flow variant swap,
+# top_eco_swap.tcl), against sign-off's own extraction of the base's final
+# database. No wire moves, so sign-off reads the slack that the swaps read.
+# This is the top's final database.
+$(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/top_eco_swap.tcl
+	test $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_TOP_BASE) || \
+	  $(SIGNOFF) run signoff/fdp_top.toml -D work=$(FDP_TOP_WORK) -D stage=base --only parasitics -j 2 \
+	    --out $(FDP_TOP_ECO_SPEF)
+	test -s $(FDP_TOP_ECO_SPEF)/parasitics/SS.spef && test -s $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef
+	rm -rf $(FDP_TOP_SWAP) && mkdir -p $(FDP_TOP_SWAP)
+	$(FDP_TOP_ORFS) FLOW_VARIANT=swap RUN_LOG_NAME_STEM=eco_swap RUN_SCRIPT=flow/scripts/top_eco_swap.tcl \
+	  FDP_ECO_ODB=$(FDP_TOP_BASE) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
+	  FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 FDP_ECO_SWAP_PASSES=3 run
+	cp $(FDP_TOP_SWAP)/6_1_fill.sdc $(FDP_TOP_SWAP)/6_final.sdc
+	$(FDP_TOP_ORFS) FLOW_VARIANT=swap do-6_report do-gds
+
+# The repair round with buffers and a reroute on the routed database is a
+# target of its own until sign-off reads what it read (run top-s10-eco:
+# -164.79 ps on its estimates, -1,445.9 ps at sign-off); the top's final
+# database is that of the swaps above.
 .PHONY: fdp_top-eco
 fdp_top-eco: fdp_top-final
 	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_TOP_ECO_FINAL)

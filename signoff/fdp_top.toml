@@ -9,12 +9,13 @@ design  = "designs/fdp_top.json"
 # The partition's views: "placed" for a run on the placed or routed top,
 # "blackbox" for the early check of the synthesized netlist. The top's
 # build folder can be set for a run record of another build, and the flow
-# variant ("base", the final database; "eco" for the trial repair round on
-# the routed database, make fdp_top-eco).
+# variant ("swap", the final database with its threshold voltage swaps;
+# "base", the routed database before them; "eco" for the trial repair round
+# on the routed database, make fdp_top-eco).
 [vars]
 views = "placed"
 work  = "build/flow/fdp_top"
-stage = "base"
+stage = "swap"
 
 # Layout and netlists from the flow
 [files]
