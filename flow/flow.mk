@@ -313,7 +313,7 @@ $(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/top_eco_swap.tcl
 	rm -rf $(FDP_TOP_SWAP) && mkdir -p $(FDP_TOP_SWAP)
 	$(FDP_TOP_ORFS) FLOW_VARIANT=swap RUN_LOG_NAME_STEM=eco_swap RUN_SCRIPT=flow/scripts/top_eco_swap.tcl \
 	  FDP_ECO_ODB=$(FDP_TOP_BASE) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
-	  FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 FDP_ECO_SWAP_PASSES=3 run
+	  FDP_ECO_SETUP_MARGIN=0 FDP_ECO_HOLD_MARGIN=3 FDP_ECO_SWAP_PASSES=3 FDP_ECO_HOLD_ENDS=500 run
 	cp $(FDP_TOP_SWAP)/6_1_fill.sdc $(FDP_TOP_SWAP)/6_final.sdc
 	$(FDP_TOP_ORFS) FLOW_VARIANT=swap do-6_report do-gds
 

@@ -167,6 +167,55 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {[dict size $swapped] - $reverted == 0} break
 }
 
+# Hold: on the worst path to each endpoint that still misses hold by the
+# margin, SL and L cells are swapped towards R one at a time, the cell with
+# the most setup slack around it first, and a swap stays only while every
+# path through the cell keeps the setup floor. At most FDP_ECO_HOLD_ENDS
+# endpoints are tried.
+proc slack_around {inst delay scenes} {
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  set inputs  [get_pins -of_objects $inst -filter "direction == input"]
+  set worst 1e6
+  foreach scene $scenes {
+    foreach pins [list [list -through $outputs] [list -to $inputs]] {
+      set paths [find_timing_paths {*}$pins -path_delay $delay -scenes $scene]
+      if {[llength $paths] == 0} continue
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+set setup_floor [expr {$setup_margin + 10.0}]
+set hold_swaps 0
+set hold_ends 0
+foreach scene $::hold_scenes {
+  foreach row [failing_paths min $scene $hold_margin] {
+    if {$hold_ends >= $::env(FDP_ECO_HOLD_ENDS)} break
+    lassign $row end slack cells
+    incr hold_ends
+    set candidates {}
+    foreach inst $cells {
+      set split [vt_split [get_property $inst ref_name]]
+      if {$split eq "" || [lindex $split 1] eq "R" || ![swappable $inst]} continue
+      lappend candidates [list $inst [lindex $split 1] [slack_around $inst max slow]]
+    }
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+      lassign $candidate inst vt setup_before
+      if {$setup_before < $setup_floor} break
+      swap_to $inst R
+      if {[slack_around $inst max slow] < $setup_floor} {
+        swap_to $inst $vt
+        continue
+      }
+      incr hold_swaps
+      set paths [find_timing_paths -to $end -path_delay min -scenes $scene]
+      if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] >= $hold_margin} break
+    }
+  }
+}
+utl::info FLW 965 "Hold: $hold_ends endpoints tried, $hold_swaps cells swapped towards R"
+eco_state hold
+
 # Cells of another flavour than before, and the SL share of the top's cells
 set changed 0
 dict for {name entry} $original {
