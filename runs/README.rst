@@ -79,8 +79,9 @@ Repeaters and Grant Loop Control, Top Trunk Routed First and Wider Loop
 Fourth Pass Routed (runs top-s8a to top-s8c), Top Global Route Detours
 and Repair Margins (runs top-t0 to top-t1c and top-s10), and Top on the
 Final Views, Routed and Repaired in Place (top-s10 route, top-rst,
-top-rst2). TNS of top-s6a, top-s6b, the top-t runs, top-s10 route,
-top-rst and top-rst2 is in ps, the
+top-rst2), and Top with its Clock Nets Routed First and Swaps on the Route
+(top-s12, top-s12-pl). TNS of top-s6a, top-s6b, the top-t runs, top-s10
+route, top-rst, top-rst2, top-s12 and top-s12-pl is in ps, the
 end points' total. DRC counts the router's violations. Slack of port-h,
 port-h-eco, port-h-eco2, top-f and top-s10 route (SO) is sign-off's.
 
@@ -221,6 +222,22 @@ top-rst2     fdp_top  global route,      -280.9  -66,149   -60.6    0        n/r
                                                                                     two write-gather half registers
                                                                                     (the RTL that was then committed);
                                                                                     tree -5.54 ps; GRT log -265.60 ps
+top-s12      fdp_top  global route       -315.45 -81,169   -13.36   1        n/r    RTL of 3d7d67a, flow of 9eb1896
+                                         (GRT)   (GRT)     (GRT)                    (every clock net routed first:
+                                                                                    2,645 nets, 0 violations), eight
+                                                                                    threads; tree -17.95 / -8.39 ps;
+                                                                                    TNS and endpoints (1,306) from the
+                                                                                    class script
+top-s12-pl   fdp_top  global route,      -274.53 -41,524   -11.08   0        n/r    as top-s12 with the queues on
+                      trial              (GRT)   (GRT)     (GRT)                    their partitions' reset registers
+                                                                                    and the unit reset registers moved
+                                                                                    to their loads' median after global
+                                                                                    placement; four threads; 608
+                                                                                    endpoints; not committed
+top-s12      fdp_top  detailed route     see     see       see      1        28     top-s12's global route, eight
+route                 (16 iterations)    top-s12 top-s12   top-s12                  threads, 2 h 6 min, 19.7 GB; 28
+                                         -whole  -whole    -whole                   violations left in one spot at the
+                                                                                    grant loop's control
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.

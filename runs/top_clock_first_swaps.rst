@@ -1,0 +1,265 @@
+===========================================================
+Top with its Clock Nets Routed First and Swaps on the Route
+===========================================================
+
+1 Starting Point
+================
+
+Run top-s12 is the top of the RTL of commit 3d7d67a (the units' reset
+registers, split by partition and by half, Top on the Final Views, Routed
+and Repaired in Place, section 7) and the strap step of commit 8a7e08c,
+built by `make` in the build folder from synthesis at eight threads, on
+the partition's final views (run port-i). It is the first top of that RTL
+and strap step, and the first with two changes made in this pass: every
+clock net is routed before the signal nets (section 2), and the final
+database is that of threshold voltage swaps on the routed database
+(section 5). Times are wall-clock on this machine; what ran beside a stage
+is said where it matters.
+
+2 Clock Nets Routed before the Signal Nets
+==========================================
+
+In run top-s10 only the trunk (core_clk, the trunk legs and repeaters and
+the eight tap nets) was routed before the signal nets. The rest of the
+tree, the branch trees, the gated nets and the delay chains, was routed
+with the signal nets, and in the congested spine its nets took detours
+(scratch query of run top-s10's final database, wire from the database,
+half perimeter from the pins):
+
+================================ ====== ================ ===================
+Net (run top-s10)                Sinks  Wire             Where
+================================ ====== ================ ===================
+clknet_leaf_8_clknet_regs2       4      361.6 um         122 um of it on M2
+clknet_leaf_22_clknet_regs3      4      309.4 um         205 um on M5; four
+                                                         clock gates within
+                                                         70 x 60 um
+clknet_leaf_0_clknet_regs3       4      256.7 um
+================================ ====== ================ ===================
+
+The gated clock of u_rsp_bus.u_west_gate came 164 ps (wire and gate)
+after its leaf buffer clknet_leaf_22 at FF. That is the capture side of
+run top-s10-whole's worst hold path (-153.22 ps, west_port[3].read_request[8]
+to the return bus's west_beat[259]/SI): the tree had been balanced on
+placement estimates that the detour did not keep. On the launch side of
+the repair round's worst setup path, u_host_arb.u_read_mask_gate was
+clocked 269 ps after its leaf at SS.
+
+flow/scripts/top_trunk_route.tcl now routes every net of the clock type
+(the tree builder marks each net it makes; a clock pin on any other net is
+an error, FLW-0995) in the stage that routed the trunk alone: all other
+nets hidden, global and detailed route, every clock net checked for a
+wire. The global route after it keeps those wires and their guides. In
+run top-s12 the stage routed 26 trunk nets and 2,619 other clock nets in
+13 minutes: 50,747 um of wire (run top-s10 had 50,478 um on its clock
+nets), 0 violations, and no clock net longer than 189 um (run top-s10:
+362 um).
+
+3 Clock Tree and Global Route
+=============================
+
+=============================== ================= =================
+Figure                          top-s10           top-s12
+=============================== ================= =================
+Setup after the tree            -153.08 ps        -17.95 ps
+Hold after the tree             n/r               -8.39 ps
+Top register arrival by branch  n/r               503.3 to 514.5 ps
+                                                  (partitions' 507.4
+                                                  to 509.7 ps)
+Global-route overflow           0                 1 (M6)
+Global-route wire               n/r               1,839,685 um
+Global-route time               46 min            58 min
+Setup at global route           -448.42 ps        -315.45 ps
+Hold at global route            -151.25 ps        -13.36 ps
+=============================== ================= =================
+
+The setup gain comes from the split unit resets (trial top-rst2 reached
+-280.9 ps at three threads); the hold gain from the clock nets' own route
+(top-rst2, with the old clock route, had -60.6 ps).
+
+The misses at global route by class (a scratch script around
+find_timing_paths on the global-route database, its own incremental
+global route and estimates, four threads; it reads -365.5 ps where the
+stage read -315.45 ps): 1,306 setup endpoints and 4 hold endpoints
+(worst -5.6 ps, a scan path in the write gather).
+
+=============================================== ========= ========== =========
+Start to end (register groups)                  Endpoints TNS ps     Worst ps
+=============================================== ========= ========== =========
+u_host_arb.queue[].head_valid to u_host_arb     147       -18,540    -313.6
+(the read payload registers and queue gates)
+u_wr_rst (write gather's centre reset) to       447       -16,107    -170.8
+u_wr_gather (W FIFO entries and their clock
+gates, gather, output and skid registers)
+u_wr_gather.fifo_free to u_host_arb (the write  130       -14,293    -167.8
+payload registers and gates)
+u_arb_rst (host arbiter's reset) to u_host_arb  184       -12,970    -221.5
+(the queues' write slots, heads, tails, gates)
+u_port0 to u_wr_gather (west_beat)              55        -4,428     -286.2
+u_csr_if.east_command to u_port5, u_port6,      59        -5,538     -365.5
+u_port7 (configuration data)
+u_rsp_bus.input_beat to u_rd_tags               127       -2,055     -46.0
+all                                             1,306     -81,169    -365.5
+=============================================== ========= ========== =========
+
+The remaining reset paths are those of units whose reset register drives
+registers along much of the strip (the W FIFO's 15 entries of 289 bits,
+the queues beside each partition), and could take the registers of their
+partitions as the input stages do. The host arbiter's grant loop (queue
+heads and the W FIFO's free count to the payload registers at the quarter
+points) is the other large class. The register port's east command
+register feeds u_port6 and u_port7 across the strip. None of these was
+changed in this pass.
+
+Where the registers of those classes were placed (scratch query of the
+global-route database; x along the strip, whose middle is at 420 um;
+loads are the registers, clock gates and partitions that a register's
+output reaches through combinational cells and buffers):
+
+=============================== ================ ===========================
+Register (run top-s12)          Placed at x      Its loads
+=============================== ================ ===========================
+u_arb_rst                       264 um           1,915, x = 2 to 803 um,
+                                                 median 316 um
+u_wr_rst                        263 um           5,425, x = 101 to 789 um,
+                                                 median 445 um
+u_wr_west_rst                   228 um           315, x = 60 to 616 um,
+                                                 median 419 um
+u_wr_east_rst                   727 um           303, x = 560 to 764 um,
+                                                 median 630 um
+u_rsp_rst                       473 um           1,399, median 497 um
+u_csr_if.east_command (41)      124 to 228 um    u_port4 to u_port7, whose
+                                                 outlines start at x = 426,
+                                                 531, 636 and 742 um
+u_wr_gather.west_beat (290)     60 to 616 um,    the west half's gather
+                                median 419 um    register
+u_wr_gather.entry[] (4,527)     322 to 665 um    the W FIFO
+=============================== ================ ===========================
+
+The unit reset registers stand some 200 um from the middle of their loads,
+and the register port's east command register stands at the west end
+beside the register port, 400 to 700 um from the partitions it feeds,
+where the partitions' budget for configuration inputs counts on a top
+register up to 170 um away (Deauville-FDP Specification, sections 5.5 and
+7.1). Both are placement; the next pass's candidates are a
+placement step after global placement that puts each unit reset register
+at the median of its loads and draws the quarter-point configuration
+registers to their partitions, and, in the RTL, the queues' reset from
+their partitions' registers (as their input stages have it) and reset
+registers of their own for the W FIFO's entries.
+
+4 Trial top-s12-pl: Queue Resets and Reset Registers at their Loads
+====================================================================
+
+Two changes from section 3, tried together in a scratch worktree on the
+flow of commit 9eb1896 (synthesis to global route, four threads, beside
+run top-s12's detailed route; not committed):
+
+- RTL: each of the host arbiter's eight queues (read head and tail, write
+  slot and their valid bits and clock gates) takes its reset from its
+  partition's reset register (port_rst_n), as the queue's input stage
+  already does; every one is released in the same cycle as before. The
+  bench passes on it (`signoff run --only lock,design,bench`: design 14
+  of 14, bench 13 of 13, slowest port 3.262 GB/s).
+- Placement: after global placement (flow/scripts/top_groups.tcl), each of
+  the five unit reset registers is moved to the median of its loads (the
+  registers, clock gates and partitions that its output reaches through
+  combinational cells): u_wr_rst from x = 278.5 to 450.6 um (5,253 loads),
+  u_wr_west_rst from 220.2 to 414.8 um, u_wr_east_rst from 705.7 to 627.2
+  um, u_arb_rst from 270.6 to 314.0 um (376 loads without the queues),
+  u_rsp_rst from 527.1 to 500.5 um.
+
+================================ ============== ==============
+Figure (global route)            top-s12        top-s12-pl
+                                 (8 threads)    (4 threads)
+================================ ============== ==============
+Setup after the tree             -17.95 ps      -26.74 ps
+Hold after the tree              -8.39 ps       -0.87 ps
+Overflow                         1              0
+Wire                             1,839,685 um   1,795,602 um
+Setup                            -315.45 ps     -274.53 ps
+Hold                             -13.36 ps      -11.08 ps
+Setup endpoints (class script)   1,306          608
+Setup TNS (class script)         -81,169 ps     -41,524 ps
+================================ ============== ==============
+
+The write gather's centre reset and the queues' resets leave the list of
+classes; the largest left are the W FIFO's free count into the host
+arbiter (-13,331 ps, 130 endpoints, worst -202.4 ps), the write gather's
+west half reset (-8,394 ps: west_beat's 290 registers still spread from
+x = 60 to 616 um), the queue heads (-4,537 ps) and the register port's
+east command (-3,279 ps to u_port6 and u_port7). The two runs differ in
+thread count as well, so the table compares more than the two changes.
+They are not in the flow of this pass, whose top was already in detailed
+route; they are the next pass's first changes.
+
+5 Detailed Route of Run top-s12
+===============================
+
+`make fdp_top-route` (eight threads; the trial of section 4 and its class
+script ran beside it for most of the time):
+
+.. code-block:: text
+
+   violations after each iteration
+   50,239  5,265  2,993  672  392  323  266  254  218  217  132  114  56  51  51  28
+   left:   28 (10 shorts, 7 metal spacing, 6 end-of-line keep-out, 2 cut
+           spacing, 2 end-of-line spacing, 1 cut short), 26 of them within
+           410.4 to 412.8 um by 252.4 to 255.5 um and two at x = 417.2 um
+   time:   2 h 6 min, peak 19.7 GB
+   wire:   1,684,511 um (M2 280,443, M3 326,689, M4 369,586, M5 185,241,
+           M6 403,847, M7 118,702), 918,111 vias
+
+Against run top-s10 (37,469 after iteration 0, one violation left after
+1 h 42 min) the router started from more violations and left more. The
+28 sit in one spot of about 2.5 by 3 um at the middle of the spine, among
+some 40 small cells of the grant loop's control (OR4, AND4, OA22 and
+inverters at 0.27 um row pitch), the stretch into which the loop is drawn
+after global placement: the router cannot reach all of their pins there.
+Run top-s10's one violation was at (411.8, 250.5) um, the same stretch.
+
+6 Threshold Voltage Swaps on the Routed Database
+================================================
+
+The top's repair with buffers and an incremental reroute read -164.79 ps
+on its own estimates and -1,445.9 ps at sign-off (Top on the Final Views,
+Routed and Repaired in Place, section 5). The top's final stage is now a
+round that moves no wire: flow/scripts/top_eco_swap.tcl, flow variant
+swap, reads sign-off's extraction of the base's final database (`signoff
+run --only parasitics`, slow and fast corners) and swaps flavours only. The
+R, L and SL flavours of a cell share footprint and pin shapes, so the
+extraction holds for the swapped database and sign-off reads the slack
+that the round read. In each of three passes every L and R combinational
+cell on the worst path to each failing setup endpoint goes to SL at once;
+hold is then timed at both corners and every swapped cell on a path whose
+hold fell below 3 ps and below its slack before the pass is put back and
+not swapped again. A last step swaps cells towards R on the worst path to
+each endpoint that still misses hold, where 10 ps of setup stay around the
+cell. Flops and clock cells keep their flavour.
+
+On run top-s10's routed database the round took setup from -454.15 to
+-418.63 ps and TNS from -238.8 to -76.1 ns (the 1,208 hold misses there
+are of the clock detours of section 2, and stayed). On run top-s12, with
+`make fdp_top-final` (commit 6b982fc's flow):
+
+=========================== ===================== =====================
+Figure (sign-off's          top-s12 base          top-s12 swapped
+extraction, the round's
+own timing)
+=========================== ===================== =====================
+Setup, SS                   -445.33 ps            -275.29 ps
+Setup TNS, SS               -212,534.6 ps         -32,837.2 ps
+Failing setup endpoints     2,742                 593 (before pass 3)
+Hold, FF                    -8.79 ps              -8.79 ps
+Hold, SS                    +15.21 ps             +15.21 ps
+Slew misses, SS             672                   648
+Cells swapped               -                     3,583 (3,554 to SL in
+                                                  pass 1, 127 put back)
+SL cells of the top         -                     9,440 of 55,575 core
+                                                  cells (17.0%)
+=========================== ===================== =====================
+
+The hold step tried 346 endpoints and swapped 5 cells: the paths that miss
+hold are mostly hold buffers and scan connections, already R or without
+setup room. Setup at the routed base (-445.33 ps) is 130 ps worse than at
+global route (-315.45 ps), and the slew misses (672) are more than run
+top-s10's (382); these were not read path by path in this pass.
