@@ -596,6 +596,13 @@ and its two halves; the         on the Final Views, Routed and Repaired in
 arbiter's per-port input        Place, sections 4 and 7). These units now
 stages on their partition's     leave reset in the same cycle as the
 register                        partitions, one cycle later than before
+The host arbiter's eight        The host arbiter's reset held -12,970 ps of
+queues on their partition's     setup TNS at run top-s12's global route,
+register, as their input        the queues standing beside their
+stages                          partitions along the strip (run record Top
+                                with its Clock Nets Routed First and Swaps
+                                on the Route, sections 3 and 4); they leave
+                                reset in the same cycle as before
 =============================== ============================================
 
 The long edges face the neighbours, and the short edges carry no pins. The top

@@ -7,7 +7,8 @@ module fdp_host_arb (
   input  logic                core_clk,
   input  logic                rst_n,
   // Each partition's own reset register, released in the same cycle as
-  // rst_n; it resets that partition's input stage, which stands beside it
+  // rst_n; it resets that partition's input stage and queues, which stand
+  // beside it
   input  logic [7:0]          port_rst_n,
   input  logic                scan_en,
 
@@ -230,20 +231,20 @@ module fdp_host_arb (
 
     fdp_clk_gate u_head_gate (
       .clk       (core_clk),
-      .enable    (head_write | ~rst_n),
+      .enable    (head_write | ~port_rst_n[p]),
       .scan_en   (scan_en),
       .gated_clk (head_clk)
     );
 
     fdp_clk_gate u_tail_gate (
       .clk       (core_clk),
-      .enable    (tail_write | ~rst_n),
+      .enable    (tail_write | ~port_rst_n[p]),
       .scan_en   (scan_en),
       .gated_clk (tail_clk)
     );
 
     always_ff @(posedge head_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         head <= '0;
       end else begin
         head <= tail_valid ? tail : read_entry;
@@ -251,7 +252,7 @@ module fdp_host_arb (
     end
 
     always_ff @(posedge tail_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         tail <= '0;
       end else begin
         tail <= read_entry;
@@ -259,7 +260,7 @@ module fdp_host_arb (
     end
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         head_valid <= 1'b0;
         tail_valid <= 1'b0;
       end else begin
@@ -277,13 +278,13 @@ module fdp_host_arb (
     // Write queue of one
     fdp_clk_gate u_write_gate (
       .clk       (core_clk),
-      .enable    (stage_write_valid[p] | ~rst_n),
+      .enable    (stage_write_valid[p] | ~port_rst_n[p]),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
 
     always_ff @(posedge write_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         write_slot  <= '0;
         write_beats <= 2'd0;
       end else begin
@@ -293,7 +294,7 @@ module fdp_host_arb (
     end
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n[p]) begin
         write_valid <= 1'b0;
       end else begin
         write_valid <= stage_write_valid[p] | (write_valid & ~write_grant[p]);

@@ -152,7 +152,7 @@ registers of their own for the W FIFO's entries.
 
 Two changes from section 3, tried together in a scratch worktree on the
 flow of commit 9eb1896 (synthesis to global route, four threads, beside
-run top-s12's detailed route; not committed):
+run top-s12's detailed route):
 
 - RTL: each of the host arbiter's eight queues (read head and tail, write
   slot and their valid bits and clock gates) takes its reset from its
@@ -189,8 +189,13 @@ west half reset (-8,394 ps: west_beat's 290 registers still spread from
 x = 60 to 616 um), the queue heads (-4,537 ps) and the register port's
 east command (-3,279 ps to u_port6 and u_port7). The two runs differ in
 thread count as well, so the table compares more than the two changes.
-They are not in the flow of this pass, whose top was already in detailed
-route; they are the next pass's first changes.
+Run top-s12 was already in detailed route, so neither is in its layout.
+Both are taken into the RTL and the flow by the commit that follows this
+record's section (the RTL change is listed in Deauville-FDP Specification,
+section 7.1); with them the bench, coverage and mutants pass (scratch
+worktree, `signoff run --only lock,design,bench,coverage,mutants -j 4`:
+design 14 of 14, bench 13 of 13, coverage 3 of 3, mutants 2 of 2), and no
+top of the flow is built on them yet.
 
 5 Detailed Route of Run top-s12
 ===============================
@@ -263,3 +268,41 @@ hold are mostly hold buffers and scan connections, already R or without
 setup room. Setup at the routed base (-445.33 ps) is 130 ps worse than at
 global route (-315.45 ps), and the slew misses (672) are more than run
 top-s10's (382); these were not read path by path in this pass.
+
+7 Whole Sign-off of Run top-s12
+===============================
+
+`signoff run signoff/fdp_top.toml -j 8 --record --out
+build/signoff/fdp_top.s12_whole` (signoff 1.6d, configuration of commit
+78b1c3e, the swap variant's database and GDS; flat timing, the own checks
+and the IR check ran beside it) ends in «VERDICT»:
+
+=================== ================================================================
+Check               Figure (run top-s12-whole)
+=================== ================================================================
+slack               setup -275.29 ps at SS (591 of 27,023 endpoints, 32.63 ns in
+                    all; u_csr_if.east_command[17] to u_port7/cfg_wdata[17]),
+                    -80.66 ps at TT (9 endpoints); output setup -102.51 ps on 2 of
+                    1,076 outputs (u_port5/scan_out[2] to scan_out[22]); hold
+                    -8.79 ps at FF on 138 endpoints (west_beat[106] to
+                    gather_beat[69]/SI), in func and shift
+electrical          645 slew misses at SS (worst 0.944 ns at _49668_/B), 382 at TT,
+                    322 at FF; capacitance passes
+clocks              clock-pin slew 105.94 ps at TT on 5 of 11,732 pins
+                    (u_host_arb.queue[7].head_valid); port-register skew passes
+routing             the router's violations of section 5 and an M4 spacing of VDD
+                    to net25870 at (552.3, 251.9) um
+lvs                 6 shorts, all in the router's spot
+drc                 «DRCREC»
+ir                  2.7211% (VDD) and 3.307% (VSS) at u_port4's own node: the
+                    'tool:' row, the same as on run top-s10
+=================== ================================================================
+
+Equivalence, the RTL comparison, structure, crossings, gate-level
+simulation (18 of 18), power («POWER»), placement, macros, the grid, the
+corners, the constraint checks, the bench and coverage pass; «MUTANTS».
+Against run top-s10-whole, setup is 179 ps better with 1,930 fewer
+endpoints missed, hold 144 ps better, the clock-pin slew misses fall from
+10 pins at 190.12 ps to 5 at 105.94 ps, and the channel straps' shorts
+and DRC markers over u_port0 and u_port1 are gone; the slew misses rise
+from 382 to 645.

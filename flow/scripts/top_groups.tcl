@@ -100,6 +100,74 @@ utl::info FLW 981 [format "Grant loop: %d cells (%.1f um2) within %.1f um of x =
   [dict size $members] $area [expr {$reach / $dbu}] [expr {$middle / $dbu}] [expr {$reach * $scale / $dbu}]]
 
 # ==============================================================================
+# Unit reset registers
+# ==============================================================================
+# Each unit's reset register (fdp_rst_sync, one stage) drives the
+# synchronous reset of its unit's registers along the strip. Global
+# placement left them some 200 um from the middle of their loads (run
+# top-s12). Each is moved to the median of its loads: the registers, clock
+# gates and partitions that its output reaches through combinational cells.
+# With this step and the queues on their partitions' reset registers (trial
+# top-s12-pl), setup at global route went from -315.45 to -274.53 ps and
+# the misses' TNS from -81.2 to -41.5 ns.
+proc unit_reset_loads {net depth} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      lappend loads $inst
+    } elseif {$depth < 12} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend loads {*}[unit_reset_loads [$out getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $loads
+}
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+set moved_resets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(arb|rsp|wr|wr_west|wr_east)_rst\.} [$inst getName]]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend loads {*}[unit_reset_loads [$iterm getNet] 0]
+    }
+  }
+  if {[llength $loads] == 0} { utl::error FLW 979 "Unit reset register [$inst getName] has no loads." }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    set box [$load getBBox]
+    if {[[$load getMaster] isBlock]} {
+      # A partition counts at its north edge, where its pins face the spine
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [$box yMax]
+    } else {
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {round([median $xs] - [$box getDX] / 2.0)}]
+  set y [expr {round([median $ys] - [$box getDY] / 2.0)}]
+  utl::info FLW 978 [format "Unit reset register %s: %d loads, moved from (%.1f, %.1f) to (%.1f, %.1f) um." \
+    [$inst getName] [llength $loads] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  $inst setLocation $x $y
+  incr moved_resets
+}
+if {$moved_resets != 5} { utl::error FLW 979 "Found $moved_resets unit reset registers, not 5." }
+
+# ==============================================================================
 # Core reset synchronizer
 # ==============================================================================
 # Held fixed at the middle of the spine in global placement
