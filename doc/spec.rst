@@ -573,8 +573,9 @@ The changes made after the freeze and their reasons are listed below. They
 were made after the first full pass of both levels (runs port-h-eco2 and
 top-f), which used the frozen RTL. The partition was taken through layout
 with them and signs off (run port-i), at 58,080 cells and a utilization of
-55.6% at placement. The top's third pass with them has reached detailed
-route (run top-s5b).
+55.6% at placement. The top was taken through layout and sign-off with
+the changes up to the split unit resets (run top-s12); the last change, the
+queues' reset, is in no routed top yet.
 
 =============================== ============================================
 Change                          Reason

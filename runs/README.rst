@@ -357,6 +357,25 @@ top-s10-eco-so    fdp_top  partial sign-off of it: setup -1,445.9 ps (4,442
                            unfinished; the round is not taken (section 5)
 top-fp-straps     fdp_top  floorplan with the strap fix: 0 supply shapes over the
                            partitions, 866 before (section 6)
+top-s12-swap      fdp_top  threshold voltage swaps on top-s12's routed database with
+                           sign-off's extraction: setup -445.33 to -275.29 ps, TNS
+                           -212.5 to -32.8 ns, hold -8.79 ps, 3,583 cells swapped (Top
+                           with its Clock Nets Routed First and Swaps on the Route,
+                           section 6)
+top-s12-whole     fdp_top  SIGNOFF FAIL with 21 checks passed: setup -275.29 ps, hold -8.79 ps,
+                           645 slew misses, clock-pin slew 105.94 ps on 5 pins,
+                           routing and LVS on the router's 28 violations (6 shorts),
+                           2 DRC markers (M4.S.1), levels fails on the partition's older sign-off record, IR the 'tool:' row (same record, section 7)
+top-ir-s12        fdp_top  TOP IR PASS at 0.720% (VDD) and 0.719% (VSS), partition
+                           pins at most 0.129% (same record, section 8)
+own-s12           both     scan shift (4 and 3 chains), four-state reset, SLVT share
+                           (7.2%, 17.0%) and the floorplan checker on both placed
+                           levels and the final top pass (same record, section 8)
+flat-s12          both     FLAT TIMING FAIL, 9 limits missed, no error: setup -475.3
+                           ps at SS (a scan input timed in func mode), hold -8.5 ps
+                           at FF, derated skew 156.0 ps; insertion 591.5 ps passes
+                           (Top with its Clock Nets Routed First and Swaps on the
+                           Route, section 8)
 clean-2e516e6     both     make signoff from a clean clone: the partition's step
                            (fdp_port-abstract) exit 0 in 200 min, repeating port-i at
                            every stage compared; its sign-off run and the top's
@@ -515,6 +534,24 @@ top-s10-eco-so   signoff run signoff/fdp_top.toml -D stage=eco --only
 top-fp-straps    ORFS floorplan on a copy of top-s10's synthesis results through the
                  same scratch makefile (commit 8a7e08c), and a scratch count of
                  M1/M2-level supply shapes over the partitions
+top-s12          make fdp_top-grt, make fdp_top-route (RTL of 3d7d67a, flow of
+                 9eb1896, eight threads), from synthesis in the project's build
+                 folder on port-i's views
+top-s12-pl       a scratch worktree of 9eb1896 with the queue reset and the reset
+                 register step, through a scratch makefile that includes
+                 flow/flow.mk: synthesis to fdp_top-grt-congested,
+                 FDP_TOP_THREADS=4
+top-s12-swap     make fdp_top-final (commit 6b982fc, eight threads), whose swap
+                 variant reads signoff run --only parasitics of the base
+top-s12-whole    signoff run signoff/fdp_top.toml -j 8 --record --out
+                 build/signoff/fdp_top.s12_whole (commit 78b1c3e)
+top-ir-s12       make top-ir TOP_IR_ODB and TOP_IR_POWER on top-s12-whole's layout
+                 and power (commit 78b1c3e)
+own-s12          make signoff-check-scan-shift, -slvt-share, -fourstate and
+                 -check-floorplan-placed, and scripts/check_floorplan.py on the
+                 top's final database (commit 78b1c3e)
+flat-s12         make flat-timing FLAT_TOP_DIR=build/signoff/fdp_top.s12_whole
+                 with port-i-signoff's partition (commit 78b1c3e)
 top-rst          a scratch worktree of a502704 with the unit reset registers, ORFS
                  synthesis to fdp_top-grt-congested at three threads on top-s10's
                  partition views (not committed)

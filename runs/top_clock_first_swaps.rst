@@ -275,7 +275,7 @@ top-s10's (382); these were not read path by path in this pass.
 `signoff run signoff/fdp_top.toml -j 8 --record --out
 build/signoff/fdp_top.s12_whole` (signoff 1.6d, configuration of commit
 78b1c3e, the swap variant's database and GDS; flat timing, the own checks
-and the IR check ran beside it) ends in «VERDICT»:
+and the IR check ran beside it) ends in SIGNOFF FAIL with 21 checks passed:
 
 =================== ================================================================
 Check               Figure (run top-s12-whole)
@@ -293,16 +293,92 @@ clocks              clock-pin slew 105.94 ps at TT on 5 of 11,732 pins
 routing             the router's violations of section 5 and an M4 spacing of VDD
                     to net25870 at (552.3, 251.9) um
 lvs                 6 shorts, all in the router's spot
-drc                 «DRCREC»
+drc                 2 markers of M4.S.1 (vertical M4 spacing) at (552.32, 251.88) and (552.32, 251.90) um, the place of routing's M4 spacing of VDD to net25870; 493 of 2,465 windows; 224,048 markers in the 16 rules that stock blocks break too are not judged
 ir                  2.7211% (VDD) and 3.307% (VSS) at u_port4's own node: the
                     'tool:' row, the same as on run top-s10
 =================== ================================================================
 
 Equivalence, the RTL comparison, structure, crossings, gate-level
-simulation (18 of 18), power («POWER»), placement, macros, the grid, the
-corners, the constraint checks, the bench and coverage pass; «MUTANTS».
+simulation (18 of 18), power (384.16 mW), placement, macros, the grid, the
+corners, the constraint checks, the bench, coverage and mutants pass.
 Against run top-s10-whole, setup is 179 ps better with 1,930 fewer
 endpoints missed, hold 144 ps better, the clock-pin slew misses fall from
 10 pins at 190.12 ps to 5 at 105.94 ps, and the channel straps' shorts
 and DRC markers over u_port0 and u_port1 are gone; the slew misses rise
 from 382 to 645.
+
+8 Own Checks, IR and Flat Timing
+================================
+
+On the final databases of port-i and top-s12 (swap variant), beside the
+sign-off run:
+
+================================ ==================================================
+Check (run)                      Result
+================================ ==================================================
+Scan shift (own-s12)             SCAN SHIFT PASS: fdp_port's 4 chains (3,498 to
+                                 3,499 flops) and fdp_top's 3 (5,813, 5,814 and 83)
+                                 return the pattern
+Four-state reset (own-s12)       FOURSTATE PASS: 47 control outputs known in 2,000
+                                 samples after reset
+SLVT share (own-s12)             7.2% of 70,129 cells (fdp_port), 17.0% of 55,669
+                                 (fdp_top), limit 28%
+Floorplan and scan targets       both placed levels pass (11 and 8 checks), and the
+(own-s12)                        top's final database passes its 8; the target
+                                 `make check-floorplan-final` stops on the
+                                 partition's final database, whose cells with the
+                                 tree and hold buffers fill 63.7% of the free area,
+                                 against the check's band of 50 to 56%, which
+                                 holds the specification's figure at placement
+Top IR (top-ir-s12)              TOP IR PASS: 0.720% (VDD) and 0.719% (VSS) at the
+                                 spine's north rows near x = 545 um; partition pins
+                                 0.119 to 0.129%; 1.059% in run top-s8a, before the
+                                 channels' M5 straps were in a routed top
+Flat timing (flat-s12)           FLAT TIMING FAIL, 9 limits missed, 0 errors
+                                 (func and shift, SS, TT and FF): setup -475.3
+                                 ps at SS in func mode on 821 endpoints, the
+                                 worst from scan_in[17] into u_port4's
+                                 g_stage[3].data[177]/SI (a scan input, timed
+                                 in func mode; not read further), -318.8 ps at
+                                 TT, -206.6 ps at FF; hold -8.5 ps at FF in func
+                                 and shift (crossings -2.3 ps); derated skew
+                                 156.0 ps at SS (125.6 FF, 134.6 TT) against
+                                 100 ps, nominal 87.0 ps; insertion 591.5 ps at
+                                 SS, within the 595 ps limit (822.3 ps in run
+                                 flat-s8a): trunk 310.6 ps, partition pin to
+                                 register up to 280.9 ps, the eight branches
+                                 within 8.7 ps; shift-mode setup passes
+================================ ==================================================
+
+The levels check fails: it finds that the partition's sign-off record
+(port-i-signoff, build/signoff/fdp_port/report.json) is older than changes
+to rtl/fdp_top.sv, rtl/fdp_wr_gather.sv (both of commit 3d7d67a, the split
+unit resets) and rtl/fdp_host_arb.sv (commit dcba0ce, committed while this
+run was in its DRC step, after its RTL checks had passed on the RTL of
+78b1c3e). The partition's own RTL did not change; its sign-off run has to
+be repeated on the present RTL for the check to pass, which was not done in
+this pass. The run wrote its figures to runs/signoff.csv.
+
+9 Result
+========
+
+- Every clock net of the top is now routed before the signal nets, and
+  the tree holds its balance through routing: hold at sign-off is -8.79 ps
+  (-153.22 ps in run top-s10), insertion across the hierarchy 591.5 ps
+  (822.3 ps), derated skew 156.0 ps (393.7 ps).
+- Threshold voltage swaps on the routed database against sign-off's own
+  extraction are the top's final stage; they move no wire, and sign-off
+  reads exactly what they read: setup -445.33 to -275.29 ps, TNS -212.5 to
+  -32.8 ns.
+- The whole sign-off of run top-s12 ends in SIGNOFF FAIL with 21 checks
+  passed. Open: setup (-275.29 ps), hold (-8.79 ps), 645 slew misses, 5
+  clock pins over their slew limit, the router's 28 violations in one spot
+  among the grant loop's control cells with 6 LVS shorts there, 2 DRC
+  markers, and IR on its 'tool:' row (the own check passes at 0.720%);
+  levels fails on the partition's older sign-off record.
+- Next: a top on the RTL and flow of commit dcba0ce (queues on their
+  partitions' resets, unit reset registers at their loads: half the TNS at
+  global route in trial top-s12-pl); the register port's east command
+  register drawn to its partitions, or a pipeline stage; room for the
+  grant loop's control cells where the router leaves its violations; and
+  the partition's sign-off run again on the present RTL.
