@@ -238,6 +238,19 @@ top-s12      fdp_top  detailed route     see     see       see      1        28 
 route                 (16 iterations)    top-s12 top-s12   top-s12                  threads, 2 h 6 min, 19.7 GB; 28
                                          -whole  -whole    -whole                   violations left in one spot at the
                                                                                     grant loop's control
+top-s13      fdp_top  global route       -274.53 -41,524   -11.08   0        n/r    RTL of dcba0ce (top-s12-pl's
+                                         (GRT)   (GRT)     (GRT)                    changes), flow of 9eb1896, eight
+                                                                                    threads; the same figures as
+                                                                                    top-s12-pl at four
+top-s13      fdp_top  detailed route     see     see       see      0        87     top-s13's global route, eight
+route                                    top-s13 top-s13   top-s13                  threads, 2 h 35 min, 18.3 GB
+                                         -swap   -swap     -swap                    peak; 1,663,973 um of wire
+top-s13-qp   fdp_top  global route,      -487.30 -144,899  -11.30   4        n/r    as top-s13 with the quarter-point
+                      trial, failed      (GRT)   (GRT)     (GRT)                    registers moved to their partition
+                                                                                    pins and the W FIFO's free count in
+                                                                                    the grant loop; four threads; 1,340
+                                                                                    endpoints; not committed (Top on
+                                                                                    the Present RTL, section 4)
 ============ ======== ================== ======= ========= ======== ======== ====== ==================================
 
 The sign-off runs on these layouts are listed below.
@@ -366,6 +379,13 @@ top-s12-whole     fdp_top  SIGNOFF FAIL with 21 checks passed: setup -275.29 ps,
                            645 slew misses, clock-pin slew 105.94 ps on 5 pins,
                            routing and LVS on the router's 28 violations (6 shorts),
                            2 DRC markers (M4.S.1), levels fails on the partition's older sign-off record, IR the 'tool:' row (same record, section 7)
+port-i-s13        fdp_port SIGNOFF PASS, 27 passed, on the present RTL: the same 14
+                           figures as port-i-signoff (Top on the Present RTL,
+                           section 2)
+top-s13-swap      fdp_top  threshold voltage swaps on top-s13's routed database with
+                           sign-off's extraction: setup -319.46 to -233.97 ps, TNS
+                           -82.7 to -13.7 ns, hold -5.01 to -4.78 ps at FF, 3,236
+                           cells swapped, SL 16.3% (same record, section 3)
 top-ir-s12        fdp_top  TOP IR PASS at 0.720% (VDD) and 0.719% (VSS), partition
                            pins at most 0.129% (same record, section 8)
 own-s12           both     scan shift (4 and 3 chains), four-state reset, SLVT share
@@ -552,6 +572,14 @@ own-s12          make signoff-check-scan-shift, -slvt-share, -fourstate and
                  top's final database (commit 78b1c3e)
 flat-s12         make flat-timing FLAT_TOP_DIR=build/signoff/fdp_top.s12_whole
                  with port-i-signoff's partition (commit 78b1c3e)
+port-i-s13       signoff run signoff/fdp_port.toml -j 6 --record --out
+                 build/signoff/fdp_port (commit 7d51eab)
+top-s13          make fdp_top-grt, make fdp_top-route, make fdp_top-final (commit
+                 7d51eab, eight threads) in the project's build folder
+top-s13-swap     the swap step of make fdp_top-final above
+top-s13-qp       a scratch worktree of 7d51eab with the two placement steps in
+                 flow/scripts/top_groups.tcl, through the scratch makefile of
+                 top-s12-pl from placement, FDP_TOP_THREADS=4
 top-rst          a scratch worktree of a502704 with the unit reset registers, ORFS
                  synthesis to fdp_top-grt-congested at three threads on top-s10's
                  partition views (not committed)

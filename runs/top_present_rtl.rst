@@ -1,0 +1,132 @@
+=====================================
+Top on the Present RTL
+=====================================
+
+1 Starting Point
+================
+
+Run top-s13 is the top of the RTL of commit dcba0ce (the host arbiter's
+queues on their partitions' reset registers, each unit reset register moved
+to its loads after global placement), built by `make fdp_top-grt`,
+`make fdp_top-route` and `make fdp_top-final` in the build folder at eight
+threads on the partition's views of run port-i. Its flow is that of run
+top-s12 (Top with its Clock Nets Routed First and Swaps on the Route).
+
+2 Partition Sign-off on the Present RTL
+=======================================
+
+The levels check of run top-s12-whole failed because the partition's
+sign-off run was older than the top's RTL changes. The partition's own RTL
+and layout did not change, and its whole run was repeated on the present
+checkout (run port-i-s13): SIGNOFF PASS with 27 checks, and the 14 figures
+written to runs/signoff.csv are those of run port-i-signoff (setup
++5.24 ps, hold +3.26 ps, power 45.096 mW).
+
+3 Global Route, Detailed Route and Swaps
+========================================
+
+Global route reached exactly the figures of trial top-s12-pl, which ran the
+same changes at four threads:
+
+=============================== ================= =================
+Figure                          top-s12           top-s13
+=============================== ================= =================
+Setup after the tree (log)      -17.95 ps         -26.74 ps
+Global-route overflow           1                 0
+Setup at global route           -315.45 ps        -274.53 ps
+Hold at global route            -13.36 ps         -11.08 ps
+Detailed route                  2 h 6 min, 28     2 h 35 min, 87
+                                violations        violations
+Wire after detailed route       1,684,511 um      1,663,973 um
+Setup before the swaps          -445.33 ps        -319.46 ps
+Setup after the swaps           -275.29 ps        -233.97 ps
+TNS after the swaps             -32.8 ns          -13.7 ns
+Hold at FF after the swaps      -8.79 ps          -4.78 ps
+Cells swapped, SL share         3,583, 17.0%      3,236, 16.3%
+=============================== ================= =================
+
+The swap figures are the swap step's own (FLW-0962), read on sign-off's
+extraction of the base's final database:
+
+.. code-block:: text
+
+   [INFO FLW-0962] before   setup -319.46 ps (TNS -82710.3), hold 12.49 ps at slow, -5.01 ps at fast, slew misses 370
+   [INFO FLW-0962] swapped  setup -233.97 ps (TNS -13710.7), hold 12.49 ps at slow, -4.78 ps at fast, slew misses 352
+
+The detailed router stopped with 87 violations, more than the 28 of run
+top-s12; where they lie was not read in this pass.
+
+4 Quarter-Point Registers (trial top-s13-qp, failed)
+====================================================
+
+Two placement steps were tried after global placement in a scratch copy of
+flow/scripts/top_groups.tcl. The write gather's outer beat registers
+(west_beat, east_beat) and the register port's command registers
+(west_command, east_command) were moved in x to the middle of the partition
+pins that they take from or drive, with the inverters, buffers and
+single-load logic that only they use, and the buffers on those nets were
+removed for repair to insert again. The W FIFO's free count was added to
+the grant loop's registers. A first attempt moved the registers alone: the
+output inverter of east_command[38] stayed at the old place, and the net
+went back to it through 11 repeaters with a 656 ps slew at u_port7. A
+second attempt passed a malformed list to remove_buffers, which then took
+out every buffer of the design (27,344); the step now checks the count.
+
+=============================== ================= =================
+Figure                          top-s13           top-s13-qp
+=============================== ================= =================
+Buffers from repair at          6,714             12,829
+placement
+Setup after the tree (log)      -26.74 ps         -113.74 ps
+Global-route overflow           0                 4
+Setup at global route           -274.53 ps        -487.30 ps
+Failing endpoints, TNS          608, -41.5 ns     1,340, -144.9 ns
+=============================== ================= =================
+
+The free count's class (fifo_free to the write payload registers) fell from
+-13.0 ns to -1.8 ns, but the moves made new misses: the beat registers to
+the centre register (-410.8 and -384.1 ps), the core reset synchronizer to
+the moved command registers (-494.0 ps), and the return bus's input beat to
+the read ID table (-32.0 ns over 256 endpoints), which the two changes
+together displaced. The steps are not committed. The free count in the
+loop should be tried alone, and the command registers need their reset
+from a register at the quarter point before they can move.
+
+5 Slew and Hold Repair at Global Route (scratch, not committed)
+===============================================================
+
+top-s13's global-route database was loaded again in a scratch script and
+repaired with repair_design (50% slew and capacitance margins) and
+repair_timing -hold (5 ps), each with an incremental reroute. Slew
+violators went from 238 to 1 with 4,675 new cells, and hold repair added
+446 cells. The reloaded database has no estimate for the clock nets that
+the trunk stage routed in detail (EST-0026), so its slack (-245.14 ps
+before, -216.58 ps after) is not comparable with the flow's, and the
+detailed route of such a database was not tried. The top's slew misses
+come from nets that global route lengthens after placement's repair; one
+is the flat run's worst path (section 6).
+
+6 Flat Timing's Worst Path
+==========================
+
+Run flat-s12's worst setup path (-475.3 ps, scan_in[17] to u_port4's
+g_stage[3].data[177]/SI in func mode) was reported in a scratch sta session
+with the flat script's settings:
+
+.. code-block:: text
+
+   1  129.2  105.8   64.6  817.8 ^ place23403/Y (BUFx4_ASAP7_75t_SL)
+            2140.9  717.6 1535.4 ^ u_port4/hold14707/A (BUFx2_ASAP7_75t_R)
+
+The last top net before the partition carries 129.2 fF with a 2.14 ns slew
+and 717.6 ps of wire delay, from a buffer near the scan pins at x = 122 um
+to u_port4's pin at x = 520 um. The path is a slew miss of the top, not a
+budget between the levels. The other scan inputs into u_port4 and u_port3
+miss by 155.9 and 120.3 ps.
+
+7 Not Run
+=========
+
+Flat timing, the own checks and the whole sign-off of top-s13 were not
+complete when this record was written; their figures are in signoff/pending
+and the README only where a run named there made them.
