@@ -28,8 +28,14 @@ register port's east command register, which placement leaves at the west
 end (run record Top with its Clock Nets Routed First and Swaps on the
 Route). A trial with the queues on their partitions' reset registers and
 the unit reset registers moved to their loads (top-s12-pl) halves the
-setup TNS at global route; both are committed (`dcba0ce`) and in no routed
-top yet, so the top's build is stale from synthesis on. The picture above is run top-s12's
+setup TNS at global route; both are committed (`dcba0ce`) and routed in
+run top-s13 (commit `7d51eab`): global route -274.53 ps with no overflow, 87
+router violations, and -233.97 ps of setup (TNS -13.7 ns) and -4.78 ps of
+hold after the swaps, as the swap step reads them on sign-off's extraction
+(run record Top on the Present RTL). The table below still gives run
+top-s12's sign-off figures; top-s13's whole sign-off run had not finished
+when this was written. The partition was signed off again on the present
+RTL (run port-i-s13, SIGNOFF PASS with the same figures). The picture above is run top-s12's
 routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue over the
 partitions' north halves, M7 in pink over the middle.
 
