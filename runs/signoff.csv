@@ -15,16 +15,16 @@ fdp_port,timed_endpoints,58428
 fdp_port,wire_length_um,438144
 fdp_top,bench_min_port_gbps,3.262
 fdp_top,bench_peak_tags,199
-fdp_top,cell_area_um2,8995.64
+fdp_top,cell_area_um2,9083.92
 fdp_top,core_area_um2,233190
 fdp_top,die_area_um2,235607
-fdp_top,excepted_endpoints,3427
+fdp_top,excepted_endpoints,3426
 fdp_top,exceptions,20
-fdp_top,hold_slack_ns,-0.008789
+fdp_top,hold_slack_ns,-0.004783
 fdp_top,max_delays_ns,36.4
 fdp_top,period_ns,1
-fdp_top,power_mw,384.159
-fdp_top,setup_slack_ns,-0.275286
-fdp_top,synth_cells,33812
-fdp_top,timed_endpoints,56234
-fdp_top,wire_length_um,1.68451e+06
+fdp_top,power_mw,384.476
+fdp_top,setup_slack_ns,-0.233971
+fdp_top,synth_cells,33810
+fdp_top,timed_endpoints,56268
+fdp_top,wire_length_um,1.66397e+06

@@ -124,9 +124,38 @@ to u_port4's pin at x = 520 um. The path is a slew miss of the top, not a
 budget between the levels. The other scan inputs into u_port4 and u_port3
 miss by 155.9 and 120.3 ps.
 
-7 Not Run
+7 Whole Sign-off
+================
+
+The whole run on top-s13's final database (run top-s13-whole, signoff
+1.6d, eight jobs, 66 min) ends in SIGNOFF FAIL with 21 checks passed:
+
+=============================== ================= =================
+Check                           top-s12-whole     top-s13-whole
+=============================== ================= =================
+Setup at SS                     -275.29 ps, 591   -233.97 ps, 243
+                                endpoints         endpoints
+Setup at TT                     -80.66 ps         -12.95 ps
+Hold at FF                      -8.79 ps, 138     -4.78 ps, 114
+Slew misses at SS               645               352
+Clock-pin slew at TT            105.94 ps         62.38 ps
+Router violations               28                87
+LVS shorts                      6                 11
+DRC markers                     2                 14
+Levels                          fails (older      passes (only its
+                                partition record) pending row fails)
+Power                           384.16 mW         384.48 mW
+=============================== ================= =================
+
+The worst setup path is now the grant loop's free count
+(u_wr_gather.fifo_free[1] to a clone of the east write payload's clock
+gate enable). Every router violation, LVS short and DRC marker lies in
+411 to 414 um by 249 to 257 um among the grant loop's control cells. IR is
+the 'tool:' row, read again with the same figures (2.7211% and 3.307%).
+
+8 Not Run
 =========
 
-Flat timing, the own checks and the whole sign-off of top-s13 were not
-complete when this record was written; their figures are in signoff/pending
-and the README only where a run named there made them.
+Flat timing, the top's own IR check and the own checks were not run on
+top-s13's final database in this pass, and the routed picture was not
+made; the README's pictures and own-check figures are those of top-s12.

@@ -32,10 +32,13 @@ setup TNS at global route; both are committed (`dcba0ce`) and routed in
 run top-s13 (commit `7d51eab`): global route -274.53 ps with no overflow, 87
 router violations, and -233.97 ps of setup (TNS -13.7 ns) and -4.78 ps of
 hold after the swaps, as the swap step reads them on sign-off's extraction
-(run record Top on the Present RTL). The table below still gives run
-top-s12's sign-off figures; top-s13's whole sign-off run had not finished
-when this was written. The partition was signed off again on the present
-RTL (run port-i-s13, SIGNOFF PASS with the same figures). The picture above is run top-s12's
+(run record Top on the Present RTL). Its whole `signoff run` (run
+top-s13-whole) ends in SIGNOFF FAIL with 21 checks passed; the levels check
+now passes, since the partition was signed off again on the present RTL
+(run port-i-s13, SIGNOFF PASS with the same figures). The timing, routing,
+LVS, DRC, slew and power rows of the table come from top-s13-whole; flat
+timing, the own checks, the own IR check and the picture are still those of
+run top-s12, since they were not run on top-s13. The picture above is run top-s12's
 routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue over the
 partitions' north halves, M7 in pink over the middle.
 
@@ -52,12 +55,12 @@ after the freeze are listed in the same section, each with its reason.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-275.29 ps** at sign-off after the threshold voltage swaps (591 of 27,023 endpoints, 32.6 ns in all; the register port's east command to u_port7), -445.33 ps on the routed database before them; -80.66 ps at TT; 2 scan outputs miss their budget by up to 102.51 ps | port-i, top-s12-whole |
-| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-8.79 ps** (138 endpoints, scan paths in the write gather); -153.22 ps in run top-s10, before the clock nets were routed first | port-i, top-s12-whole |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 1, **28 router violations** in one spot of about 2.5 x 3 um at the grant loop's control (and one M4 spacing at x = 552 um), **6 LVS shorts** there; **2 DRC markers** (M4.S.1 at 552.3, 251.9 um, on 493 of 2,465 windows); the channel straps' shorts of run top-s10 are gone | port-i, top-s12-whole |
-| Slew and capacitance | 320 ps | partition passes; top **645 slew misses** at SS (worst 0.944 ns), 382 at TT, 322 at FF; capacitance passes | port-i, top-s12-whole |
-| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 105.94 ps at TT on 5 of 11,732 pins (190.12 ps on 10 in run top-s10) | port-i, top-s12-whole |
-| Port register skew | 50 ps | partition 31.7 ps; top passes (trunk routed first) | port-i, top-s12-whole |
+| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-233.97 ps** at sign-off after the threshold voltage swaps (243 of 27,040 endpoints, 13.75 ns in all; the grant loop's W FIFO free count), -319.46 ps on the routed database before them; -12.95 ps at TT | port-i-s13, top-s13-whole |
+| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-4.78 ps** (114 endpoints, scan paths in the host arbiter); -8.79 ps in run top-s12 | port-i-s13, top-s13-whole |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 0, **87 router violations**, **11 LVS shorts** and **14 DRC markers** (M4.S.1, M4.S.2, M5.S.2 on 493 of 2,465 windows), all at 411 to 414 um by 249 to 257 um in the grant loop's control | port-i-s13, top-s13-whole |
+| Slew and capacitance | 320 ps | partition passes; top **352 slew misses** at SS (worst 0.769 ns), 146 at TT, 109 at FF; capacitance passes | port-i-s13, top-s13-whole |
+| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 62.38 ps at TT on 4 of 11,732 pins (105.94 ps on 5 in run top-s12) | port-i, top-s13-whole |
+| Port register skew | 50 ps | partition 31.7 ps; top passes | port-i, top-s13-whole |
 | Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **591.5 ps** at SS (passes; 822.3 ps in run flat-s8a): trunk up to 310.6 ps, partition pin to register up to 280.9 ps | port-i, flat-s12 |
 | Skew across the hierarchy | 100 ps | **156.0 ps** derated, 87.0 ps nominal, at SS (393.7 ps in run flat-s8a); the eight branches within 8.7 ps | flat-s12 |
 | Flat timing across the levels | met | FLAT TIMING FAIL, 9 limits missed: setup **-475.3 ps** at SS (a scan input into u_port4 timed in func mode; 821 endpoints), hold **-8.5 ps** at FF (func and shift), derated skew; shift-mode setup passes | flat-s12 |
@@ -66,7 +69,7 @@ after the freeze are listed in the same section, each with its reason.
 | Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
 | Channels between partitions | 12 um | 10.37 um | outline in `flow/` |
 | Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item, read again on run top-s12); own check with the partitions' current on their pins **0.720%** VDD, 0.719% VSS (passes; 1.059% in run top-s8a, before the channels' M5 straps), in the spine's north rows near x = 545 um, partition pins at most 0.129% | port-i, top-s12-whole, top-ir-s12 |
-| Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.16 mW | port-i, top-s12-whole |
+| Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.48 mW | port-i, top-s13-whole |
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
