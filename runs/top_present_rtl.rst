@@ -157,5 +157,7 @@ the 'tool:' row, read again with the same figures (2.7211% and 3.307%).
 =========
 
 Flat timing, the top's own IR check and the own checks were not run on
-top-s13's final database in this pass, and the routed picture was not
-made; the README's pictures and own-check figures are those of top-s12.
+top-s13's final database in this pass; the README's own-check figures
+are those of top-s12. The routed picture is
+doc/images/fdp_top_routed_s13.png (make fdp_top-image-routed, every
+second pixel kept by a scratch klayout script).

@@ -7,7 +7,7 @@ adapter, implemented in ASAP7 at 1.0 GHz. Eight hardened port partitions
 return and write-gather buses, the AXI4 manager and the register port. The
 link MACs sit to the south and the PCIe controller to the north.
 
-![fdp_top routed, run top-s12](doc/images/fdp_top_routed_s12.png)
+![fdp_top routed, run top-s13](doc/images/fdp_top_routed_s13.png)
 
 The design is **not signed off**. The partition `fdp_port` is: its whole
 `signoff run` on the RTL of commit `8fc8f0b` ends in **SIGNOFF PASS** (run
@@ -37,8 +37,8 @@ top-s13-whole) ends in SIGNOFF FAIL with 21 checks passed; the levels check
 now passes, since the partition was signed off again on the present RTL
 (run port-i-s13, SIGNOFF PASS with the same figures). The timing, routing,
 LVS, DRC, slew and power rows of the table come from top-s13-whole; flat
-timing, the own checks, the own IR check and the picture are still those of
-run top-s12, since they were not run on top-s13. The picture above is run top-s12's
+timing, the own checks and the own IR check are still those of run
+top-s12, since they were not run on top-s13. The picture above is run top-s13's
 routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue over the
 partitions' north halves, M7 in pink over the middle.
 
