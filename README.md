@@ -47,7 +47,7 @@ The partition's figures below come from run port-i (flow of commit
 from run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL
 of `dcba0ce`); flat timing, the own checks and the own IR check come from
 run top-s12 (commit `6b982fc`, RTL of `3d7d67a`; runs flat-s12, own-s12 and
-top-ir-s12). Every row names its run. Each figure names its run
+top-ir-s12). Each figure names its run
 ([runs/](runs/README.rst)). The SRAM has a typical-only timing view, so every
 timing figure with an SRAM path is an estimate. The outline is that of
 Deauville-FDP Specification, section 7.1: a die of 840.672 x 280.26 um,
