@@ -153,11 +153,57 @@ gate enable). Every router violation, LVS short and DRC marker lies in
 411 to 414 um by 249 to 257 um among the grant loop's control cells. IR is
 the 'tool:' row, read again with the same figures (2.7211% and 3.307%).
 
-8 Not Run
-=========
+8 Own Checks, IR and Flat Timing on top-s13
+===========================================
 
-Flat timing, the top's own IR check and the own checks were not run on
-top-s13's final database in this pass; the README's own-check figures
-are those of top-s12. The routed picture is
-doc/images/fdp_top_routed_s13.png (make fdp_top-image-routed, every
-second pixel kept by a scratch klayout script).
+On the final databases of port-i and top-s13 (swap variant), and on the
+extraction and power of run top-s13-whole:
+
+================================ ==================================================
+Check (run)                      Result
+================================ ==================================================
+Scan shift (own-s13)             SCAN SHIFT PASS: fdp_port's 4 chains (3,498 to
+                                 3,499 flops) and fdp_top's 3 (5,813, 5,814 and
+                                 83) return the pattern; 11,710 top scan flops,
+                                 all on the traced chains
+Four-state reset (own-s13)       FOURSTATE PASS: 47 control outputs known in 2,000
+                                 samples after reset (the RTL, with 10 lines
+                                 rewritten for Icarus)
+SLVT share (own-s13)             7.2% of 70,129 cells (fdp_port), 16.2% of 56,388
+                                 (fdp_top), limit 28%
+Floorplan and scan targets       both placed levels pass (11 and 8 checks), and the
+(own-s13)                        top's final database passes its 8
+Top IR (top-ir-s13)              TOP IR PASS: 0.612% (VDD) and 0.650% (VSS) at
+                                 the spine's north rows near x = 528 to 538 um
+                                 (clock buffers of the return bus's input
+                                 registers); partition pins 0.119 to 0.129%;
+                                 0.720% and 0.719% in run top-ir-s12
+Flat timing (flat-s13)           FLAT TIMING FAIL, 7 limits missed, 0 errors, in
+                                 48 min at two jobs: setup -368.7 ps at SS in
+                                 func mode on 564 endpoints (390 of them
+                                 crossings), the worst from
+                                 u_csr_if.east_command[25] to u_port7's
+                                 u_port_regs.wdata[25]; -149.5 ps at TT (29
+                                 endpoints), -3.8 ps at FF (2); hold -4.5 ps at
+                                 FF in func and shift on 100 endpoints
+                                 (u_host_arb.queue[1].head[9] to
+                                 queue[2].head[10]/SI, the top's own hold miss;
+                                 crossings +1.2 ps); derated skew 151.5 ps at SS,
+                                 115.1 ps at FF and 121.6 ps at TT against 100 ps,
+                                 nominal 75.1 ps at SS; insertion 593.5 ps at SS
+                                 within the 595 ps limit; shift-mode setup passes
+================================ ==================================================
+
+Against run flat-s12 the worst setup moved from a scan input into u_port4
+(-475.3 ps, a slew miss of the top) to the register port's east command
+register, which global placement leaves at the west end of the spine, some
+400 um from u_port7 (trial top-s13-qp, section 4). The top's own sign-off,
+with the partition's view, reads at most -233.97 ps on any path, so this
+crossing reads worse flat than against the view; the path was not compared
+point by point with the view in this pass. The flat run also reports the
+partition's insertion from pin to register at 280.9 ps against its 230 ps
+budget. Hold and skew improved (-8.5 to -4.5 ps, 156.0 to
+151.5 ps derated).
+
+The routed picture is doc/images/fdp_top_routed_s13.png (make
+fdp_top-image-routed, every second pixel kept by a scratch klayout script).

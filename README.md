@@ -36,18 +36,18 @@ hold after the swaps, as the swap step reads them on sign-off's extraction
 top-s13-whole) ends in SIGNOFF FAIL with 21 checks passed; the levels check
 now passes, since the partition was signed off again on the present RTL
 (run port-i-s13, SIGNOFF PASS with the same figures). The timing, routing,
-LVS, DRC, slew and power rows of the table come from top-s13-whole; flat
-timing, the own checks and the own IR check are still those of run
-top-s12, since they were not run on top-s13. The picture above is run top-s13's
+LVS, DRC, slew and power rows of the table come from top-s13-whole, and
+flat timing, the own checks and the own IR check were run on top-s13's
+final database too (runs flat-s13, own-s13, top-ir-s13). The picture above is run top-s13's
 routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue over the
 partitions' north halves, M7 in pink over the middle.
 
 The partition's figures below come from run port-i (flow of commit
 `4dbc227`). The top's timing, layout, electrical and power rows come
 from run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL
-of `dcba0ce`); flat timing, the own checks and the own IR check come from
-run top-s12 (commit `6b982fc`, RTL of `3d7d67a`; runs flat-s12, own-s12 and
-top-ir-s12). Each figure names its run
+of `dcba0ce`), as do flat timing, the own checks and the own IR check
+(runs flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
+`7e84388`). Each figure names its run
 ([runs/](runs/README.rst)). The SRAM has a typical-only timing view, so every
 timing figure with an SRAM path is an estimate. The outline is that of
 Deauville-FDP Specification, section 7.1: a die of 840.672 x 280.26 um,
@@ -62,14 +62,14 @@ after the freeze are listed in the same section, each with its reason.
 | Slew and capacitance | 320 ps | partition passes; top **352 slew misses** at SS (worst 0.769 ns), 146 at TT, 109 at FF; capacitance passes | port-i-s13, top-s13-whole |
 | Clock pin slew | 60 ps | partition 53.1 ps at TT; top 62.38 ps at TT on 4 of 11,732 pins (105.94 ps on 5 in run top-s12) | port-i, top-s13-whole |
 | Port register skew | 50 ps | partition 31.7 ps; top passes | port-i, top-s13-whole |
-| Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **591.5 ps** at SS (passes; 822.3 ps in run flat-s8a): trunk up to 310.6 ps, partition pin to register up to 280.9 ps | port-i, flat-s12 |
-| Skew across the hierarchy | 100 ps | **156.0 ps** derated, 87.0 ps nominal, at SS (393.7 ps in run flat-s8a); the eight branches within 8.7 ps | flat-s12 |
-| Flat timing across the levels | met | FLAT TIMING FAIL, 9 limits missed: setup **-475.3 ps** at SS (a scan input into u_port4 timed in func mode; 821 endpoints), hold **-8.5 ps** at FF (func and shift), derated skew; shift-mode setup passes | flat-s12 |
+| Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **593.5 ps** at SS (passes; 591.5 ps in run flat-s12, 822.3 ps in run flat-s8a), partition pin to register up to 280.9 ps | port-i, flat-s13 |
+| Skew across the hierarchy | 100 ps | **151.5 ps** derated, 75.1 ps nominal, at SS; 115.1 ps at FF, 121.6 ps at TT (156.0 ps in run flat-s12, 393.7 ps in run flat-s8a) | flat-s13 |
+| Flat timing across the levels | met | FLAT TIMING FAIL, 7 limits missed: setup **-368.7 ps** at SS (u_csr_if.east_command[25] into u_port7; 564 endpoints), -149.5 ps at TT, hold **-4.5 ps** at FF (func and shift), derated skew; shift-mode setup passes (-475.3 ps and -8.5 ps in run flat-s12) | flat-s13 |
 | Port budgets: link, AXI4, register port | 400 ps, 400 ps, 5 ns | 400 ps + 20 ps neighbour clock mismatch, from the mean clock arrival; 5 ns; early checks pass on both levels | CI |
-| SLVT share | 28% of cells | 7.2% partition; 17.0% top after its swaps (55,669 cells) | own-s12 |
+| SLVT share | 28% of cells | 7.2% partition; 16.2% top after its swaps (56,388 cells) | own-s13 |
 | Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
 | Channels between partitions | 12 um | 10.37 um | outline in `flow/` |
-| Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item, read again on run top-s12); own check with the partitions' current on their pins **0.720%** VDD, 0.719% VSS (passes; 1.059% in run top-s8a, before the channels' M5 straps), in the spine's north rows near x = 545 um, partition pins at most 0.129% | port-i, top-s12-whole, top-ir-s12 |
+| Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item, read again on run top-s12); own check with the partitions' current on their pins **0.612%** VDD, 0.650% VSS (passes; 0.720% in run top-ir-s12, 1.059% in run top-s8a, before the channels' M5 straps), in the spine's north rows near x = 528 to 538 um, partition pins at most 0.129% | port-i, top-s13-whole, top-ir-s13 |
 | Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.48 mW | port-i, top-s13-whole |
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
@@ -111,15 +111,15 @@ Closed at this stage:
   gone (run top-s12-whole).
 - The top's gate-level simulation, power, equivalence, RTL comparison and
   crossings on the present layout (run top-s12-whole).
-- The own checks on the final databases of port-i and top-s12 (run
-  own-s12): scan shift through all 4 partition and 3 top chains, four-state
-  reset, SLVT share (7.2% and 17.0%) and the floorplan and scan targets of
+- The own checks on the final databases of port-i and top-s13 (run
+  own-s13): scan shift through all 4 partition and 3 top chains, four-state
+  reset, SLVT share (7.2% and 16.2%) and the floorplan and scan targets of
   both placed levels and the final top, each seen to fail on bad inputs in
   CI (13 floorplan cases, 25 check cases).
 - The own static IR check of the top (`make top-ir`), which spreads each
   partition's current over its own supply pins and stands in for the
-  sign-off command's analysis, passes on run top-s12 at 0.720% (VDD) and
-  0.719% (VSS) against the top's 1% (run top-ir-s12). It is seen to pass a
+  sign-off command's analysis, passes on run top-s13 at 0.612% (VDD) and
+  0.650% (VSS) against the top's 1% (run top-ir-s13). It is seen to pass a
   case solved by hand and to fail a case over the limit.
 
 Open (rows in `signoff/pending`, details in the run records and the
@@ -151,11 +151,13 @@ Open (rows in `signoff/pending`, details in the run records and the
   partition's whole current into one node at its centre, so the row is a
   'tool:' item (read again on run top-s12); the own check stands in and
   passes.
-- Flat timing across the levels (run flat-s12) ends in FLAT TIMING FAIL
-  with 9 limits missed: setup -475.3 ps at SS (its worst path a scan input
-  into u_port4, timed in func mode), hold -8.5 ps at FF and derated skew
-  156.0 ps against 100 ps (nominal 87.0 ps). Insertion delay now passes
-  at 591.5 ps against 595 ps (822.3 ps in run flat-s8a).
+- Flat timing across the levels (run flat-s13) ends in FLAT TIMING FAIL
+  with 7 limits missed: setup -368.7 ps at SS (its worst path the register
+  port's east command register into u_port7, which global placement leaves
+  at the west end of the spine), -149.5 ps at TT, hold -4.5 ps at FF and
+  derated skew 151.5 ps against 100 ps (nominal 75.1 ps). Insertion delay
+  passes at 593.5 ps against 595 ps (run record Top on the Present RTL,
+  section 8; -475.3 ps and 156.0 ps in run flat-s12).
 - The partition's utilization is 55.6% at placement against the
   specification's 53%.
 - `make signoff` from a clean checkout has not run to the end. On commit
