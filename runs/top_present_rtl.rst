@@ -207,3 +207,51 @@ budget. Hold and skew improved (-8.5 to -4.5 ps, 156.0 to
 
 The routed picture is doc/images/fdp_top_routed_s13.png (make
 fdp_top-image-routed, every second pixel kept by a scratch klayout script).
+
+9 Grant Loop Spread Evenly (trial top-s14-spread, failed)
+=========================================================
+
+All 87 router violations of run top-s13 lay at 411 to 414 um by 249 to
+257 um. Cell and pin counts on top-s13's global-route database in bins of
+2 um by 4.32 um (a scratch script) showed the cause: at 408 to 418 um by
+246 to 255 um the cells fill 86 to 103% of the area, with 2 to 3 times the
+signal pins of the bins around (up to 238 pins in a bin against 40 to 90),
+and 59 of the cells there are the grant loop's registers. The loop step
+scaled each loop cell's distance from the middle by 20/359, so cells that
+global placement had left 40 to 220 um west of the middle landed within
+10 um of one another.
+
+A scratch copy of flow/scripts/top_groups.tcl kept the loop cells' order in
+x and their rows, gave each a share of the 40 um stretch in proportion to
+its area, and added the W FIFO's free count to the loop's registers (706
+cells, 96.4 um2, against 643 and 88.2 um2). From placement at four threads,
+with top-s13's synthesis and floorplan:
+
+=============================== ================= =================
+Figure                          top-s13           top-s14-spread
+=============================== ================= =================
+Setup after the tree (log)      -26.74 ps         -31.30 ps
+Global-route overflow           0 (23 extra       0 (27 extra
+                                iterations)       iterations)
+Global-route wire               1,795,602 um      1,811,453 um
+Setup at global route           -274.53 ps        -456.14 ps
+Hold at global route            -11.08 ps         -13.31 ps
+Failing endpoints, TNS          608, -41.5 ns     690, -58.4 ns
+=============================== ================= =================
+
+By class (start and end register groups, the class script on each global
+route): the free count to the write payloads went from -13.0 ns (128
+endpoints, worst -202.4 ps) to -0.09 ns (6 endpoints, worst -45.4 ps), but
+the west write gather's reset to the west beat registers went from -8.4 ns
+(123 endpoints, worst -196.8 ps) to -29.2 ns (200 endpoints, worst
+-456.7 ps), and the arbiter's reset to the read and write payloads rose to
+-2.2 and -2.0 ns. The worst path (a scratch sta report at global route)
+runs from the reset register at x = 413.5 um, where the reset step puts
+it at its loads' median, through seven repeaters west to its gate at
+x = 204 um, and then 400 um east through three placement buffers with
+slews of 178 to 251 ps to west_beat[234] at x = 604 um: global placement
+put this west beat register in the east half. The spread changes the
+timing-driven placement's input and so where the beat registers land; the
+beat registers' spread along the spine is the cause of the class in both
+runs. The step is not committed; router congestion at the loop was not
+judged, since the trial was not routed in detail.
