@@ -125,31 +125,31 @@ Closed at this stage:
 Open (rows in `signoff/pending`, details in the run records and the
 [design review](doc/design_review.rst)):
 
-- The top's timing (run top-s12-whole): setup -275.29 ps at SS on 591
-  endpoints after the swaps, hold -8.79 ps on 138 scan paths in the write
-  gather, 2 scan outputs over their budget, 645 slew misses and 5 clock
-  pins over the clock slew limit. The largest classes at global route are
-  the host arbiter's grant loop (the queue heads and the W FIFO's free
-  count to the payload registers), the write gather's reset and the
-  register port's east command register, which placement leaves at the
-  west end, 400 to 700 um from u_port4 to u_port7. The top has no
-  buffering after global route: the repair with an incremental reroute
-  did not hold at sign-off (run top-s10-eco-so) and is a target of its own
+- The top's timing (run top-s13-whole): setup -233.97 ps at SS on 243
+  endpoints after the swaps (the W FIFO's free count to the grant's write
+  payload clock gate), -12.95 ps at TT, hold -4.78 ps at FF on 114 scan
+  paths in the host arbiter, 352 slew misses at SS and 4 clock pins at
+  62.38 ps against 60 ps. The largest classes at global route are the
+  grant loop's free count, the write gather's reset to its beat registers
+  and the register port's east command register, which placement leaves
+  at the west end, 400 to 700 um from u_port4 to u_port7 (run record Top
+  on the Present RTL, sections 4, 8 and 9). Two placement trials failed at
+  global route: the quarter-point registers moved to their partition pins
+  (top-s13-qp, -487.30 ps) and the grant loop spread evenly with the free
+  count in it (top-s14-spread, -456.14 ps; the free count's class went
+  from -13.0 to -0.09 ns, and a west beat register placed 400 um east of
+  its reset gate took its place). The top has no buffering after global
+  route: the repair round that routes every net again did not hold at
+  sign-off (run top-s10-eco-so) and is a target of its own
   (`make fdp_top-eco`), not in the flow.
-- The queues' reset from their partitions' registers (RTL after the
-  freeze, Specification section 7.1) and the unit reset registers moved to
-  their loads after global placement are committed (`dcba0ce`) but in no
-  routed top: on a trial to global route (top-s12-pl) setup went from
-  -315.45 to -274.53 ps and the misses' TNS halved. The top's build is
-  stale from synthesis on, and the table's top figures are of the RTL of
-  `3d7d67a`.
-- The top's routing and LVS: the detailed router leaves 28 violations in
-  one spot of 2.5 x 3 um among the grant loop's control cells at the
-  middle of the spine, where 6 LVS shorts are; DRC finds 2 M4.S.1 markers at (552.3, 251.9) um, beside an M4 spacing of VDD to net25870 that sign-off's routing check reads there.
+- The top's routing, LVS and DRC: the detailed router leaves 87
+  violations at 411 to 414 um by 249 to 257 um, where the grant loop's
+  cells fill 86 to 103% of the area (section 9 of the same record); 11 LVS
+  shorts and 14 DRC markers (M4.S.1, M4.S.2, M5.S.2) lie there.
 - The top's IR drop in sign-off reads 2.72% and 3.31% against its 1%, at
   the partitions' own nodes; the sign-off command's analysis puts each
   partition's whole current into one node at its centre, so the row is a
-  'tool:' item (read again on run top-s12); the own check stands in and
+  'tool:' item (read again on runs top-s12 and top-s13); the own check stands in and
   passes.
 - Flat timing across the levels (run flat-s13) ends in FLAT TIMING FAIL
   with 7 limits missed: setup -368.7 ps at SS (its worst path the register
