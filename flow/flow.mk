@@ -317,6 +317,31 @@ $(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/top_eco_swap.tcl
 	cp $(FDP_TOP_SWAP)/6_1_fill.sdc $(FDP_TOP_SWAP)/6_final.sdc
 	$(FDP_TOP_ORFS) FLOW_VARIANT=swap do-6_report do-gds
 
+# The last slew, clock-pin slew and hold misses, repaired by buffers and
+# sizing on the swapped database with only the nets around the changed
+# cells routed again (flow variant fix, top_eco_fix.tcl), against the same
+# extraction as the swaps, which moved no wire. Its incremental global
+# route has not yet ended on the top (run top-s13-fix, stopped after 50
+# minutes), so the stage is a target of its own and not in the flow's
+# chain: the top's final database stays that of the swaps.
+FDP_TOP_FIX       = $(FDP_TOP_WORK)/results/asap7/fdp_top/fix
+FDP_TOP_FIX_FINAL = $(FDP_TOP_FIX)/6_final.odb
+
+.PHONY: fdp_top-fix
+fdp_top-fix: fdp_top-final
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FDP_TOP_FIX_FINAL)
+
+$(FDP_TOP_FIX_FINAL): $(FDP_TOP_FINAL) flow/scripts/top_eco_fix.tcl flow/scripts/top_eco_route.tcl \
+                      flow/scripts/top_route_prep.tcl
+	test -s $(FDP_TOP_ECO_SPEF)/parasitics/SS.spef && test -s $(FDP_TOP_ECO_SPEF)/parasitics/FF.spef
+	rm -rf $(FDP_TOP_FIX) && mkdir -p $(FDP_TOP_FIX)
+	$(FDP_TOP_ORFS) FLOW_VARIANT=fix RUN_LOG_NAME_STEM=eco_fix RUN_SCRIPT=flow/scripts/top_eco_fix.tcl \
+	  FDP_ECO_ODB=$(FDP_TOP_FINAL) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
+	  FDP_ECO_CLOCK_SLEW=60 FDP_ECO_SLEW_MARGIN=20 FDP_ECO_HOLD_MARGIN=3 \
+	  FDP_ECO_GRT_ARGS='-congestion_iterations 10 -allow_congestion -verbose' FASTROUTE_TCL=flow/scripts/top_eco_route.tcl run
+	cp $(FDP_TOP_FIX)/6_1_fill.sdc $(FDP_TOP_FIX)/6_final.sdc
+	$(FDP_TOP_ORFS) FLOW_VARIANT=fix do-6_report do-gds
+
 # The repair round with buffers and a reroute on the routed database is a
 # target of its own until sign-off reads what it read (run top-s10-eco:
 # -164.79 ps on its estimates, -1,445.9 ps at sign-off); the top's final

@@ -255,3 +255,45 @@ timing-driven placement's input and so where the beat registers land; the
 beat registers' spread along the spine is the cause of the class in both
 runs. The step is not committed; router congestion at the loop was not
 judged, since the trial was not routed in detail.
+
+10 Repair of the Last Misses on the Routed Top (run top-s13-fix, stopped)
+=========================================================================
+
+The swaps leave misses that no swap can take: slew on nets that global
+route made longer than placement's repair saw, hold on scan paths from one
+register's output straight to the next register's scan input (flops keep
+their flavour), and clock-pin slew at a few leaf buffers. A new stage,
+flow/scripts/top_eco_fix.tcl (`make fdp_top-fix`, flow variant fix),
+repairs them on the swapped database against the same extraction that
+the swaps read, and routes again only the nets of changed cells and of
+the cells beside them; every other wire, the clock trunk's among them, is
+kept. The repair round that routed every net again (run top-s10-eco) lost
+the trunk's routes and read -1,445.9 ps at sign-off.
+
+On run top-s13's final database, eight threads, the repair's own figures
+(sign-off's extraction on kept nets, placement estimates on new ones):
+
+.. code-block:: text
+
+   [INFO FLW-0992] before   setup -233.97 ps (TNS -13710.7), hold -4.78 ps at fast, 12.49 ps at slow, slew misses 352, capacitance misses 0
+   [INFO FLW-0993] Clock leaf buffers sized up: 9
+   [INFO RSZ-0038] Inserted 584 buffers in 935 nets.
+   [INFO FLW-0992] slew     setup -233.21 ps (TNS -10879.7), hold -11.27 ps at fast, -6.37 ps at slow, slew misses 74, capacitance misses 0
+   [INFO RSZ-0032] Inserted 510 hold buffers.
+   [INFO FLW-0992] hold     setup -233.21 ps (TNS -11663.9), hold -1.72 ps at fast, 14.11 ps at slow, slew misses 74, capacitance misses 0
+
+The slew repair took the slew misses from 352 to 74 and, by making the
+long nets faster, opened 530 hold misses, which the hold repair took back
+to -1.72 ps (RSZ-0064: not all within the 3 ps margin). With the
+partition's reach for the nets routed again (2 um and one row around each
+of the 1,184 changed cells) 17,559 nets were to be routed again, and the
+incremental global route had not ended after 100 minutes; with only the
+cells that abut a changed cell in its row or overlap it in the rows above
+and below, 8,082 nets (44 of them clock nets), and it had not ended after
+50 minutes, still in its maze route (a stack read with gdb:
+FastRouteCore::mazeRouteMSMD under GlobalRouter::endIncremental). Both
+attempts were stopped; the stage has not reached its detailed route, and
+no sign-off figure exists for it. The global route of the whole top takes
+36 to 54 minutes in the flow, so a full global route on the kept wires,
+as the partition's round does, is the next thing to try. The stage stays
+a target of its own; the top's final database is the swaps'.
