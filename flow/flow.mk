@@ -321,9 +321,12 @@ $(FDP_TOP_FINAL): $(FDP_TOP_BASE) flow/scripts/top_eco_swap.tcl
 # sizing on the swapped database with only the nets around the changed
 # cells routed again (flow variant fix, top_eco_fix.tcl), against the same
 # extraction as the swaps, which moved no wire. Its incremental global
-# route has not yet ended on the top (run top-s13-fix, stopped after 50
-# minutes), so the stage is a target of its own and not in the flow's
-# chain: the top's final database stays that of the swaps.
+# route did not end on the top (run top-s13-fix, stopped after 50
+# minutes); with a global route of the whole top on the kept wires (22
+# minutes, no overflow) the detailed router stopped on a kept net's pin
+# without an access point (DRT-1231, run top-s13-fix2). The stage is
+# therefore a target of its own and not in the flow's chain: the top's
+# final database stays that of the swaps.
 FDP_TOP_FIX       = $(FDP_TOP_WORK)/results/asap7/fdp_top/fix
 FDP_TOP_FIX_FINAL = $(FDP_TOP_FIX)/6_final.odb
 
@@ -337,7 +340,7 @@ $(FDP_TOP_FIX_FINAL): $(FDP_TOP_FINAL) flow/scripts/top_eco_fix.tcl flow/scripts
 	rm -rf $(FDP_TOP_FIX) && mkdir -p $(FDP_TOP_FIX)
 	$(FDP_TOP_ORFS) FLOW_VARIANT=fix RUN_LOG_NAME_STEM=eco_fix RUN_SCRIPT=flow/scripts/top_eco_fix.tcl \
 	  FDP_ECO_ODB=$(FDP_TOP_FINAL) FDP_ECO_SPEF_DIR=$(FDP_TOP_ECO_SPEF)/parasitics \
-	  FDP_ECO_CLOCK_SLEW=60 FDP_ECO_SLEW_MARGIN=20 FDP_ECO_HOLD_MARGIN=3 \
+	  FDP_ECO_CLOCK_SLEW=60 FDP_ECO_SLEW_MARGIN=20 FDP_ECO_HOLD_MARGIN=3 FDP_ECO_GRT_MODE=full \
 	  FDP_ECO_GRT_ARGS='-congestion_iterations 10 -allow_congestion -verbose' FASTROUTE_TCL=flow/scripts/top_eco_route.tcl run
 	cp $(FDP_TOP_FIX)/6_1_fill.sdc $(FDP_TOP_FIX)/6_final.sdc
 	$(FDP_TOP_ORFS) FLOW_VARIANT=fix do-6_report do-gds

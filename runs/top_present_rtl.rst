@@ -295,5 +295,28 @@ FastRouteCore::mazeRouteMSMD under GlobalRouter::endIncremental). Both
 attempts were stopped; the stage has not reached its detailed route, and
 no sign-off figure exists for it. The global route of the whole top takes
 36 to 54 minutes in the flow, so a full global route on the kept wires,
-as the partition's round does, is the next thing to try. The stage stays
-a target of its own; the top's final database is the swaps'.
+as the partition's round does, was tried next (run top-s13-fix2): the
+touched nets lose their wires, and the whole top is routed globally with
+the flow's settings, which leaves every net with wires as it is. The
+repair read the same figures as above; then:
+
+.. code-block:: text
+
+   [INFO GRT-0014] Routed nets: 8082
+   [INFO GRT-0303] Global routing runtime = 00:21:53
+   Total overflow 0, wire 454,256 um
+   [INFO FLW-0996] Global route of the whole top: 54000 nets kept their wires, 0 got their guides again
+       Completing 60% with 44989 violations.
+       elapsed time = 00:21:43, memory = 20920.79 (MB).
+   [ERROR DRT-1231] Pin u_wr_gather.entry\[14\].beat\[60\]$_DFF_P_/D does not have access point
+
+The global route of the 8,082 nets ended with no overflow in 22 minutes,
+but the detailed router stopped in its first iteration, 22 minutes in, on
+a pin without an access point on a net that the stage had kept, with
+44,989 violations at 60% of that iteration (the base's whole first
+iteration had about 52,000 for every net). The stage ran for 57 minutes
+and wrote no routed database. The kit's advice for DRT-1231 is to destroy
+those nets' wires too and route again; the count of violations beside the
+kept wires was not read, and no further attempt fitted in this pass. The
+stage stays a target of its own (`make fdp_top-fix`, global route mode
+full), outside the flow's chain; the top's final database is the swaps'.

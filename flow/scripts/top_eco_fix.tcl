@@ -28,7 +28,11 @@
 # cells on run top-s13, and the incremental global route of those nets had
 # not ended after 100 minutes. With the abutting cells only (8,082 nets) it
 # had not ended after 50 minutes either, still in its maze route (run
-# top-s13-fix, stopped): the stage does not yet reach its detailed route. Those nets are made anew under their
+# top-s13-fix, stopped). With a global route of the whole top on the kept
+# wires (FDP_ECO_GRT_MODE full, 22 minutes, no overflow) the detailed
+# router stopped in its first iteration on DRT-1231 at the D pin of a
+# write gather register whose net was kept (run top-s13-fix2). The stage
+# has not yet written a routed database. Those nets are made anew under their
 # names for the incremental global route, which takes up only nets created
 # after it has read the existing guides (trial top-eco-inc), and the
 # detailed router routes them among the kept wires.
@@ -213,10 +217,6 @@ dict for {name net} $touched {
 }
 utl::info FLW 995 "Cells new, resized or moved: [llength $changed]; nets routed again: [dict size $touched] ($clock_nets clock nets)"
 
-# ==============================================================================
-# Global route of those nets
-# ==============================================================================
-source $::env(FASTROUTE_TCL)
 proc remake_net {net} {
   set block [ord::get_db_block]
   set name   [$net getName]
@@ -245,24 +245,69 @@ proc unguided_nets {} {
   }
   return $nets
 }
-set nets $touched
-foreach net [unguided_nets] {
-  dict set nets [$net getName] $net
-}
-set round 1
-while {1} {
-  global_route -start_incremental
-  dict for {name net} $nets {
-    remake_net $net
+# ==============================================================================
+# Global route of those nets
+# ==============================================================================
+# FDP_ECO_GRT_MODE full: the touched nets lose their wires and the whole
+# top is routed globally with the flow's own settings; global route leaves
+# every net that has wires as it is (top_global_route.tcl), and a kept net
+# whose guides it took away gets them back. incremental: the touched nets
+# are made anew for an incremental global route (trial top-eco-inc), which
+# had not ended after 50 minutes on 8,082 nets (run top-s13-fix).
+source $::env(FASTROUTE_TCL)
+if {$::env(FDP_ECO_GRT_MODE) eq "full"} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental {*}$::env(FDP_ECO_GRT_ARGS)
+  set routed_guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set routed_guides [$net getName] $guides
+  }
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  set restored 0
+  dict for {name guides} $routed_guides {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} { utl::error FLW 999 "Net $name lost its wires in global route." }
+    if {[llength [$net getGuides]] > 0} continue
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested to_term jumper
+      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $new setIsConnectedToTerm $to_term
+      $new setIsJumper $jumper
+    }
+    incr restored
+  }
+  utl::info FLW 996 "Global route of the whole top: [dict size $routed_guides] nets kept their wires, $restored got their guides again"
   set nets [dict create]
+  foreach net [unguided_nets] { dict set nets [$net getName] $net }
+} else {
+  set nets $touched
   foreach net [unguided_nets] {
     dict set nets [$net getName] $net
   }
-  utl::info FLW 996 "Global route round $round: [dict size $nets] nets without guides left"
-  if {[dict size $nets] == 0 || $round == 3} break
-  incr round
+  set round 1
+  while {1} {
+    global_route -start_incremental
+    dict for {name net} $nets {
+      remake_net $net
+    }
+    global_route -end_incremental {*}$::env(FDP_ECO_GRT_ARGS)
+    set nets [dict create]
+    foreach net [unguided_nets] {
+      dict set nets [$net getName] $net
+    }
+    utl::info FLW 996 "Global route round $round: [dict size $nets] nets without guides left"
+    if {[dict size $nets] == 0 || $round == 3} break
+    incr round
+  }
 }
 if {[dict size $nets] > 0} {
   utl::error FLW 997 "[dict size $nets] nets have no guides for the detailed router"
