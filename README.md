@@ -141,7 +141,14 @@ Open (rows in `signoff/pending`, details in the run records and the
   its reset gate took its place). The top has no buffering after global
   route: the repair round that routes every net again did not hold at
   sign-off (run top-s10-eco-so) and is a target of its own
-  (`make fdp_top-eco`), not in the flow.
+  (`make fdp_top-eco`), not in the flow. A new stage for the last slew,
+  clock-pin slew and hold misses that keeps every wire but those around
+  its changes (`make fdp_top-fix`) repairs top-s13 on its own figures
+  (slew misses 352 to 74, hold -4.78 to -1.72 ps), but has not routed:
+  its incremental global route did not end, and with a global route of
+  the whole top the detailed router stopped on a kept net's pin without
+  an access point (runs top-s13-fix and top-s13-fix2, run record Top on
+  the Present RTL, section 10).
 - The top's routing, LVS and DRC: the detailed router leaves 87
   violations at 411 to 414 um by 249 to 257 um, where the grant loop's
   cells fill 86 to 103% of the area (section 9 of the same record); 11 LVS
