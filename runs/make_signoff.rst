@@ -156,3 +156,47 @@ this run were copied into the project's build folder, where the top of the
 new flow was built on them (run top-s10). The top's detailed route, its
 sign-off run and the own checks were therefore not timed from a clean
 checkout.
+
+6 Clean Run of Commit 7e84388
+=============================
+
+`make signoff` was started on a fresh clone of commit 7e84388 (the flow
+and RTL of run top-s13) in /var/cache/fdp-clean, with an empty build
+folder and an empty HOME, at 14:55 (run clean-7e84388). Beside it ran flat
+timing and the own checks of top-s13 (two jobs, until 15:43), trial
+top-s14-spread (four threads, until 16:39) and the fix stage's attempts
+(eight threads, from 15:03 to 19:33, paused from 15:35 to 16:05 to leave
+memory to this run's partition route). Step times from the target's
+summary (build/signoff/logs/summary.txt) and the flow's log times:
+
+================================== ============ ==================================
+Step                               Time         Result
+================================== ============ ==================================
+step fdp_port-abstract             163 min      exit 0: synthesis to GDS, three
+                                                repair rounds, views of three
+                                                corners (136 min in run
+                                                clean-6f15c75 on a quieter
+                                                machine)
+step signoff-run-fdp_port          28 min       SIGNOFF PASS, 27 passed: setup
+                                                +5.244 ps, hold +3.255 ps, power
+                                                45.096 mW, as run port-i
+fdp_top synthesis to placement     12 min       17:38 to 17:50
+fdp_top clock tree                 8 min        tree -26.74 ps, as run top-s13
+fdp_top trunk route                15 min
+fdp_top global route               48 min       -274.53 / -11.08 ps, overflow 0,
+                                                as run top-s13
+fdp_top detailed route             started      from 19:01; 2 h 35 min in run
+                                   19:01        top-s13
+================================== ============ ==================================
+
+The partition and the top up to global route repeat runs port-i and
+top-s13 figure for figure. The top's detailed route, its final stage with
+the swaps, its sign-off run and the own checks, flat timing and the top's
+IR check were still to come when this record was written; from run
+top-s13 they take about 2 h 35 min, 30 min, 66 min, 10 min, 48 min and
+1 min, so the whole target ends about 11 h after its start, after the end
+of this working session. Its build folder stays in /var/cache/fdp-clean,
+where `make signoff` can take it up again: the flow's stages that have
+written their results are not run again, a stage that was stopped starts
+again from its beginning, and the partition's sign-off run, which has no
+result to keep, runs again.

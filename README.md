@@ -91,7 +91,7 @@ Closed at this stage:
   gate-level simulation, power, IR drop and the RTL comparison among them
   (run record Partition Third Pass on the Rate RTL). From a clean checkout
   `make signoff` rebuilt it and signed it off with the same figures (run
-  clean-6f15c75).
+  clean-6f15c75, and again in run clean-7e84388).
 - The bench: every run passes, the workload's rate read over 20 us (run
   record Workload Rate at DESC_DEPTH 2, section 7). Coverage and mutants pass
   at both levels and run in CI; the surviving mutants got better tests,
@@ -168,13 +168,13 @@ Open (rows in `signoff/pending`, details in the run records and the
 - The partition's utilization is 55.6% at placement against the
   specification's 53%.
 - `make signoff` from a clean checkout has not run to the end. On commit
-  6f15c75 (run clean-6f15c75) it built the partition in 136 minutes and
-  signed it off (SIGNOFF PASS in 19 minutes, figures as run port-i), and
-  its top reached global route as run top-s8c did; it was stopped there,
-  because the next commit changed the top's flow. The run of commit
-  2e516e6 ended with the machine. From the step times, the whole target
-  takes about eleven hours here, longer than one working session (run record Sign-off from
-  a Clean Checkout, sections 4 and 5).
+  `7e84388` (run clean-7e84388) it built the partition in 163 minutes and
+  signed it off (SIGNOFF PASS in 28 minutes, figures as run port-i), and
+  the top repeated run top-s13 figure for figure through global route; its
+  detailed route was running when these figures were written. The whole
+  target takes about eleven hours here, longer than one working session;
+  its build folder is kept outside the repository so that the run can be
+  taken up again (run record Sign-off from a Clean Checkout, section 6).
 - The ECO needs about 2,900 buffers against the 1,500 allowed (review O1).
 
 ## Using the repository
