@@ -12,33 +12,23 @@ link MACs sit to the south and the PCIe controller to the north.
 The design is **not signed off**. The partition `fdp_port` is: its whole
 `signoff run` on the RTL of commit `8fc8f0b` ends in **SIGNOFF PASS** (run
 port-i-signoff, flow of commit `4dbc227`, recorded in runs/signoff.csv). The
-top `fdp_top` is not. Run top-s12 built it on the RTL of commit `3d7d67a`
-(the units' reset registers split) with the flow of commit `6b982fc`: every
-clock net routed before the signal nets, global route with 1 overflow, 16
-detailed-route iterations that left 28 violations in one spot among the
-grant loop's control cells, and a final stage of threshold voltage swaps
-on the routed database that moves no wire. Its whole `signoff run` (run
-top-s12-whole, signoff 1.6d) ends in SIGNOFF FAIL with 21 checks passed: setup misses by 275.29 ps
-on 591 endpoints (454.15 ps on 2,521 in run top-s10), hold by 8.79 ps
-(153.22 ps), 645 pins miss the slew limit at SS (382), clock-pin slew is
-105.94 ps on 5 pins, and routing and LVS fail on the router's 28
-violations and their 6 shorts; DRC finds 2 markers of M4.S.1 at (552.3, 251.9) um, where sign-off's routing check also finds an M4 spacing of VDD to a signal net, and the levels check fails because the partition's sign-off record is older than the top's RTL changes. The largest classes of setup misses
-are the host arbiter's grant loop, the write gather's reset and the
-register port's east command register, which placement leaves at the west
-end (run record Top with its Clock Nets Routed First and Swaps on the
-Route). A trial with the queues on their partitions' reset registers and
-the unit reset registers moved to their loads (top-s12-pl) halves the
-setup TNS at global route; both are committed (`dcba0ce`) and routed in
-run top-s13 (commit `7d51eab`): global route -274.53 ps with no overflow, 87
-router violations, and -233.97 ps of setup (TNS -13.7 ns) and -4.78 ps of
-hold after the swaps, as the swap step reads them on sign-off's extraction
-(run record Top on the Present RTL). Its whole `signoff run` (run
-top-s13-whole) ends in SIGNOFF FAIL with 21 checks passed; the levels check
-now passes, since the partition was signed off again on the present RTL
-(run port-i-s13, SIGNOFF PASS with the same figures). The timing, routing,
-LVS, DRC, slew and power rows of the table come from top-s13-whole, and
-flat timing, the own checks and the own IR check were run on top-s13's
-final database too (runs flat-s13, own-s13, top-ir-s13). The picture above is run top-s13's
+top `fdp_top` is not. Run top-s13 built it on the RTL of commit `dcba0ce`
+(the queues on their partitions' reset registers) with the flow of commit
+`7d51eab`: every clock net routed before the signal nets, global route
+with no overflow (-274.53 ps), a detailed route that left 87 violations in
+one spot among the grant loop's control cells, and a final stage of
+threshold voltage swaps on the routed database that moves no wire. Its
+whole `signoff run` (run top-s13-whole, signoff 1.6d) ends in SIGNOFF
+FAIL with 21 checks passed: setup misses by 233.97 ps on 243 endpoints
+(TNS 13.75 ns; 275.29 ps in run top-s12), hold by 4.78 ps on 114 scan
+paths, 352 pins miss the slew limit at SS, clock-pin slew is 62.38 ps on
+4 pins, and routing, LVS and DRC fail at the router's violations; the
+levels check passes (run record Top on the Present RTL). Flat timing
+across the levels fails by 368.7 ps at SS (the register port's east
+command register into u_port7) and on derated skew; the own checks and
+the own IR check pass (runs flat-s13, own-s13, top-ir-s13). Two placement
+trials and a repair stage on the routed top did not improve it in this
+pass (same record, sections 4, 9 and 10). The picture above is run top-s13's
 routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue over the
 partitions' north halves, M7 in pink over the middle.
 
