@@ -315,7 +315,12 @@ but the detailed router stopped in its first iteration, 22 minutes in, on
 a pin without an access point on a net that the stage had kept, with
 44,989 violations at 60% of that iteration (the base's whole first
 iteration had about 52,000 for every net). The stage ran for 57 minutes
-and wrote no routed database. The kit's advice for DRT-1231 is to destroy
+and wrote no routed database. The register lies at 406.7 to 408.0 um by
+256.2 um (its place in the stage's global-route database, read in a
+scratch script), beside the spot where the base's own route left its 87
+violations and where the grant loop's cells fill up to 103% of the area
+(section 9): the kept wires there leave its pin no access, so the loop's
+density stands in the way of this stage as well. The kit's advice for DRT-1231 is to destroy
 those nets' wires too and route again; the count of violations beside the
 kept wires was not read, and no further attempt fitted in this pass. The
 stage stays a target of its own (`make fdp_top-fix`, global route mode
