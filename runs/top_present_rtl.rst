@@ -256,6 +256,25 @@ beat registers' spread along the spine is the cause of the class in both
 runs. The step is not committed; router congestion at the loop was not
 judged, since the trial was not routed in detail.
 
+The beat registers' places on top-s13's placed database (a scratch
+script, x of each register's left edge):
+
+============ ========= ======= ======= ======= ======= ======= ===============
+Registers    Count     min um  10% um  median  90% um  max um  east of the
+                                       um                      middle (420 um)
+============ ========= ======= ======= ======= ======= ======= ===============
+west_beat    290       11.4    170.9   416.4   602.1   627.1   117
+east_beat    290       502.4   568.6   627.8   699.4   769.0   290
+gather_beat  290       313.9   343.0   435.2   623.2   647.5   176
+============ ========= ======= ======= ======= ======= ======= ===============
+
+The west beat registers, which take the beats of u_port0 to u_port3
+(x = 3.9 to 415 um), spread over the whole west half and 117 of them lie
+east of the middle, as far as 627 um, beside the east beat registers; the
+west reset's paths to them cross the middle twice. Holding each half's
+beat registers in their half, without moving them to their partitions'
+pins as trial top-s13-qp did, is the next placement step to try.
+
 10 Repair of the Last Misses on the Routed Top (run top-s13-fix, stopped)
 =========================================================================
 
