@@ -200,3 +200,40 @@ where `make signoff` can take it up again: the flow's stages that have
 written their results are not run again, a stage that was stopped starts
 again from its beginning, and the partition's sign-off run, which has no
 result to keep, runs again.
+
+7 Clean Run of Commit 41d828b on a New Machine
+==============================================
+
+The machine was replaced between working sessions, and the build folders
+went with it. `make signoff` was started on a fresh clone of commit
+41d828b in /var/cache/fdp-clean, with an empty build folder and an empty
+HOME, at 20:19 (run clean-41d828b). Beside it ran two top placement trials'
+syntheses, the top's bench checks twice (eight jobs, about 17 minutes
+each) and, from 01:12, two top trials at eight threads each (Top on the
+Present RTL, section 11).
+
+================================== ============ ==================================
+Step                               Time         Result
+================================== ============ ==================================
+step fdp_port-abstract             293 min      exit 0 (163 min in run
+                                                clean-7e84388): detailed route
+                                                72 min, base final 22:24, first
+                                                repair round 23:27, views 01:12
+fdp_top synthesis to placement     26 min       01:12 to 01:38
+fdp_top clock tree                 running      from 01:38
+================================== ============ ==================================
+
+The partition took 130 minutes more than in run clean-7e84388, with up
+to 16 threads asked of 15 cores beside it for most of its run. From 01:45
+to 01:48 a scratch job that wrote views of the first repair round's
+database was pointed at the trials' build folder, whose partition folder
+is a link to this run's; it rewrote this run's LEF (with the same content), its slow view and
+its two latency files. The three that differed were copied back at 01:48
+from the run's own scratch copies (views/new), and all seven files then
+compared equal to those copies. The top's clock tree stage of
+this run and of the trials had started at 01:36 and 01:38 and had read its
+views before 01:45; whether its hook read the latency files before 01:45
+was not checked. The run was still in the top's clock tree when this
+record was written, and its figures are not those of a whole run: like
+run clean-7e84388, the whole target takes longer than one working session
+on this machine.

@@ -344,3 +344,55 @@ those nets' wires too and route again; the count of violations beside the
 kept wires was not read, and no further attempt fitted in this pass. The
 stage stays a target of its own (`make fdp_top-fix`, global route mode
 full), outside the flow's chain; the top's final database is the swaps'.
+
+11 Placement Steps and Quarter-Point Register Port (trials top-s15-half and top-s15-qp, in progress)
+===================================================================================================
+
+Two trials from synthesis, each in a scratch worktree at eight threads on
+the partition views of run clean-41d828b, were started at 01:12.
+
+Trial top-s15-half changes only flow/scripts/top_groups.tcl: the grant
+loop's cells spread evenly by area over the 40 um stretch, keeping their
+order in x and their rows (section 9); the W FIFO's free count among the
+loop's registers; and the write gather's outer beat registers that lie
+less than 25 um from the middle on their side, or beyond it, moved into a
+band 25 to 55 um from the middle on their side, in their order in x, with
+the cells that feed only them. Its log:
+
+.. code-block:: text
+
+   [INFO FLW-0981] Grant loop: 706 cells (96.4 um2) within 359.0 um of x = 420.3 um, now spread over 20.0 um either side.
+   [INFO FLW-0977] Outer beat registers: 170 moved into their half, with 652 cells that feed only them.
+   [INFO FLW-0978] Unit reset register u_wr_west_rst.stage$_DFF_PN0_: 291 loads, moved from (220.2, 247.4) to (367.9, 246.1) um.
+   [INFO FLW-0978] Unit reset register u_wr_east_rst.stage$_DFF_PN0_: 291 loads, moved from (705.7, 269.6) to (627.2, 247.6) um.
+
+The west reset register now lies 368 um from the west end, against 394.6
+and 413.5 um in the earlier trials. The trial was in its clock tree stage
+when this record was written; its global route was not reached in this
+pass, so it decides nothing yet.
+
+Trial top-s15-qp adds an RTL change and one more placement step. In the
+RTL, each half of the register port's quarter-point registers (command,
+request, acknowledge and read data, and the command and read data clock
+gates' reset term) takes its reset from a unit reset register of its own
+(u_cfg_west_rst, u_cfg_east_rst in fdp_top, fdp_rst_sync with one stage,
+released one cycle after the central synchronizer, as the partitions'
+registers are, and so before the synchronized ready state lets the first
+access issue). With that RTL the top's bench, coverage and mutants pass
+(the same two survivors as before, 3.262 GB/s), the early check on its
+synthesized netlist passes, and the four-state reset check passes (47
+control outputs known). The placement step moves each half's registers
+and clock gates to the middle of the partition pins that its command
+registers drive, with the cells that feed only them. It moved the west
+half (78 registers, 41 of them command bits, to x = 214.0 um, the middle
+of 164 partition pins) and then stopped the flow:
+
+.. code-block:: text
+
+   [ERROR FLW-0976] The east command registers drive no partition pin.
+
+The step looks for partition pins on the command registers' output nets
+and one cell beyond; the east registers' outputs reach the partitions
+through more cells than that, which was not read further in this pass.
+Neither the RTL change nor the step is committed, and flat timing's worst
+path (section 8) stays open.

@@ -165,6 +165,16 @@ Open (rows in `signoff/pending`, details in the run records and the
   target takes about eleven hours here, longer than one working session;
   its build folder is kept outside the repository so that the run can be
   taken up again (run record Sign-off from a Clean Checkout, section 6).
+  On a new machine (commit `41d828b`, run clean-41d828b) the partition
+  alone took 293 minutes under load, and the top was in its clock tree when
+  these records were written (same record, section 7).
+- Two further placement trials were started on that run's partition views
+  and decide nothing yet: the grant loop spread with the outer beat
+  registers held in their half (top-s15-half) was in its clock tree at the
+  end of the session, and the register port's quarter-point registers on
+  reset registers of their own (an RTL change, not committed) stopped in
+  placement on the east half (top-s15-qp; run record Top on the Present
+  RTL, section 11).
 - The ECO needs about 2,900 buffers against the 1,500 allowed (review O1).
 
 ## Using the repository
