@@ -45,13 +45,14 @@ module fdp_link_tx (
 
   // ---- Frame accept --------------------------------------------------------
 
-  // The next frame is taken once the previous one has been launched and all
-  // its words have returned, so the fetch state always belongs to the frame
-  // at the head of the FIFO.
+  // The next frame is taken once the previous one's SOF word has left the
+  // word FIFO and all its words have returned, so the fetch state always
+  // belongs to the frame at the head of the FIFO.
   logic        fetch_active;
   logic        frame_queued;
   logic        frame_accept;
   logic        frame_launch;
+  logic        sof_pop;
   logic [8:0]  frame_words;
   logic        request_fire;
   logic        request_last;
@@ -75,7 +76,7 @@ module fdp_link_tx (
       end
       if (frame_accept && !txf_abort) begin
         frame_queued <= 1'b1;
-      end else if (frame_launch) begin
+      end else if (sof_pop) begin
         frame_queued <= 1'b0;
       end
     end
@@ -238,16 +239,6 @@ module fdp_link_tx (
 
   assign {head_bytes, head_eof, head_sof, head_data} = entry[read_pointer];
 
-  // ---- Launch --------------------------------------------------------------
-
-  // A frame starts with credit as soon as its first word is here. Reads go
-  // ahead of beat writes in the frame buffer, and a merge starts only in a
-  // cycle without a read request, which needs a nearly full FIFO. Those
-  // words cover the three cycles that the merge holds a bank.
-  logic launch_ready;
-
-  assign launch_ready = tx_credit != 8'd0;
-
   // ---- CRC stage -----------------------------------------------------------
 
   logic        stage_valid;
@@ -269,8 +260,8 @@ module fdp_link_tx (
   assign stage_count  = {stage_bytes_zero, stage_bytes};
   assign stage_split  = stage_valid && stage_eof && !stage_tail && stage_count > 4'd4;
   assign stage_free   = !stage_valid || (egress_fire && !stage_split);
-  assign pop          = head_valid && stage_free && (!head_sof || launch_ready);
-  assign frame_launch = pop && head_sof;
+  assign pop          = head_valid && stage_free;
+  assign sof_pop      = pop && head_sof;
 
   fdp_crc32_d64 u_crc (
     .crc_in     (head_sof ? 32'hFFFFFFFF : crc_state),
@@ -359,7 +350,17 @@ module fdp_link_tx (
   logic        skid_eof;
   logic [2:0]  skid_bytes;
 
-  assign egress_fire = stage_valid && !skid_valid;
+  // A frame starts when its SOF word enters the empty egress register, with
+  // the transmit credit above zero, and is counted there: the SOF is on
+  // link_tx from the next cycle. Until then it waits in the CRC stage, so no
+  // frame is counted ahead of its SOF on the pins.
+  logic stage_launch;
+  logic launch_ready;
+
+  assign stage_launch = stage_sof && !stage_tail;
+  assign launch_ready = tx_credit != 8'd0 && !out_valid;
+  assign egress_fire  = stage_valid && !skid_valid && (!stage_launch || launch_ready);
+  assign frame_launch = egress_fire && stage_launch;
   assign out_advance = !out_valid || link_tx_ready;
   assign skid_load   = egress_fire && !out_advance;
 
