@@ -63,9 +63,10 @@
     "data": null,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +desc_bytes=1024",
+      "+test=workload +desc_bytes=512",
       "+test=rx_errors",
       "+test=tx_checks",
+      "+test=tx_credit",
       "+test=host_errors",
       "+test=link +ready_pause_max=16",
       "+test=writes",

@@ -62,6 +62,10 @@ module fdp_axi_mem
   int              read_order  [$];
   int              last_read_id = -1;
 
+  // The read whose beats go out on consecutive cycles, with rd_order whole
+  // or whole_random
+  int              whole_id     = -1;
+
   typedef struct {
     int              id;
     longint unsigned addr;
@@ -188,6 +192,7 @@ module fdp_axi_mem
       b_list.delete();
       b_held        = 1'b0;
       last_read_id  = -1;
+      whole_id      = -1;
       ar_pause_left = 0;
       aw_pause_left = 0;
       w_pause_left  = 0;
@@ -235,7 +240,8 @@ module fdp_axi_mem
           read_beat[arid]  = 0;
           read_error[arid] = 1'b0;
           read_slow[arid]  = 1'b0;
-          read_due[arid]   = $realtime + read_latency_ns + (axi_pauses ? real'($urandom % 48) : 0.0);
+          read_due[arid]   = $realtime + read_latency_ns +
+                             ((axi_pauses && rd_order != RD_WHOLE) ? real'($urandom % 48) : 0.0);
           for (int k = 0; k <= arlen; k++) begin
             int g;
             g = granule_of(araddr + 32 * k);
@@ -284,13 +290,25 @@ module fdp_axi_mem
         end
       end
 
-      // Next R beat: choose among the oldest due reads, preferring a change of ID
+      // Next R beat: choose among the oldest due reads, preferring a change of
+      // ID; or, with whole reads, go on with the read in progress
       if (!rvalid || rready) begin
         int candidates [$];
         int pick;
         candidates.delete();
         pick = -1;
-        if (stray_r_request > 0) begin
+        if (rd_order != RD_INTERLEAVE && whole_id >= 0 && read_busy[whole_id] &&
+            !(rvalid && rready && rlast && rid == whole_id)) begin
+          int beat;
+          pick   = whole_id;
+          beat   = read_beat[pick];
+          rid    <= 8'(pick);
+          rdata  <= mem[granule_of(read_addr[pick] + 32 * beat)];
+          rresp  <= read_error[pick] ? 2'b10 : (beat[0] ? 2'b01 : 2'b00);
+          rlast  <= (beat == read_len[pick]);
+          rvalid <= 1'b1;
+        end else if (stray_r_request > 0) begin
+          whole_id = -1;
           for (int i = 255; i >= 0 && pick < 0; i--)
             if (!read_busy[i] && !write_busy[i])
               pick = i;
@@ -300,6 +318,33 @@ module fdp_axi_mem
           rresp  <= 2'b00;
           rlast  <= 1'b1;
           rvalid <= 1'b1;
+        end else if (rd_order != RD_INTERLEAVE) begin
+          // Whole reads: the first due read in AR order, or a random one of
+          // the due reads. A read held or slowed by a test lets later ones by.
+          whole_id = -1;
+          foreach (read_order[i]) begin
+            int id;
+            id = read_order[i];
+            if (read_due[id] <= $realtime && !(rvalid && rready && rlast && rid == id) && !read_held(id))
+              candidates.push_back(id);
+            if (candidates.size() == read_candidates || (rd_order == RD_WHOLE && candidates.size() > 0))
+              break;
+          end
+          if (candidates.size() > 0)
+            pick = (rd_order == RD_WHOLE) ? candidates[0] : candidates[$urandom % candidates.size()];
+          if (pick >= 0) begin
+            int beat;
+            beat = read_beat[pick];
+            whole_id     = pick;
+            last_read_id = pick;
+            rid    <= 8'(pick);
+            rdata  <= mem[granule_of(read_addr[pick] + 32 * beat)];
+            rresp  <= read_error[pick] ? 2'b10 : (beat[0] ? 2'b01 : 2'b00);
+            rlast  <= (beat == read_len[pick]);
+            rvalid <= 1'b1;
+          end else begin
+            rvalid <= 1'b0;
+          end
         end else begin
           foreach (read_order[i]) begin
             int id;

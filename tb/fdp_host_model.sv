@@ -231,7 +231,7 @@ module fdp_host_model
     while (!service_abort[port] && !(service_stop[port] && rx_expect_len[port].size() == 0)) begin
       if (chains.rx_pending_key[port].size() < 24 && !service_stop[port]) begin
         for (int i = 0; i < 24; i++)
-          void'(chains.rx_add_block(port, chains.desc_bytes));
+          void'(chains.rx_add_block(port, (chains.rx_buffer_bytes > 0) ? chains.rx_buffer_bytes : chains.desc_bytes));
         post(2 * port);
       end else begin
         core_cycles(16);

@@ -226,6 +226,8 @@ module fdp_mac_model
   byte unsigned received [$];
   longint       cycle         = 0;
   longint       rrdy_due [$];
+  int           words_left    = 0;
+  int           stall_left    = 0;
 
   task automatic finish_frame();
     logic [31:0] sent_crc;
@@ -267,6 +269,8 @@ module fdp_mac_model
       in_frame        = 1'b0;
       started         = 1'b0;
       rrdy_due.delete();
+      stall_left      = 0;
+      tx_stall_on[PORT] = 1'b0;
       tx_credit[PORT] = 0;
       tx_ready       <= 1'b0;
       rrdy_in        <= 1'b0;
@@ -300,6 +304,7 @@ module fdp_mac_model
           end else begin
             frame_length = tx_expect_len[PORT].pop_front();
           end
+          words_left = (frame_length + 4 + 7) / 8;
         end else if (tx_sof) begin
           fail($sformatf("port %0d tx SOF inside frame %0d", PORT, tx_received[PORT]));
         end
@@ -307,6 +312,16 @@ module fdp_mac_model
           if (!tx_eof || tx_bytes == 0 || j < tx_bytes)
             received.push_back(tx_data[8*j +: 8]);
         tx_link_bytes[PORT] += (!tx_eof || tx_bytes == 0) ? 8 : tx_bytes;
+
+        // A stall asked for starts in the next cycle, with the given number
+        // of words of the frame left
+        words_left--;
+        if (tx_stall_words[PORT] >= 0 && words_left == tx_stall_words[PORT] && !tx_eof) begin
+          tx_stall_words[PORT] = -1;
+          tx_stall_on[PORT]    = 1'b1;
+          tx_stall_start[PORT] = $realtime;
+          stall_left           = tx_stall_cycles[PORT];
+        end
         if (received.size() > 2200) begin
           fail($sformatf("port %0d tx frame %0d runs past 2200 bytes without EOF", PORT, tx_received[PORT]));
           received.delete();
@@ -326,13 +341,24 @@ module fdp_mac_model
         rrdy_in <= 1'b0;
       end else if (tx_rrdy_manual[PORT] > 0) begin
         tx_rrdy_manual[PORT]--;
+        tx_rrdy_at[PORT] = $realtime;
         rrdy_in <= 1'b1;
       end else if (!tx_rrdy_hold[PORT] && rrdy_due.size() > 0 && rrdy_due[0] <= cycle) begin
         void'(rrdy_due.pop_front());
         rrdy_in <= 1'b1;
       end
 
-      tx_ready <= (int'($urandom % 16) < tx_ready_duty[PORT]);
+      if (tx_stall_on[PORT] && (stall_left > 0 || tx_stall_hold[PORT])) begin
+        if (stall_left > 0)
+          stall_left--;
+        tx_ready <= 1'b0;
+      end else begin
+        if (tx_stall_on[PORT]) begin
+          tx_stall_on[PORT]  = 1'b0;
+          tx_stall_end[PORT] = $realtime;
+        end
+        tx_ready <= (int'($urandom % 16) < tx_ready_duty[PORT]);
+      end
     end
   end
 

@@ -44,6 +44,16 @@ package fdp_tb_pkg;
   int           write_latency_min = 40;
   int           write_latency_max = 120;
   int           read_candidates   = 64;
+
+  // Order of read returns (+rd_order): 0 interleave, a beat at a time from a
+  // random due read (the default); 1 whole, each read's beats on consecutive
+  // cycles, reads in AR order, 500 ns after AR with no spread; 2
+  // whole_random, each read's beats on consecutive cycles, the read picked at
+  // random among the due ones
+  localparam int RD_INTERLEAVE    = 0;
+  localparam int RD_WHOLE         = 1;
+  localparam int RD_WHOLE_RANDOM  = 2;
+  int           rd_order          = RD_INTERLEAVE;
   int           stray_b_request   = 0;
   int           stray_r_request   = 0;
 
@@ -207,6 +217,17 @@ package fdp_tb_pkg;
   int           tx_rrdy_delay  [8];
   int           tx_ready_duty  [8];
 
+  // Transmit stall: with tx_stall_words[p] set, the sink drops tx_ready when
+  // that many words of the next frame are left, for tx_stall_cycles[p] and
+  // for as long as tx_stall_hold[p] stays set after that
+  int           tx_stall_words [8];
+  int           tx_stall_cycles[8];
+  bit           tx_stall_hold  [8];
+  bit           tx_stall_on    [8];
+  real          tx_stall_start [8];
+  real          tx_stall_end   [8];
+  real          tx_rrdy_at     [8];
+
   // Link byte counts for the rate figures
   longint       rx_link_bytes  [8];
   longint       tx_link_bytes  [8];
@@ -246,6 +267,11 @@ package fdp_tb_pkg;
     int              unposted       [16][$];
     int              desc_bytes     = 512;
 
+    // Receive buffers of the services (0: desc_bytes), and the blocks of a
+    // LINK period: a LINK after every link_period - 1 data blocks
+    int              rx_buffer_bytes = 0;
+    int              link_period    = 8;
+
     longint unsigned buffer_next    [16];
     int              rx_block_count [8];
     int              rx_pending_key [8][$];
@@ -272,7 +298,7 @@ package fdp_tb_pkg;
     function int segment_offset(int chain);
       int k;
       k = chain_segment[chain];
-      return (k % 4 == 0) ? 12'hF80 : ((k * 37) % 249) * 16;
+      return (k % 4 == 0) ? 4096 - 16 * link_period : ((k * 37) % (257 - link_period)) * 16;
     endfunction
 
     function void chain_init(int chain, int offset);
@@ -317,7 +343,7 @@ package fdp_tb_pkg;
     endfunction
 
     function void auto_link(int chain);
-      if (chain_auto_link[chain] && chain_count[chain] % 8 == 7)
+      if (chain_auto_link[chain] && chain_count[chain] % link_period == link_period - 1)
         void'(put_link(chain, new_segment(chain, segment_offset(chain))));
     endfunction
 
@@ -517,6 +543,19 @@ package fdp_tb_pkg;
       read_candidates = 64;
     if (!$value$plusargs("ready_pause_max=%d", ready_pause_max))
       ready_pause_max = 0;
+    begin
+      string order;
+      if (!$value$plusargs("rd_order=%s", order))
+        order = "interleave";
+      if (order == "interleave")
+        rd_order = RD_INTERLEAVE;
+      else if (order == "whole")
+        rd_order = RD_WHOLE;
+      else if (order == "whole_random")
+        rd_order = RD_WHOLE_RANDOM;
+      else
+        fail($sformatf("unknown +rd_order=%s (interleave, whole or whole_random)", order));
+    end
     for (int i = 0; i < MEM_WORDS; i++)
       granule_posted[i] = 1'b0;
     for (int i = 0; i < MEM_PAGES; i++)
@@ -542,6 +581,13 @@ package fdp_tb_pkg;
       tx_rrdy_manual[p]  = 0;
       tx_rrdy_delay[p]   = 20;
       tx_ready_duty[p]   = 15;
+      tx_stall_words[p]  = -1;
+      tx_stall_cycles[p] = 0;
+      tx_stall_hold[p]   = 1'b0;
+      tx_stall_on[p]     = 1'b0;
+      tx_stall_start[p]  = 0.0;
+      tx_stall_end[p]    = 0.0;
+      tx_rrdy_at[p]      = 0.0;
       rx_link_bytes[p]   = 0;
       tx_link_bytes[p]   = 0;
       rx_completion_next[p] = 0;

@@ -41,7 +41,7 @@ module fdp_top_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("timeout_us=%f", timeout_us))
-      timeout_us = 60.0;
+      timeout_us = (test == "workload") ? 150.0 : 60.0;
     reg_phase = 0.37 + real'(seed % 9) * 1.13;
   end
 
@@ -344,6 +344,182 @@ module fdp_top_tb;
   endtask
 
   // ===========================================================================
+  // Peer credit model
+  // ===========================================================================
+
+  // The link peer's view of each port's transmit credit, from what it sees
+  // alone: BB_CREDIT writes and reads on the register port, rrdy_in pulses
+  // and SOFs on link_tx. It keeps the bounds lo..hi of the design's counter.
+  // A write takes effect at its acknowledge. A SOF or R_RDY within 4 cycles
+  // of a write's request-to-acknowledge window may be counted before the
+  // write and lost, or after it (Ports and Registers, section 4.2), so it
+  // moves one bound only. A SOF fails when no order of the events leaves
+  // credit for it; a read fails when its value lies outside the bounds held
+  // from 4 cycles before its request to its acknowledge. Off unless a test
+  // turns it on.
+  bit     credit_model_on = 1'b0;
+  longint credit_cycle    = 0;
+  bit     credit_req_last = 1'b0;
+  bit     credit_ack_last = 1'b0;
+  int     credit_lo        [8];
+  int     credit_hi        [8];
+  int     credit_sofs      [8];
+  real    credit_sof_at    [8];
+  real    credit_eof_at    [8];
+  real    credit_sof_gap   [8];
+  bit     credit_in_frame  [8];
+  bit     credit_write     [8];
+  int     credit_value     [8];
+  int     credit_amb_sof   [8];
+  int     credit_amb_rrdy  [8];
+  longint credit_ack_cycle [8];
+  bit     credit_read      [8];
+  int     credit_read_lo   [8];
+  int     credit_read_hi   [8];
+  longint credit_recent_sof  [8][$];
+  longint credit_recent_rrdy [8][$];
+  int     credit_past_lo   [8][5];
+  int     credit_past_hi   [8][5];
+
+  function automatic void credit_model_clear();
+    for (int p = 0; p < 8; p++) begin
+      credit_lo[p]        = 0;
+      credit_hi[p]        = 0;
+      credit_sofs[p]      = 0;
+      credit_sof_at[p]    = 0.0;
+      credit_eof_at[p]    = 0.0;
+      credit_sof_gap[p]   = 0.0;
+      credit_in_frame[p]  = 1'b0;
+      credit_write[p]     = 1'b0;
+      credit_read[p]      = 1'b0;
+      credit_ack_cycle[p] = -100;
+      credit_recent_sof[p].delete();
+      credit_recent_rrdy[p].delete();
+      for (int k = 0; k < 5; k++) begin
+        credit_past_lo[p][k] = 0;
+        credit_past_hi[p][k] = 0;
+      end
+    end
+  endfunction
+
+  function automatic int credit_count_since(longint events [$], longint first);
+    int count;
+    count = 0;
+    foreach (events[i])
+      if (events[i] >= first)
+        count++;
+    return count;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !credit_model_on) begin
+      credit_model_clear();
+      credit_req_last = csr_req;
+      credit_ack_last = csr_ack;
+    end else begin
+      bit req_rise;
+      bit ack_rise;
+      credit_cycle++;
+      req_rise = csr_req === 1'b1 && !credit_req_last;
+      ack_rise = csr_ack === 1'b1 && !credit_ack_last && csr_req === 1'b1;
+      credit_req_last = csr_req === 1'b1;
+      credit_ack_last = csr_ack === 1'b1;
+      for (int p = 0; p < 8; p++) begin
+        bit after_write;
+        after_write = credit_cycle <= credit_ack_cycle[p] + 4;
+
+        // R_RDY received
+        if (rrdy_in[p]) begin
+          credit_recent_rrdy[p].push_back(credit_cycle);
+          if (credit_write[p]) begin
+            credit_amb_rrdy[p]++;
+            credit_lo[p]++;
+            credit_hi[p]++;
+          end else if (after_write) begin
+            credit_hi[p]++;
+          end else begin
+            credit_lo[p]++;
+            credit_hi[p]++;
+          end
+          if (credit_lo[p] > 255) credit_lo[p] = 255;
+          if (credit_hi[p] > 255) credit_hi[p] = 255;
+        end
+
+        // Frame start on link_tx
+        if (tx_valid[p] && tx_sof[p] && !credit_in_frame[p]) begin
+          credit_in_frame[p] = 1'b1;
+          credit_sofs[p]++;
+          credit_sof_at[p] = $realtime;
+          credit_sof_gap[p] = $realtime - credit_eof_at[p];
+          credit_recent_sof[p].push_back(credit_cycle);
+          if (credit_hi[p] <= 0 && !(credit_write[p] && credit_value[p] + credit_amb_rrdy[p] > 0))
+            fail($sformatf("port %0d SOF of frame %0d on link_tx beyond the credit granted (peer's count 0: BB_CREDIT writes and R_RDYs less the SOFs sent)",
+                           p, credit_sofs[p]));
+          // Just after a write the SOF may have been counted before it and
+          // lost, so only the lower bound falls
+          if (credit_write[p])
+            credit_amb_sof[p]++;
+          if (credit_lo[p] > 0)
+            credit_lo[p]--;
+          if (credit_hi[p] > 0 && (credit_write[p] || !after_write))
+            credit_hi[p]--;
+        end
+        if (tx_valid[p] && tx_ready[p] && tx_eof[p]) begin
+          credit_in_frame[p] = 1'b0;
+          credit_eof_at[p]   = $realtime;
+        end
+
+        // Register port accesses to this port's BB_CREDIT
+        if (req_rise && csr_addr == u_host.port_reg(p, u_host.BB_CREDIT)) begin
+          if (csr_we) begin
+            credit_write[p]    = 1'b1;
+            credit_value[p]    = int'(csr_wdata[7:0]);
+            credit_amb_sof[p]  = credit_count_since(credit_recent_sof[p], credit_cycle - 4);
+            credit_amb_rrdy[p] = credit_count_since(credit_recent_rrdy[p], credit_cycle - 4);
+          end else begin
+            credit_read[p]    = 1'b1;
+            credit_read_lo[p] = credit_lo[p];
+            credit_read_hi[p] = credit_hi[p];
+            for (int k = 0; k < 5; k++) begin
+              if (credit_past_lo[p][k] < credit_read_lo[p]) credit_read_lo[p] = credit_past_lo[p][k];
+              if (credit_past_hi[p][k] > credit_read_hi[p]) credit_read_hi[p] = credit_past_hi[p][k];
+            end
+          end
+        end
+        if (credit_read[p]) begin
+          if (credit_lo[p] < credit_read_lo[p]) credit_read_lo[p] = credit_lo[p];
+          if (credit_hi[p] > credit_read_hi[p]) credit_read_hi[p] = credit_hi[p];
+        end
+        if (ack_rise && credit_write[p]) begin
+          credit_write[p]     = 1'b0;
+          credit_ack_cycle[p] = credit_cycle;
+          credit_lo[p] = credit_value[p] - credit_amb_sof[p];
+          credit_hi[p] = credit_value[p] + credit_amb_rrdy[p];
+          if (credit_lo[p] < 0)   credit_lo[p] = 0;
+          if (credit_hi[p] > 255) credit_hi[p] = 255;
+        end else if (ack_rise && credit_read[p]) begin
+          credit_read[p] = 1'b0;
+          if (int'(csr_rdata[7:0]) < credit_read_lo[p] || int'(csr_rdata[7:0]) > credit_read_hi[p])
+            fail($sformatf("port %0d BB_CREDIT reads %0d, but the peer's count is %s (BB_CREDIT writes and R_RDYs less the SOFs on link_tx)",
+                           p, csr_rdata[7:0], (credit_read_lo[p] == credit_read_hi[p]) ? $sformatf("%0d", credit_read_lo[p]) :
+                           $sformatf("%0d to %0d", credit_read_lo[p], credit_read_hi[p])));
+        end
+
+        for (int k = 4; k > 0; k--) begin
+          credit_past_lo[p][k] = credit_past_lo[p][k - 1];
+          credit_past_hi[p][k] = credit_past_hi[p][k - 1];
+        end
+        credit_past_lo[p][0] = credit_lo[p];
+        credit_past_hi[p][0] = credit_hi[p];
+        while (credit_recent_sof[p].size() > 0 && credit_recent_sof[p][0] < credit_cycle - 8)
+          void'(credit_recent_sof[p].pop_front());
+        while (credit_recent_rrdy[p].size() > 0 && credit_recent_rrdy[p][0] < credit_cycle - 8)
+          void'(credit_recent_rrdy[p].pop_front());
+      end
+    end
+  end
+
+  // ===========================================================================
   // Reset sequences
   // ===========================================================================
 
@@ -518,64 +694,53 @@ module fdp_top_tb;
   // Workload
   // ---------------------------------------------------------------------------
 
-  task automatic test_workload();
+  // The rate stimulus (Deauville-FDP Sizing and Throughput, section 6): all
+  // eight ports in both directions; transmit frames of 2,048 bytes in pieces
+  // of desc_bytes, each piece at a random byte offset of its buffer; a LINK
+  // after every 8 data blocks; BB_CREDIT 8 and each R_RDY returned 100 ns
+  // after its frame; receive frames of 2,136 bytes offered a word a cycle
+  // into 2,200-byte buffers; write responses 50 to 100 ns after the last W
+  // beat; read latency 500 ns. Rates are read over window_ns after warmup_ns
+  // of traffic, once for each order of read returns: whole reads in AR order
+  // from the start, then interleaved beats; or only the order that +rd_order
+  // names. Whole reads come first because their rate depends on how the
+  // traffic started: after interleaved returns they ran faster than from the
+  // start. The figure is the lowest rate of all, and any port and direction
+  // below 3.2 GB/s in any order fails the run.
+  task automatic workload_window(real warmup_ns, real window_length, output real min_rate);
     longint      rx_start [8];
     longint      tx_start [8];
+    longint      start_counts [7];
     real         window_start;
     real         window_ns;
-    real         window_length;
-    real         rate;
-    real         min_rate;
     string       min_name;
-    logic [31:0] peak;
-    int          bytes;
+    string       order;
+    longint      cycles;
 
-    if (!$value$plusargs("desc_bytes=%d", bytes))
-      bytes = 512;
-    if (!$value$plusargs("window_ns=%f", window_length))
-      window_length = 20000.0;
-    chains.desc_bytes = bytes;
-    power_on();
-
-    for (int p = 0; p < 8; p++) begin
-      rx_auto_max[p]   = (bytes > 2136) ? 2136 : bytes;
-      rx_auto_min[p]   = rx_auto_max[p] - 64;
-      tx_ready_duty[p] = 15;
-      tx_rrdy_delay[p] = 20;
-      u_host.port_setup(p, 1'b1, 1'b1, 8, 1'b0);
-      start_services(1 << p, 1024, 2136);
-      rx_auto[p] = 1'b1;
-    end
-
-    // Rates over the window, after the latency pipeline has filled
-    #1500;
+    order = (rd_order == RD_WHOLE) ? "whole" : (rd_order == RD_WHOLE_RANDOM) ? "whole_random" : "interleave";
+    #(warmup_ns);
     window_start = $realtime;
-    begin
-      longint start_counts [7];
-      start_counts = '{count_cycles, count_r_beats, count_r_held, count_w_beats, count_w_held, count_ar, count_aw};
-      fork
-        begin
-          #(window_length);
-          $display("window: R %0d beats, %0d held by rready; W %0d beats, %0d held by wready; AR %0d, AW %0d in %0d cycles",
-                   count_r_beats - start_counts[1], count_r_held - start_counts[2], count_w_beats - start_counts[3],
-                   count_w_held - start_counts[4], count_ar - start_counts[5], count_aw - start_counts[6],
-                   count_cycles - start_counts[0]);
-        end
-      join_none
-    end
+    start_counts = '{count_cycles, count_r_beats, count_r_held, count_w_beats, count_w_held, count_ar, count_aw};
     for (int p = 0; p < 8; p++) begin
       rx_start[p] = rx_link_bytes[p];
       tx_start[p] = tx_link_bytes[p];
     end
     #(window_length);
     window_ns = $realtime - window_start;
-    min_rate  = 1.0e9;
+    cycles    = count_cycles - start_counts[0];
+    $display("window (%s): R %0d beats, %0d held by rready; W %0d beats, %0d held by wready; AR %0d, AW %0d in %0d cycles",
+             order, count_r_beats - start_counts[1], count_r_held - start_counts[2], count_w_beats - start_counts[3],
+             count_w_held - start_counts[4], count_ar - start_counts[5], count_aw - start_counts[6], cycles);
+    $display("R utilization (%s): %0.3f beats a cycle, RVALID high with RREADY low in %0.1f%% of cycles",
+             order, real'(count_r_beats - start_counts[1]) / real'(cycles),
+             100.0 * real'(count_r_held - start_counts[2]) / real'(cycles));
+    min_rate = 1.0e9;
     for (int p = 0; p < 8; p++) begin
       real rx_rate;
       real tx_rate;
       rx_rate = real'(rx_link_bytes[p] - rx_start[p]) / window_ns;
       tx_rate = real'(tx_link_bytes[p] - tx_start[p]) / window_ns;
-      $display("port %0d rx %0.3f GB/s tx %0.3f GB/s", p, rx_rate, tx_rate);
+      $display("port %0d rx %0.3f GB/s tx %0.3f GB/s (%s)", p, rx_rate, tx_rate, order);
       if (rx_rate < min_rate) begin
         min_rate = rx_rate;
         min_name = $sformatf("port %0d rx", p);
@@ -585,11 +750,86 @@ module fdp_top_tb;
         min_name = $sformatf("port %0d tx", p);
       end
     end
+    $display("rate (%s): lowest %0.3f GB/s, %s", order, min_rate, min_name);
+    if (min_rate < 3.2)
+      fail($sformatf("lowest sustained rate %0.3f GB/s (%s) with %s read returns is below 3.2 GB/s",
+                     min_rate, min_name, order));
+  endtask
+
+  task automatic test_workload();
+    real         warmup_ns;
+    real         window_length;
+    real         rate;
+    real         min_rate;
+    logic [31:0] peak;
+    int          bytes;
+    int          tx_min;
+    int          tx_max;
+    int          rx_min;
+    int          rx_max;
+    int          rx_buffer;
+    int          link_every;
+    int          offset;
+    int          orders [$];
+    string       order;
+
+    if (!$value$plusargs("desc_bytes=%d", bytes))
+      bytes = 512;
+    if (!$value$plusargs("window_ns=%f", window_length))
+      window_length = 20000.0;
+    if (!$value$plusargs("warmup_ns=%f", warmup_ns))
+      warmup_ns = 5000.0;
+    if (!$value$plusargs("tx_min=%d", tx_min))
+      tx_min = 2048;
+    if (!$value$plusargs("tx_max=%d", tx_max))
+      tx_max = tx_min;
+    if (!$value$plusargs("rx_min=%d", rx_min))
+      rx_min = 2136;
+    if (!$value$plusargs("rx_max=%d", rx_max))
+      rx_max = rx_min;
+    if (!$value$plusargs("rx_buffer=%d", rx_buffer))
+      rx_buffer = 2200;
+    if (!$value$plusargs("link_every=%d", link_every))
+      link_every = 8;
+    chains.desc_bytes      = bytes;
+    chains.rx_buffer_bytes = rx_buffer;
+    chains.link_period     = link_every + 1;
+
+    // The first segment of a chain holds the blocks up to the position that
+    // its first LINK redirects, eight after that LINK
+    offset = 4096 - 16 * (chains.link_period + 7);
+    power_on();
+    if (!$value$plusargs("write_latency_min=%d", write_latency_min))
+      write_latency_min = 50;
+    if (!$value$plusargs("write_latency_max=%d", write_latency_max))
+      write_latency_max = 100;
+    if ($value$plusargs("rd_order=%s", order))
+      orders = '{rd_order};
+    else
+      orders = '{RD_WHOLE, RD_INTERLEAVE};
+    rd_order = orders[0];
+
+    for (int p = 0; p < 8; p++) begin
+      rx_auto_min[p]   = rx_min;
+      rx_auto_max[p]   = rx_max;
+      tx_ready_duty[p] = 15;
+      tx_rrdy_delay[p] = int'(100.0 / period_ns);
+      u_host.port_setup(p, 1'b1, 1'b1, 8, 1'b0, offset, offset);
+      start_services(1 << p, tx_min, tx_max);
+      rx_auto[p] = 1'b1;
+    end
+
+    // Rates over each window, after the latency pipeline has filled
+    min_rate = 1.0e9;
+    foreach (orders[i]) begin
+      rd_order = orders[i];
+      workload_window(warmup_ns, window_length, rate);
+      if (rate < min_rate)
+        min_rate = rate;
+    end
     u_host.csr_read(u_host.TOP_TAGS_PEAK, peak);
     $display("FIGURE min_port_gbps %0.3f", min_rate);
     $display("FIGURE peak_tags %0d", peak[8:0]);
-    if (min_rate < 3.2)
-      fail($sformatf("lowest sustained rate %0.3f GB/s (%s) is below 3.2 GB/s", min_rate, min_name));
 
     // Drain and compare the counters
     for (int p = 0; p < 8; p++)
@@ -933,6 +1173,112 @@ module fdp_top_tb;
     #500;
     for (int p = 0; p < 8; p++)
       check_counters(p, 0, 4, 4);
+    wait_idle(5000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Transmit credit across a link stall
+  // ---------------------------------------------------------------------------
+
+  // Each port, receive off and no R_RDY from the peer: BB_CREDIT 2, frame A
+  // of about 2,040 bytes and frame B of under 300, each one piece. The MAC
+  // takes A's words one a cycle and stalls link_tx_ready two words before
+  // A's EOF, for 350 cycles and until the register accesses below are done.
+  // About 300 cycles into the stall BB_CREDIT must read 1 (one SOF of two
+  // credits), and is then written 0 and read back. B must not start without
+  // credit, and must be sent after one R_RDY. The peer credit model checks
+  // every SOF and BB_CREDIT read on the way (Ports and Registers, sections
+  // 4.2 and 6.2).
+  task automatic tx_credit_setup(int port);
+    tx_ready_duty[port]   = 16;
+    tx_rrdy_hold[port]    = 1'b1;
+    tx_stall_words[port]  = 2;
+    tx_stall_cycles[port] = 350;
+    tx_stall_hold[port]   = 1'b1;
+    tx_credit[port]       = 2;
+    u_host.csr_write(u_host.port_reg(port, u_host.BB_CREDIT), 32'd2);
+    chains.chain_init(2 * port + 1, 12'hF10);
+    u_host.csr_write(u_host.port_reg(port, u_host.TX_DESC_LO), chains.chain_start[2 * port + 1][31:0]);
+    u_host.csr_write(u_host.port_reg(port, u_host.TX_DESC_HI), chains.chain_start[2 * port + 1][63:32]);
+    void'(chains.tx_add_frame(port, 2036 + port, 2136, 1'b1));
+    void'(chains.tx_add_frame(port, 250 + 5 * port, 2136, 1'b1));
+    u_host.post(2 * port + 1);
+  endtask
+
+  task automatic tx_credit_port(int port);
+    logic [31:0] value;
+    real         start;
+    u_host.csr_write(u_host.port_reg(port, u_host.CTRL), 32'h2);
+    start = $realtime;
+    while (!tx_stall_on[port] && $realtime - start < 5000.0)
+      u_host.core_cycles(1);
+    if (!tx_stall_on[port]) begin
+      fail($sformatf("port %0d frame A did not reach its last two words within 5 us", port));
+      tx_stall_hold[port] = 1'b0;
+      return;
+    end
+    u_host.core_cycles(300);
+    u_host.csr_read(u_host.port_reg(port, u_host.BB_CREDIT), value);
+    if (value[7:0] != 8'd1)
+      fail($sformatf("port %0d BB_CREDIT reads %0d during the link stall, expected 1: one SOF of frame A sent of a credit of 2",
+                     port, value[7:0]));
+    tx_credit[port] = 0;
+    u_host.csr_write(u_host.port_reg(port, u_host.BB_CREDIT), 32'd0);
+    u_host.csr_expect(u_host.port_reg(port, u_host.BB_CREDIT), 32'hFF, 32'h0,
+                      $sformatf("port %0d BB_CREDIT after a write of 0 in the link stall", port));
+    tx_stall_hold[port] = 1'b0;
+
+    // A ends; B waits for credit
+    start = $realtime;
+    while (tx_received[port] < 1 && $realtime - start < 2000.0)
+      u_host.core_cycles(1);
+    if (tx_received[port] < 1)
+      fail($sformatf("port %0d frame A not through 2 us after the stall", port));
+    u_host.core_cycles(400);
+    if (credit_sofs[port] != 1)
+      fail($sformatf("port %0d frame B's SOF on link_tx %0.0f cycles after frame A's EOF was taken, with BB_CREDIT written 0 and no R_RDY since",
+                     port, credit_sof_gap[port] / period_ns));
+    tx_rrdy_manual[port] = 1;
+    while (tx_rrdy_manual[port] > 0)
+      u_host.core_cycles(1);
+    start = $realtime;
+    while (tx_received[port] < 2 && $realtime - start < 2000.0)
+      u_host.core_cycles(1);
+    if (tx_received[port] < 2)
+      fail($sformatf("port %0d frame B not sent within 2 us of one R_RDY", port));
+    else if (credit_sof_at[port] <= tx_rrdy_at[port])
+      fail($sformatf("port %0d frame B started at %0.1f ns, before the R_RDY at %0.1f ns", port,
+                     credit_sof_at[port], tx_rrdy_at[port]));
+    else
+      $display("port %0d: link stall of %0.0f cycles, BB_CREDIT 1 in it; B's SOF %0.0f cycles after the R_RDY pulse",
+               port, (tx_stall_end[port] - tx_stall_start[port]) / period_ns,
+               (credit_sof_at[port] - tx_rrdy_at[port]) / period_ns);
+    #300;
+    check_counters(port, 0, 4, 5);
+    u_host.csr_expect(u_host.port_reg(port, u_host.BB_CREDIT), 32'hFF, 32'h0,
+                      $sformatf("port %0d BB_CREDIT after frame B", port));
+    u_host.csr_expect(u_host.port_reg(port, u_host.STATUS), 32'hFFF, 32'h0, $sformatf("port %0d STATUS", port));
+  endtask
+
+  // Every port in turn, each started when the one before is in its stall
+  task automatic test_tx_credit();
+    power_on();
+    credit_model_on = 1'b1;
+    for (int p = 0; p < 8; p++)
+      tx_credit_setup(p);
+    fork
+      begin
+        for (int p = 0; p < 8; p++) begin
+          automatic int port = p;
+          fork
+            tx_credit_port(port);
+          join_none
+          while (!tx_stall_on[port] && tx_stall_hold[port])
+            u_host.core_cycles(10);
+        end
+        wait fork;
+      end
+    join
     wait_idle(5000.0);
   endtask
 
@@ -1581,7 +1927,7 @@ module fdp_top_tb;
     void'($urandom(seed));
     if (test != "workload" && test != "rx_errors" && test != "tx_checks" && test != "host_errors" &&
         test != "link" && test != "writes" && test != "reset_core" && test != "reset_reg" &&
-        test != "reset_sweep") begin
+        test != "reset_sweep" && test != "tx_credit") begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
@@ -1596,6 +1942,7 @@ module fdp_top_tb;
   initial begin #0.0001; if (test == "reset_core")  begin test_reset_core();  finish_run(); end end
   initial begin #0.0001; if (test == "reset_reg")   begin test_reset_reg();   finish_run(); end end
   initial begin #0.0001; if (test == "reset_sweep") begin test_reset_sweep(); finish_run(); end end
+  initial begin #0.0001; if (test == "tx_credit")   begin test_tx_credit();   finish_run(); end end
 
   initial begin
     #1;
