@@ -198,6 +198,7 @@ module fdp_host_arb (
   logic [7:0][63:0]   write_head;
   logic [7:0]         read_grant;
   logic [7:0]         write_grant;
+  logic [7:0]         read_paused;
 
   for (genvar p = 0; p < 8; p++) begin : queue
     logic [1:0]  read_count;
@@ -301,6 +302,29 @@ module fdp_host_arb (
       end
     end
 
+    // Read spacing
+    // A port's next read is granted no sooner than five cycles per beat of
+    // its last one. A partition takes a returned beat in two cycles and holds
+    // seven, so the reads of one port, returned whole and in AR order, reach
+    // it about as fast as it drains them and seldom stop R for the others.
+    logic [4:0] read_space;
+    logic       paused;
+
+    always_ff @(posedge core_clk) begin
+      if (!port_rst_n[p]) begin
+        read_space <= 5'd0;
+        paused     <= 1'b0;
+      end else if (read_grant[p]) begin
+        read_space <= {3'b0, head[6:5]} * 5'd5 + 5'd3;
+        paused     <= 1'b1;
+      end else if (read_space != 5'd0) begin
+        read_space <= read_space - 5'd1;
+      end else begin
+        paused     <= 1'b0;
+      end
+    end
+
+    assign read_paused[p]      = paused;
     assign read_head_valid[p]  = head_valid;
     assign read_head[p]        = head;
     assign write_head_valid[p] = write_valid;
@@ -348,7 +372,7 @@ module fdp_host_arb (
     assign write_room[p] = fifo_free > {2'b00, write_head_beats[p]};
   end
 
-  assign read_eligible  = read_head_valid & {8{ar_ready}};
+  assign read_eligible  = read_head_valid & ~read_paused & {8{ar_ready}};
   assign read_masked    = read_eligible & read_mask;
   assign read_pick      = (|read_masked) ? read_masked : read_eligible;
   assign read_grant     = read_pick & (~read_pick + 8'd1);
