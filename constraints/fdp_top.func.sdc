@@ -82,12 +82,17 @@ if {[info exists ::env(FDP_SDC_FLOW)]} {
   set_max_delay [expr {$reset_bound + 5000}] -ignore_clock_latency -from $reset_inputs -to $csr_outputs
 }
 
-# Each of these AXI outputs is the AND of a register and the synchronized
-# reset. The register is still clear in the cycle after a release (an RTL
+# Each of these AXI outputs is the AND of a register and the reset that clears
+# that register: the central synchronizer for the AXI manager's outputs, and
+# the write gather's and the return bus's own reset registers for WVALID and
+# RREADY. The register is still clear in the cycle after a release (an RTL
 # assertion beside each AND, held in every bench run), so a release never
-# reaches the pins and the setup path from the synchronizer to them is false.
-set forced_axi_outputs [get_ports {m_axi_arvalid m_axi_awvalid m_axi_bready m_axi_wvalid m_axi_rready}]
-set_false_path -setup -from [get_cells {u_core_rst_sync.stage*}] -to $forced_axi_outputs
+# reaches the pins and the setup path from that reset register to them is
+# false.
+set_false_path -setup -from [get_cells {u_core_rst_sync.stage*}] \
+  -to [get_ports {m_axi_arvalid m_axi_awvalid m_axi_bready}]
+set_false_path -setup -from [get_cells {u_wr_rst.stage*}] -to [get_ports m_axi_wvalid]
+set_false_path -setup -from [get_cells {u_rsp_rst.stage*}] -to [get_ports m_axi_rready]
 
 # Each partition's reset register drives its core_rst_n, which forces the
 # partition's valid, ready and acknowledge outputs low in the same way (the

@@ -250,7 +250,7 @@ FDP_TOP_ROUTED  = $(FDP_TOP_RESULTS)/5_route.odb
 FDP_TOP_BASE    = $(FDP_TOP_RESULTS)/6_final.odb
 FDP_TOP_SWAP    = $(FDP_TOP_WORK)/results/asap7/fdp_top/swap
 FDP_TOP_FINAL   = $(FDP_TOP_SWAP)/6_final.odb
-FDP_TOP_GDS     = $(FDP_TOP_RESULTS)/6_final.gds
+FDP_TOP_GDS     = $(FDP_TOP_SWAP)/6_final.gds
 FDP_TOP_ECO     = $(FDP_TOP_WORK)/results/asap7/fdp_top/eco
 FDP_TOP_ECO_FINAL = $(FDP_TOP_ECO)/6_final.odb
 
