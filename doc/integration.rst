@@ -199,9 +199,14 @@ the same limits as the base revision.
 9 Hand-off Views
 ================
 
-The views below are to be built by the Makefile from the routed database of
-each revision, `fdp_top` and `fdp_top_eco`. Routing is not in the flow yet, so
-none has been built, and the Makefile has no target for them yet.
+The views below are built from the routed database of each revision,
+`fdp_top` and `fdp_top_eco`. Both levels are routed, and `make fdp_top-final`
+writes the GDS of `fdp_top` with the partitions merged in. No Makefile target
+writes the other views or the pin order of section 5, for either revision, so
+none has been built. The flow writes only each level's own netlist and
+parasitics in its build folder, and the partition's LEF and Liberty views that
+the top is built with (`make fdp_port-abstract`). `fdp_top_eco` has no routed
+database.
 
 ========== ==================================================================
 View       Contents

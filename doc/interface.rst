@@ -180,7 +180,8 @@ reg_rst_n    40 ns        Clears the register port, on reg_clk and on the core
 
 The minimum length of 40 ns covers four `reg_clk` cycles, enough for the
 synchronizer of each domain and one clearing edge, and 40 `core_clk` cycles.
-Both clocks must run during a reset.
+Both clocks must run during a reset. `reg_clk` may stop between register
+accesses outside a reset; the core goes on.
 
 `core_rst_n` must be asserted only together with the reset of the AXI
 subordinate and the link resets of the eight MACs, because transactions and
@@ -249,10 +250,12 @@ Offset  Name           Type Description
 0x00C   BB_CREDIT      RW   Bits 7:0. A write loads the transmit credit counter
                             with the login BB_credit. A read returns the
                             counter
-0x010   RX_DESC_LO     RW   Receive chain start address, bits 31:4
+0x010   RX_DESC_LO     RW   Receive chain start address bits 31:4, in bits
+                            31:4; bits 3:0 read 0
 0x014   RX_DESC_HI     RW   Receive chain start address, bits 63:32
 0x018   RX_POSTED      RW   Bits 15:0, receive blocks posted since reset
-0x020   TX_DESC_LO     RW   Transmit chain start address, bits 31:4
+0x020   TX_DESC_LO     RW   Transmit chain start address bits 31:4, in bits
+                            31:4; bits 3:0 read 0
 0x024   TX_DESC_HI     RW   Transmit chain start address, bits 63:32
 0x028   TX_POSTED      RW   Bits 15:0, transmit blocks posted since reset
 0x040   RX_FRAMES      RO   Frames written to host memory with completion
@@ -269,8 +272,11 @@ TX_POSTED hold the number of blocks, data and LINK blocks alike, that software
 has written to the chain since reset, modulo 65,536. A block is fetched only
 when its position in the chain is less than the posted count (compared modulo
 65,536, with at most 32,767 blocks ahead). A write to BB_CREDIT in the same
-time as an `rrdy_in` pulse or a frame start leaves the order free: the event
-may be counted before the write and then lost, or after it.
+time as an `rrdy_in` pulse or a frame start (its SOF on `link_tx`), that is
+from 4 `core_clk` cycles before the register access to 4 cycles after its
+acknowledge (`csr_req` to `csr_ack` at the top, `cfg_req` to `cfg_ack` at the
+partition), leaves the order free: the event may be counted before the write
+and then lost, or after it.
 
 5 Host Memory Structures
 ========================
@@ -315,7 +321,7 @@ its response does RX_FRAMES count the frame. Completions are written in frame
 order, each only after the write response of the one before, because
 responses of different IDs may return in any order. A frame whose completion
 write fails is not counted, and its space is freed and its R_RDY requested as
-usual. The completion's fields are listed below.
+usual. The completion's fields are listed below. Bits not listed are 0.
 
 ======= ======= ===============================================================
 Word    Bits    Field
@@ -381,7 +387,9 @@ D_ID differs from NPORT_ID and CTRL bit 2 is clear  RX_DID_MISS
 =================================================== ==============
 
 A word with valid high outside a frame and without SOF is ignored. A SOF
-before the EOF of an open frame drops the open frame and starts a new one.
+before the EOF of an open frame drops the open frame and starts a new one. A
+frame is judged by NPORT_ID and CTRL bit 2 as they stand when its EOF is
+checked; a write in the same time leaves the order free.
 
 5.5 Host Errors
 ---------------
@@ -396,13 +404,22 @@ is not counted.
 Failed access            Cause Outcome
 ======================== ===== ==================================================
 rx descriptor read       1     rx stops fetching; frames whose writes started complete
-rx completion write      2     rx stops after this frame
+rx completion write      2     rx takes no further frame; frames whose writes
+                               started complete
 rx data write            none  Completion carries the data write error flag
-tx descriptor read       1     tx stops fetching; complete frames are still sent
+tx descriptor read       1     tx stops fetching; frames whose blocks all
+                               precede the failed block are still sent
 tx payload read          none  The frame is not sent and counts in TX_ABORTED
 tx piece length of 0     3     tx stops before the frame
 tx frame over 2,136 B    4     tx stops before the frame
 ======================== ===== ==================================================
+
+A stopped direction fetches no further block, whatever the cause, and requests
+no descriptor read at the partition more than 4 cycles after a failed beat at
+`host_rsp_*`. After an rx stop, frames that have not started their writes are
+not written and keep their buffer space, without R_RDY, until the core reset.
+When a tx descriptor read fails and a frame of cause 3 or 4 lies before the
+failed block, either cause may be kept.
 
 6 Link Behaviour
 ================
@@ -413,19 +430,23 @@ tx frame over 2,136 B    4     tx stops before the frame
 The receive buffer holds three frames, so the port's BB_credit is 3 and the
 peer may have at most three frames outstanding after login. One R_RDY is
 requested on `rrdy_out` each time a frame's space is freed: when the write
-response of its completion arrives for a good frame, at its EOF for a dropped
-one. No R_RDY is requested at reset. `rx_ready` may be low at any time, for
-example while the receive banks serve a host write, and the MAC must hold its
-word. It stays low at a SOF while the buffer has no free space.
+response of its completion arrives for a good frame, and for a dropped one when
+its EOF word, or the SOF that cuts it, is checked, at most 177 cycles after
+that word's handshake (Deauville-FDP Sizing and Throughput, section 5.1). The
+drop counters count at the same point. No R_RDY is requested at reset.
+`rx_ready` may be low at any time, for example while the receive banks serve a
+host write, and the MAC must hold its word. It stays low at a SOF while the
+buffer has no free space.
 
 6.2 Transmit
 ------------
 
-A frame is started only when all its words are in the transmit buffer and the
-transmit credit counter is above zero. The counter falls by one at each SOF
-sent and rises by one at each `rrdy_in` pulse, saturating at 255. Once
-`tx_valid` rises with SOF, it stays high in every cycle until the EOF word is
-accepted, so the MAC is never left without a word inside a frame.
+A frame starts when all its words are in the transmit buffer and its SOF word
+enters the empty egress register with the transmit credit counter above zero,
+so that the SOF is on `link_tx` in the next cycle. The counter falls by one at
+each frame start and rises by one at each `rrdy_in` pulse, saturating at 255.
+Once `tx_valid` rises with SOF, it stays high in every cycle until the EOF word
+is accepted, so the MAC is never left without a word inside a frame.
 
 7 Partition Ports
 =================
@@ -487,7 +508,9 @@ The top and the partition keep the rules below.
 - Read requests: the partition starts with 2 read credits and spends one for
   each request. One credit is kept for descriptor reads, so a payload read is
   issued only while 2 credits are held. Eight read tags are kept for
-  descriptor reads in the same way, so at most 24 payload reads are
+  descriptor reads in the same way: a payload read is issued only while more
+  than 8 tags are free, so with k descriptor reads outstanding it waits once
+  24 - k payload reads are, and never more than 24 payload reads are
   outstanding. All 32 tags can be in use at once, 24 by payload reads and the
   rest by descriptor reads. A read tag is reused only after the last beat of
   its read.

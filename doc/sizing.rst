@@ -7,10 +7,15 @@ Deauville-FDP Sizing and Throughput
 
 Each port moves 3.2 GB/s of frames each way at line rate. A host read takes
 500 ns from AR to the first R beat, and 505 ns from the request at the
-partition's pins to its first beat in the return staging. All sizes below
-are derived from these figures and from the rules of the Deauville-FDP Ports
-and Registers specification, and checked against two Python models and two
-Rumur models.
+partition's pins to its first beat in the return staging. Receive line rate
+also depends on how soon write responses and R_RDYs return, which no interface
+fixes. It is claimed at the latencies of the testbench's workload: each write
+response 50 to 100 ns after its burst's last W beat, and each R_RDY counted at
+the peer's credit at the next clock edge. With 100 ns for each, the
+throughput model holds receive at 512 B to 3.02 GB/s (section 6). All sizes
+below are derived from these figures and from the rules of the Deauville-FDP
+Ports and Registers specification, and checked against two Python models and
+two Rumur models.
 
 The figures used throughout are listed below.
 
@@ -19,6 +24,9 @@ Figure                                     Value        Source
 ========================================== ============ =====================
 Line rate per port and direction           3.2 GB/s     link
 Host read round trip at the partition      505 ns       500 ns read latency
+Write response after the last W beat       50 to 100 ns testbench workload
+R_RDY to the peer's credit (receive)       next edge    testbench workload
+Peer's R_RDY after a sent frame (transmit) 100 ns       testbench workload
 Descriptor prefetch depth (DESC_DEPTH)     2 to 8       4 as built
 Read tags                                  32 per port  ARID {port, tag}
 Return staging                             7 beats      per partition
@@ -38,14 +46,22 @@ A prefetch slot is held from its fetch until the DMA takes the block, so a
 queue of D slots delivers at most D blocks per round trip. With descriptors
 of S bytes a port moves at most D x S / 505 ns. The line rate of 3.2 GB/s
 needs D x S of at least 1,616 bytes, which holds for 512 B and up at depth 4
-and for 1 KB and up at depth 2.
+and for 1 KB and up at depth 2. Line rate at 512-byte descriptors is required
+for all eight ports in both directions at once, with each transmit piece at
+any byte offset of its buffer, at the read latency of 500 ns, and with the
+host memory returning read beats in any order that AXI4 allows, interleaved or
+each read's beats together in AR order (section 4), and for receive at the
+latencies of section 1. The testbench's workload runs this case, and its
+lowest transmit port misses it in some orders of return (run record Read
+Return Order and Read Spacing).
 
 S is the average block, not the block size. A transmit frame is split into
 pieces of at most one descriptor's size, so the last piece of a frame is
 short unless the frame length is a multiple of it. Frames of 1,024 to 2,136
-bytes in 1 KB blocks, as in the testbench's workload, carry 728 to 750 bytes
-a block, and depth 2 then moves about 2.4 GB/s with a LINK every 8 blocks
-(run record Workload Rate at DESC_DEPTH 2, section 1).
+bytes in 1 KB blocks carry 728 to 750 bytes a block, and depth 2 then moves
+about 2.4 GB/s with a LINK every 8 blocks (run record Workload Rate at
+DESC_DEPTH 2, section 1). The testbench's workload sends frames of 2,048 bytes
+in four 512-byte pieces, which carry 512 bytes a block.
 
 The rates on paper for a chain without LINK blocks are listed below, in GB/s
 before the line rate limits them.
@@ -130,12 +146,14 @@ case, and the 256 read IDs of the top equal eight ports of 32, so a port can
 never be refused an ID while it holds a free tag.
 
 A port keeps 8 tags for descriptor reads, as many as its two queues hold at
-depth 4, so at most 24 payload reads are outstanding. At line rate the payload
-holds about 15 tags for 505 ns, so 24 cover a round trip of up to about
-800 ns. While R is saturated the testbench memory serves its due reads in
-random order, and each port's share of R follows the number of reads it has
-outstanding. Every busy port then stands at the same 24, and the shares are
-even (run record Workload Rate at DESC_DEPTH 2, section 6).
+depth 4: it issues a payload read only while more than 8 tags are free, so
+with k descriptor reads outstanding the payload has 24 - k tags, 16 to 24. At
+line rate the payload holds about 15 tags for 505 ns, so 16 to 24 tags cover a
+round trip of about 540 to 800 ns. While R is saturated the testbench memory
+serves its due reads in random order, and each port's share of R follows the
+number of reads it has outstanding. Every busy port then stands at 23.6 to
+24.0 payload reads, and the shares are even (run record Workload Rate at
+DESC_DEPTH 2, section 6).
 
 4 Return Staging and Credits
 ============================
@@ -175,35 +193,52 @@ the workload at DESC_DEPTH 2, `m_axi_rready` was low with a beat waiting in
 head beat had no credit, and the rest were the cycle after such a beat left,
 because `m_axi_rready` is registered.
 
+R also stalls when one port's reads return back to back, which AXI4 allows. A
+512-byte piece is four or five reads of up to 128 bytes of one port, 16 or 17
+beats, issued close together, and the memory may return them in AR order with
+each read's beats together. The top then sends that port 7 beats on its
+credits and each further beat only as the staging drains one, at best every 2
+cycles, while `m_axi_rready` holds every port. A 17-beat piece then takes R
+for about 7 + 2 x 10 = 27 cycles, or 0.63 beats a cycle, against the 0.9 that
+eight ports at line rate need. To avoid this, the top grants a port's next
+read no sooner than five cycles per beat of its last one (Deauville-FDP
+Specification, section 3.4). A port can then issue 6.4 GB/s of beats, twice
+what line rate needs with unaligned pieces and descriptors, and the reads that
+other ports issue in that time lie between its reads in AR order. Returned
+whole and in AR order, one port's beats then reach it about as fast as its
+staging drains them. The spacing does not bound a memory that picks whole
+reads at random among the due ones, or that holds back one port's reads and
+returns them together; the first case misses line rate (run record Read Return
+Order and Read Spacing).
+
 4.1 Bus Load in the Workload
 ----------------------------
 
 The testbench's workload offers every link more than line rate in both
-directions, so the ports share R and W. The beats that eight ports need at
-3.2 GB/s are derived below for its traffic. A transmit piece starts at a
-random byte of its buffer and fills its end beats in part, and the measured
-load is about 30.7 payload bytes an R beat and 30.3 bytes a W beat,
-completions included. Descriptor reads take one beat per block, with a LINK
-every 8 blocks.
+directions, so the ports share R and W. Its transmit frames are 2,048 bytes in
+four 512-byte pieces, each at a random byte of its buffer, with a LINK after
+every 8 blocks, and its receive frames are 2,136 bytes in buffers of 2,200
+bytes. The beats that eight ports need at 3.2 GB/s are derived below for this
+traffic. A 512-byte piece at a random byte offset spans 17 beats in 31 cases
+of 32, a descriptor read takes one beat a block, and a received frame takes
+about 68 W beats and one for its completion.
 
 ========================================= ============ ============
 Per 3,000 cycles, eight ports at 3.2 GB/s R beats      W beats
 ========================================= ============ ============
-Transmit payload (76.8 KB)                2,502        0
-Transmit descriptors (740 B a block)      117          0
-Receive descriptors (992 B a block)       87           0
-Receive data and completions (76.8 KB)    0            2,535
-Total                                     2,706        2,535
-Beats a cycle                             0.90         0.85
+Transmit payload (76.8 KB)                2,550        0
+Transmit descriptors (512 B a block)      169          0
+Receive descriptors (2,136 B a block)     41           0
+Receive data and completions (76.8 KB)    0            2,480
+Total                                     2,760        2,480
+Beats a cycle                             0.92         0.83
 ========================================= ============ ============
 
-The testbench memory withholds R and WREADY in one cycle of 32 at random, so
-each channel carries at most about 0.97 beats a cycle. Shared in equal parts,
-a fully used R gives each port about 3.45 GB/s of transmit. The eight rates
-spread by 0.5 to 1.0 GB/s in the window even when R is fully used, so the
-lowest port stays below line rate. This was measured with the return path,
-prefetch and transmit space set beyond what the design holds, and is
-recorded in the run record Workload Rate at DESC_DEPTH 2, section 2.
+With interleaved beats the testbench memory withholds R in one cycle of 32 at
+random, so R carries at most about 0.97 beats a cycle, and line rate leaves
+about 5% of R in hand. The workload measures 0.93 beats a cycle with
+interleaved beats and 0.96 with whole reads in AR order, with the lowest port
+near 3.2 GB/s (run record Read Return Order and Read Spacing).
 
 5 W FIFO
 ========
@@ -221,6 +256,27 @@ cycles of the workload, and W carried 0.85 beats a cycle. With 15 it carries
 need 0.8 W beats a cycle. The throughput model holds receive line rate from
 1 KB up with WREADY low for 3 cycles in every 32.
 
+5.1 Dropped Frames
+------------------
+
+A received frame is checked when its EOF word goes from the ingress FIFO into
+the receive banks, and a dropped frame then frees its space, requests its
+R_RDY and counts. With the banks free this is 3 cycles after the EOF handshake
+at the pins (ingress register, FIFO, bank write register). Host writes take
+the banks first (Deauville-FDP Specification, section 3.2): a write of n beats
+reads them for n + 1 cycles, and the link's words wait in the FIFO meanwhile.
+Only the other two frames of the buffer can be written then, because a frame's
+space is freed only after its writes. A frame writes at most 2,136 bytes,
+which from a host address of 127 modulo 128 are 18 writes of 68 beats in all,
+or 86 cycles, and 172 cycles for the two. Each of the two whose EOF word is
+checked ahead of it holds the FIFO one more cycle. The words ahead of the EOF
+in the FIFO (at most 7) stand there only because these writes and checks held
+it, so they add no cycle. A dropped frame is therefore checked at most
+3 + 172 + 2 = 177 cycles after its EOF handshake, and a frame cut by a new SOF
+no later after that SOF's handshake. Its counter and its R_RDY request follow
+the check by one or two cycles, the R_RDY by one more for each other R_RDY
+owed in the same cycle.
+
 6 Throughput Model
 ==================
 
@@ -230,9 +286,9 @@ round-robin grants, the 32 tags of each port, the return staging and its
 credit loop, the transmit buffer, the W FIFO and WREADY low for 3 cycles in
 every 32. Transmit frames are 2,048 bytes of pieces, and receive frames are
 one descriptor long, at most 2,136 bytes. Memory returns reads in the order
-that they become ready. The figures that the model assumes, because the
-specification does not set them, are a write response 100 ns after the last
-W beat, R_RDY reaching the peer's credit 100 ns after it is requested, and a
+that they become ready. The figures that the model assumes are a write
+response 100 ns after the last W beat, R_RDY reaching the peer's credit 100 ns
+after it is requested (slower than the receive claim of section 1), and a
 transmit peer with a BB_credit of 8.
 
 The runs below made the figures in this document. Run times are for two
@@ -279,8 +335,10 @@ is the receive buffer, not the prefetch. Three frames of 516 bytes cover
 484 ns of line rate, and one frame's turnaround (arrival, data writes, their
 responses, the completion write and its response, and R_RDY to the peer)
 takes about 505 ns with the assumed latencies. On this estimate receive at
-512 B holds line rate only if a write response returns within about 90 ns. The 4 KB receive
-figure exceeds 3.2 GB/s by the frames in flight at the edges of the window.
+512 B holds line rate with R_RDY at 100 ns only if a write response returns
+within about 90 ns, and at the latencies of section 1 the turnaround is about
+405 ns, inside the 484 ns. The 4 KB receive figure exceeds 3.2 GB/s by the
+frames in flight at the edges of the window.
 
 With every link offered a word a cycle, as in the testbench's workload, the
 eight ports share R and W beyond line rate. At 512 B and depth 4 with a LINK

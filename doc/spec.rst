@@ -123,7 +123,7 @@ Unit             Function
 fdp_host_arb     Read queue of 2 (one entry for descriptor fetches) and write
                  queue of 1 per port, fed by credits. Round robin over the
                  registered queue heads, one read and one write grant a
-                 cycle. A write is granted only when the W FIFO has room for
+                 cycle, a port's reads at least five cycles per beat apart. A write is granted only when the W FIFO has room for
                  its whole burst. Read and write payload registers in each
                  half at its quarter point, and the half select that issues
                  AR and AW one cycle after the grant
@@ -223,10 +223,12 @@ every other cycle. The word writes and merges of a beat start only in a cycle
 without a read request, and a read waits while a merge holds either bank. A
 merge reads the word, combines the new bytes in the next cycle and writes the
 word back in the third, holding its bank for 3 cycles, and it therefore delays
-a read by at most two cycles. `fdp_link_tx` starts a frame only with its word
-FIFO full or with the whole frame in it, which covers that wait and keeps
-`link_tx_valid` high inside the frame. The merge and the link never touch the
-same word, because a frame is sent only after all its words have been written.
+a read by at most two cycles. `fdp_link_tx` requests a read in every cycle in
+which its word FIFO of 8 words has room for it, up to the frame's last row, so
+a merge starts inside a frame only with 7 words or the rest of the frame in the
+FIFO or on their way, which cover that wait and keep `link_tx_valid` high
+inside the frame. The merge and the link never touch the same word, because a
+frame is sent only after all its words have been written.
 `fdp_link_tx` returns the space of each row to `fdp_tx_dma` in the cycle after
 the row's read is accepted, and that read returns its words two cycles after
 acceptance. A returned row is written again only by a host read issued after
@@ -266,7 +268,10 @@ Design Review, finding F9).
 Each partition has separate read and write request ports with separate credits.
 The top queues up to two reads and one write for each partition and grants one
 read and one write a cycle, by round robin over the registered queue heads. AW
-order is the grant order, and the W beats follow it.
+order is the grant order, and the W beats follow it. A port's next read is
+granted no sooner than five cycles per beat of its last one, so that one
+port's reads lie apart in AR order and come back spread out when the memory
+returns each read whole (Deauville-FDP Sizing and Throughput, section 4).
 
 The grant is split into a control loop at the centre and a payload stage in
 each half. The control holds the valid bits of the queues, the beat count of
@@ -475,8 +480,11 @@ Link                     450 ps   The top's 400 ps plus about 50 ps for one
 Host and configuration   600 ps   The far end is a top register on the same
                                   clock branch, up to 170 um away. The
                                   partition keeps 370 ps
-Synchronized reset       500 ps   Leaves a top register on the same branch.
-                                  470 ps remain for the reset buffer tree
+Synchronized reset       250 ps   Leaves a top reset register on the same
+                                  branch: clock-to-output and up to 170 um,
+                                  about 210 ps. 720 ps remain for the reset
+                                  buffer tree to every register. The top and
+                                  the flat timing time the whole path
 Scan                     600 ps   In `shift` 2,000 ps, because the scan pins
                                   run up to about 350 um from the top's north
                                   edge
@@ -572,10 +580,9 @@ RTL change needs a reason from a report, a review or a failing test.
 The changes made after the freeze and their reasons are listed below. They
 were made after the first full pass of both levels (runs port-h-eco2 and
 top-f), which used the frozen RTL. The partition was taken through layout
-with them and signs off (run port-i), at 58,080 cells and a utilization of
-55.6% at placement. The top was taken through layout and sign-off with
-the changes up to the split unit resets (run top-s12); the last change, the
-queues' reset, is in no routed top yet.
+with the changes up to the frame start (run port-j). The top was taken
+through layout and sign-off with the changes up to the queues' reset (run
+top-s13); the read spacing is in no routed top yet.
 
 =============================== ============================================
 Change                          Reason
@@ -604,6 +611,15 @@ stages                          partitions along the strip (run record Top
                                 with its Clock Nets Routed First and Swaps
                                 on the Route, sections 3 and 4); they leave
                                 reset in the same cycle as before
+A frame start decided and       The testbench's transmit credit run fails:
+counted as its SOF enters the   a frame was sent with the counter at 0 and
+empty egress register           BB_CREDIT read one frame low during a link
+(`fdp_link_tx`)                 stall (run record Transmit Credit at the
+                                Frame Start)
+A port's reads granted at least The workload fails at 1.95 GB/s with the
+five cycles per beat apart      memory returning each read's beats together
+(`fdp_host_arb`)                in AR order (run record Read Return Order
+                                and Read Spacing)
 =============================== ============================================
 
 The long edges face the neighbours, and the short edges carry no pins. The top
