@@ -1,0 +1,113 @@
+=====================================
+Read Return Order and Read Spacing
+=====================================
+
+1 The Rate Case
+===============
+
+The requirement holds line rate at 500 ns host read latency for descriptors
+of 512 bytes and up at DESC_DEPTH 4, and AXI4 leaves the order of read
+returns to the memory. The workload run now measures that case: 512-byte
+descriptors, all eight ports in both directions, transmit frames of 2,048
+bytes in four 512-byte pieces at random byte offsets with a LINK after every
+8 blocks, BB_CREDIT 8 and R_RDY 100 ns after each frame, and receive frames
+of 2,136 bytes into 2,200-byte buffers with write responses 50 to 100 ns
+after the last W beat. It runs 5 us and measures 20 us with the memory
+returning each read's beats on consecutive cycles in AR order, then again
+with beats interleaved at random, and fails below 3.2 GB/s in either. Its
+FIGURE min_port_gbps is the lower of the two. The testbench memory can also
+return whole reads picked at random among the due ones (`+rd_order=whole_random`).
+
+2 Cause
+=======
+
+On the RTL of commit 2374c89 whole reads in AR order held R at 0.58 beats a
+cycle, with `m_axi_rready` low and RVALID high in 42% of cycles, and the
+lowest transmit port at 1.95 GB/s. `fdp_rsp_bus` passes the head beat only
+while its port holds one of its 7 return credits, and a partition drains a
+payload beat in 2 cycles. A 512-byte piece is four or five reads of one
+port issued within a few cycles, so returned whole in AR order its 16 or 17
+beats reach one port back to back, and R runs at that port's drain rate
+while every other port waits (Sizing and Throughput, section 4).
+
+3 Fix
+=====
+
+The host arbiter grants a port's next read no sooner than five cycles per
+beat of its last one (commit 7875711). The reads of other ports then lie
+between one port's reads in AR order, and a port can still issue 6.4 GB/s
+of beats. Spacings of four and six cycles per beat were measured on the
+same bench before the choice (lowest transmit port, whole in AR order /
+interleaved):
+
+==================== ================= =================
+Cycles per beat      seed 1            seed 2
+==================== ================= =================
+none (2374c89)       1.949 / 3.226     2.052 / 3.181
+4                    3.181 / 3.201     3.148 / 3.201
+5 (7875711)          3.283 / 3.192     3.296 / 3.232
+6                    3.330 / 3.185     3.289 / n/r
+==================== ================= =================
+
+Shorter spacing leaves one port's reads bunched when R queues; longer
+spacing delays the last reads of a piece and costs the interleaved case.
+A larger return staging was also tried, 11 credits a port with the spacing
+of four (whole 3.302, interleaved 3.270, whole in random order 3.163 GB/s
+at seed 1), but it adds about 1,200 flops to each partition and would take
+its utilization past the own check's band of 50 to 56%; it was not kept.
+
+4 Figures
+=========
+
+Runs rate-old (RTL of 2374c89 for `fdp_host_arb`) and rate-s16 (commit
+f9e48a1), as described in Transmit Credit at the Frame Start, section 3:
+
+============= ===================== ===================== =====================
+Seed, order   2374c89 GB/s, R       f9e48a1 GB/s, R       f9e48a1 RREADY low
+============= ===================== ===================== =====================
+1, whole      1.949, 0.581          3.283, 0.959          1.6%
+1, interleave 3.226, 0.929          **3.192**, 0.933      1.6%
+2, whole      2.052, 0.607          3.296, 0.963          1.3%
+2, interleave 3.181, 0.919          3.232, 0.938          1.4%
+3, whole      2.155, 0.636          3.283, 0.957          0.8%
+3, interleave 3.181, 0.925          3.225, 0.935          1.3%
+1, whole in   2.668, 0.786          **2.872**, 0.845      12.8%
+random order
+============= ===================== ===================== =====================
+
+Receive moves 3.7 to 3.9 GB/s on every port in every run. With the spacing
+the workload passes at seeds 2 and 3 and fails at seed 1, the bench's own
+seed, where the interleaved case's lowest port is 0.25% short. R then
+carries 0.93 beats a cycle against the 0.92 that line rate needs and the
+0.97 that the testbench memory offers with interleaved beats (Sizing and
+Throughput, section 4.1), so the lowest port stays near 3.2 GB/s whatever
+the arbiter does. Whole reads in random order still bunch one port's reads
+and miss by 0.33 GB/s; the spacing cannot bound that order.
+
+Because the workload run fails, sign-off judges neither coverage nor
+mutants at either level, which need every run to pass. With the run's
+3.2 GB/s bar set to 1.0 in a scratch copy (runs cm-top and cm-port), every
+run passes, and:
+
+========= ================= ================= ===================================
+Level     Lines, branches   Mutants           Survivors
+========= ================= ================= ===================================
+fdp_top   99.94%, 99.71%    28 of 30, 19 of   1 (all) and 92 (control), those of
+                            20                Coverage and Surviving Mutants;
+                                              30 (all), see below
+fdp_port  100%, 100%        30 of 30, 19 of   109 (control), as before
+                            20
+========= ================= ================= ===================================
+
+Survivor 30 holds `fdp_link_tx`'s two-word read requests at one word
+(`rtl/fdp_link_tx.sv`, `request_words`), which changes only the rate, and
+the scratch copy had set the rate bar aside. This mutant was not run with
+the bar at 3.2 GB/s.
+
+5 Unchecked
+===========
+
+The spacing has no assertion of its own: the testbench sees AR only at the
+pins, where the output register's skid entries may release spaced grants
+together. It is held by the arbiter's grant check (a grant only to an
+eligible port) and by the workload's rate with whole reads.
