@@ -149,14 +149,24 @@ FDP_PORT_ROUND2    = $(FDP_PORT_ECO2)/6_final.odb
 FDP_PORT_ECO_ARGS  = RUN_LOG_NAME_STEM=eco_repair RUN_SCRIPT=flow/scripts/eco_repair.tcl FDP_ECO_CLOCK_SLEW=60
 FDP_PORT_ECO_TYP   = CORNERS='slow fast typ' TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
+# A round whose detailed route stops at a pin without an access point
+# (DRT-1231) runs once more, with every net of that pin's instance routed
+# again (eco_repair.tcl reads the first attempt's log).
+port_eco_log   = $(FDP_PORT_WORK)/logs/asap7/fdp_port/$(1)/eco_repair
+port_eco_round = $(FDP_PORT_ORFS) FLOW_VARIANT=$(1) $(FDP_PORT_ECO_ARGS) $(2) run || \
+                 { cp $(call port_eco_log,$(1)).log $(call port_eco_log,$(1)).first.log && \
+                   grep -q 'ERROR DRT-1231' $(call port_eco_log,$(1)).first.log && \
+                   $(FDP_PORT_ORFS) FLOW_VARIANT=$(1) $(FDP_PORT_ECO_ARGS) $(2) \
+                     FDP_ECO_RETRY_LOG=$(call port_eco_log,$(1)).first.log run; }
+
 $(FDP_PORT_ROUND1): $(FDP_PORT_BASE) flow/scripts/eco_repair.tcl
 	test $(FDP_PORT_ECO_SPEF)/parasitics/FF.spef -nt $(FDP_PORT_BASE) || \
 	  $(SIGNOFF) run signoff/fdp_port.toml -D stage=base --only parasitics -j 2 --out $(FDP_PORT_ECO_SPEF)
 	test -s $(FDP_PORT_ECO_SPEF)/parasitics/SS.spef && test -s $(FDP_PORT_ECO_SPEF)/parasitics/FF.spef
 	rm -rf $(FDP_PORT_ECO1) && mkdir -p $(FDP_PORT_ECO1)
-	$(FDP_PORT_ORFS) FLOW_VARIANT=eco1 $(FDP_PORT_ECO_ARGS) FDP_ECO_ODB=$(FDP_PORT_BASE) \
+	$(call port_eco_round,eco1,FDP_ECO_ODB=$(FDP_PORT_BASE) \
 	  FDP_ECO_SPEF_DIR=$(FDP_PORT_ECO_SPEF)/parasitics FDP_ECO_VT=0 FDP_ECO_SETUP_MARGIN=2 \
-	  FDP_ECO_HOLD_MARGIN=3 run
+	  FDP_ECO_HOLD_MARGIN=3)
 	cp $(FDP_PORT_ECO1)/6_1_fill.sdc $(FDP_PORT_ECO1)/6_final.sdc
 	$(FDP_PORT_ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 
@@ -166,9 +176,9 @@ $(FDP_PORT_ROUND2): $(FDP_PORT_ROUND1) flow/scripts/eco_repair.tcl
 	test -s $(FDP_PORT_ECO1_SPEF)/parasitics/SS.spef && test -s $(FDP_PORT_ECO1_SPEF)/parasitics/FF.spef && \
 	  test -s $(FDP_PORT_ECO1_SPEF)/parasitics/TT.spef
 	rm -rf $(FDP_PORT_ECO2) && mkdir -p $(FDP_PORT_ECO2)
-	$(FDP_PORT_ORFS) FLOW_VARIANT=eco2 $(FDP_PORT_ECO_ARGS) FDP_ECO_ODB=$(FDP_PORT_ROUND1) \
+	$(call port_eco_round,eco2,FDP_ECO_ODB=$(FDP_PORT_ROUND1) \
 	  FDP_ECO_SPEF_DIR=$(FDP_PORT_ECO1_SPEF)/parasitics FDP_ECO_VT=1 FDP_ECO_SETUP_MARGIN=5 \
-	  FDP_ECO_HOLD_MARGIN=6 $(FDP_PORT_ECO_TYP) run
+	  FDP_ECO_HOLD_MARGIN=6 $(FDP_PORT_ECO_TYP))
 	cp $(FDP_PORT_ECO2)/6_1_fill.sdc $(FDP_PORT_ECO2)/6_final.sdc
 	$(FDP_PORT_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 

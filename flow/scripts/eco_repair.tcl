@@ -311,6 +311,30 @@ foreach inst $changed {
     }
   }
 }
+
+# Pins left without an access point
+# In a second attempt, every net of an instance whose pin the first
+# attempt's detailed router found without an access point (DRT-1231) is
+# routed again as well: a kept wire at such a pin could not be ripped up
+# and rejoined.
+if {[info exists ::env(FDP_ECO_RETRY_LOG)]} {
+  set log [open $::env(FDP_ECO_RETRY_LOG)]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+)/\S+ does not have access point} $text]
+  if {[llength $pins] == 0} {
+    utl::error FLW 986 "No DRT-1231 pin in $::env(FDP_ECO_RETRY_LOG)"
+  }
+  foreach {line name} $pins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 987 "No instance $name"
+    }
+    touch_nets $inst
+    utl::info FLW 988 "Nets of $name routed again"
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
