@@ -792,8 +792,9 @@ Merge bank hold                    5 cycles           3 cycles
 Host grant                         1 cycle from       1 cycle
                                    registered
                                    requests
-Rate of the slowest port           3.2 GB/s           3.02 GB/s (bench
-                                                      `test=workload`)
+Rate of the slowest port           3.2 GB/s           3.192 GB/s at 512 B,
+                                                      interleaved beats
+                                                      (rate-s16)
 Cells                              Estimate only      56,650 per partition,
                                                       30,613 top (synthesis)
 ================================== ================== ==========================

@@ -9,40 +9,58 @@ link MACs sit to the south and the PCIe controller to the north.
 
 ![fdp_top routed, run top-s13](doc/images/fdp_top_routed_s13.png)
 
-The design is **not signed off**. The partition `fdp_port` is: its whole
-`signoff run` on the RTL of commit `8fc8f0b` ends in **SIGNOFF PASS** (run
-port-i-signoff, flow of commit `4dbc227`, recorded in runs/signoff.csv). The
-top `fdp_top` is not. Run top-s13 built it on the RTL of commit `dcba0ce`
-(the queues on their partitions' reset registers) with the flow of commit
-`7d51eab`: every clock net routed before the signal nets, global route
-with no overflow (-274.53 ps), a detailed route that left 87 violations in
-one spot among the grant loop's control cells, and a final stage of
-threshold voltage swaps on the routed database that moves no wire. Its
-whole `signoff run` (run top-s13-whole, signoff 1.6d) ends in SIGNOFF
-FAIL with 21 checks passed: setup misses by 233.97 ps on 243 endpoints
-(TNS 13.75 ns; 275.29 ps in run top-s12), hold by 4.78 ps on 114 scan
-paths, 352 pins miss the slew limit at SS, clock-pin slew is 62.38 ps on
-4 pins, and routing, LVS and DRC fail at the router's violations; the
-levels check passes (run record Top on the Present RTL). Flat timing
-across the levels fails by 368.7 ps at SS (the register port's east
-command register into u_port7) and on derated skew; the own checks and
-the own IR check pass (runs flat-s13, own-s13, top-ir-s13). Two placement
-trials and a repair stage on the routed top did not improve it in this
-pass (same record, sections 4, 9 and 10). The picture above is run top-s13's
-routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue over the
-partitions' north halves, M7 in pink over the middle.
+The design is **not signed off**. Two faults were mended in the RTL after
+the last layouts. The partition now counts a transmit frame against the
+link credit only as its SOF enters the egress register (run record
+Transmit Credit at the Frame Start), and the top grants a port's next read
+no sooner than five cycles per beat of its last one, so that reads returned
+whole and in AR order no longer stop R (run record Read Return Order and
+Read Spacing). The workload now runs the requirement's case: 512-byte
+descriptors at DESC_DEPTH 4, measured with each read's beats returned
+together in AR order and with interleaved beats. Its lowest port moves
+3.283 GB/s in the first order and **3.192 GB/s** in the second at the
+bench's seed, 0.25% short of 3.2 GB/s, so the workload run fails. Sign-off
+then judges neither coverage nor mutants at either level, which stand open
+in `signoff/pending` (they pass in a scratch copy with the run's rate bar
+set aside, runs cm-port and cm-top). Whole reads returned in random order
+give 2.872 GB/s.
+
+The partition `fdp_port` was signed off on the RTL of commit `8fc8f0b`:
+its whole `signoff run` ended in SIGNOFF PASS (run port-i-signoff, flow of
+commit `4dbc227`). It is being laid out again on the present RTL (run
+port-j); its first repair round stopped in the detailed router at a pin
+without an access point (DRT-1231), and the round now runs once more with
+that instance's nets routed again (commit `dd3a30e`).
+
+The top `fdp_top` has not been laid out on the present RTL. Its last
+layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
+of commit `7d51eab` and port-i's partition views: every clock net routed
+before the signal nets, global route with no overflow (-274.53 ps), a
+detailed route that left 87 violations in one spot among the grant loop's
+control cells, and a final stage of threshold voltage swaps on the routed
+database that moves no wire. Its whole `signoff run` (run top-s13-whole,
+signoff 1.6d) ends in SIGNOFF FAIL with 21 checks passed: setup misses by
+233.97 ps on 243 endpoints (TNS 13.75 ns), hold by 4.78 ps on 114 scan
+paths, 352 pins miss the slew limit at SS, clock-pin slew is 62.38 ps on 4
+pins, and routing, LVS and DRC fail at the router's violations (run record
+Top on the Present RTL). Flat timing across the levels fails by 368.7 ps
+at SS and on derated skew; the own checks and the own IR check pass (runs
+flat-s13, own-s13, top-ir-s13). The picture above is run
+top-s13's routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue
+over the partitions' north halves, M7 in pink over the middle.
 
 The partition's figures below come from run port-i (flow of commit
-`4dbc227`). The top's timing, layout, electrical and power rows come
-from run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL
-of `dcba0ce`), as do flat timing, the own checks and the own IR check
-(runs flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
-`7e84388`). Each figure names its run
-([runs/](runs/README.rst)). The SRAM has a typical-only timing view, so every
-timing figure with an SRAM path is an estimate. The outline is that of
-Deauville-FDP Specification, section 7.1: a die of 840.672 x 280.26 um,
-partitions of 95.04 x 233.82 um and channels of 10.37 um. The RTL changes
-after the freeze are listed in the same section, each with its reason.
+`4dbc227`, RTL of `8fc8f0b`). The top's timing, layout, electrical and power rows come from
+run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL of
+`dcba0ce`), as do flat timing, the own checks and the own IR check (runs
+flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
+`7e84388`). The rate, coverage and mutant rows come from commit `f9e48a1`.
+Each figure names its run ([runs/](runs/README.rst)). The SRAM has a
+typical-only timing view, so every timing figure with an SRAM path is an
+estimate. The outline is that of Deauville-FDP Specification, section 7.1:
+a die of 840.672 x 280.26 um, partitions of 95.04 x 233.82 um and channels
+of 10.37 um. The RTL changes after the freeze are listed in the same
+section, each with its reason.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,8 +82,8 @@ after the freeze are listed in the same section, each with its reason.
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
-| Slowest port and direction | 3.2 GB/s | **3.262 GB/s** over 20 us (3.26 to 3.34 at seeds 1 to 8); 1.95 GB/s on the frozen RTL | bench `test=workload`, RTL `8fc8f0b` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | partition: lines and branches 100%, mutants 100% and 95%; top: the bench catches 29 of 30 and 19 of 20 | port-i-signoff, func-top-2 |
+| Slowest port and direction | 3.2 GB/s | **3.192 GB/s** at 512-byte descriptors and DESC_DEPTH 4 with interleaved read beats, 3.283 with each read's beats returned together in AR order (the figure is the lower of the two); 3.232 and 3.225 at seeds 2 and 3; **2.872** with whole reads returned in random order; 1.949 with whole reads in AR order before the read spacing | rate-s16, rate-old (bench `test=workload +desc_bytes=512`, commit `f9e48a1`) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | **not judged** while the workload run misses its rate (sign-off needs every run to pass); with its bar set aside in a scratch copy, partition 100% lines and branches, 30 of 30 and 19 of 20; top 99.9% and 99.7%, 28 of 30 and 19 of 20 | cm-port, cm-top |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
 | Cells | about 191,000 (estimate) | 498,000 at synthesis: 8 x 58,080 + 33,734 in the top | port-i, top-s5a |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
@@ -82,11 +100,12 @@ Closed at this stage:
   (run record Partition Third Pass on the Rate RTL). From a clean checkout
   `make signoff` rebuilt it and signed it off with the same figures (run
   clean-6f15c75, and again in run clean-7e84388).
-- The bench: every run passes, the workload's rate read over 20 us (run
-  record Workload Rate at DESC_DEPTH 2, section 7). Coverage and mutants pass
-  at both levels and run in CI; the surviving mutants got better tests,
-  and the three that stay have their reasons (run record Coverage and
-  Surviving Mutants).
+- The two faults of the present RTL, each with a bench run that fails
+  before its mend and passes after it: `tx_credit` (BB_CREDIT read in a
+  link stall and no frame sent beyond the credit granted) and the workload
+  with each read's beats returned together in AR order (1.949 to 3.283
+  GB/s on the lowest port at the bench's seed). Every other bench run
+  passes (runs rate-old and rate-s16).
 - The top's clock tree through routing: the trunk and now every other clock
   net are routed before the signal nets, so the tree keeps the balance it
   was built with. Hold at sign-off went from -153.22 ps (run top-s10) to
@@ -168,13 +187,31 @@ Open (rows in `signoff/pending`, details in the run records and the
   On a new machine (commit `41d828b`, run clean-41d828b) the partition
   alone took 293 minutes under load, and the top was in its clock tree when
   these records were written (same record, section 7).
-- Two further placement trials were started on that run's partition views
-  and decide nothing yet: the grant loop spread with the outer beat
-  registers held in their half (top-s15-half) was in its clock tree at the
-  end of the session, and the register port's quarter-point registers on
-  reset registers of their own (an RTL change, not committed) stopped in
-  placement on the east half (top-s15-qp; run record Top on the Present
-  RTL, section 11).
+- The workload at 512-byte descriptors, the requirement's case, misses
+  3.2 GB/s at the bench's seed: 3.192 GB/s on the lowest port with
+  interleaved read beats (3.283 with each read's beats together in AR
+  order; both orders pass at seeds 2 and 3, at 3.225 GB/s and above). R
+  then carries 0.93 beats a cycle against the 0.92 that line rate needs
+  and the 0.97 that the testbench memory offers, so the lowest port stays
+  near 3.2 GB/s (Deauville-FDP Sizing and Throughput, section 4.1). With
+  whole reads returned in random order among the due ones the lowest port
+  moves 2.872 GB/s: the read spacing does not bound that order. Because
+  the run fails, sign-off judges neither coverage nor mutants at either
+  level (run record Read Return Order and Read Spacing).
+- The top has not been laid out on the present RTL (the read spacing), nor
+  on the partition views of run port-j.
+- No hand-off view of the block is built for either revision: no Makefile
+  target writes the LEF, Liberty, netlist, SPEF or SDC by mode of
+  Deauville-FDP Integration Notes, section 9, nor a pin-order file. The
+  flow writes the top's GDS with the partitions merged in (`make
+  fdp_top-final`, from the database after the threshold voltage swaps
+  that sign-off reads), each level's own netlist and parasitics in its
+  build folder, and the partition's LEF and Liberty views that the top is
+  built with (`make fdp_port-abstract`); `fdp_top_eco` has no routed
+  database.
+- Two placement trials of the last pass (top-s15-half and top-s15-qp) were
+  lost with their build folder before they decided anything (run record
+  Top on the Present RTL, section 11).
 - The ECO needs about 2,900 buffers against the 1,500 allowed (review O1).
 
 ## Using the repository
@@ -189,9 +226,10 @@ needs Debian's `rumur`.
 |---|---|
 | `make test` | The CI test, its steps side by side (11 minutes alone, 17 beside two flow runs: 1,018 s for commit 3cb5bdf from a clean clone with an empty environment, 8 passed): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
 | `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds, at eight threads; the top with its threshold voltage swaps on the routed database, flow variant swap, and without the buffering round, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
+| `make fdp_top-eco`, `make fdp_top-fix` | Repair stages on the routed top, outside the flow's chain and CI, which the present layout does not use; they last ran at commits `a43f026` (run top-s10-eco) and `3300f9e` (run top-s13-fix2) |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
-| `make fdp_top-eco-trial` | The W and R pin move trial on the placed top (run record W and R Channel Move Trial) |
+| `make fdp_top-eco-trial` | The W and R pin move trial on the placed top, outside CI, last run at commit `07f3264` (run record W and R Channel Move Trial) |
 | `make signoff` | Both levels to GDS, `signoff run` of each, then the own checks on the final databases (hours); the partition's sign-off overlaps the top's build, and the layout checks the top's sign-off; each step's log and time are in `build/signoff/logs` |
 
 `build/` holds every result. It is not committed; a link to a folder outside
