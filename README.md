@@ -92,7 +92,7 @@ section, each with its reason.
 
 Closed at this stage:
 
-- The partition on the present RTL, from synthesis to GDS with three repair
+- The partition on the RTL of commit `8fc8f0b`, from synthesis to GDS with three repair
   rounds on the routed database (buffers and a local reroute, then
   threshold voltage swaps with buffers for the rest, then swaps alone, which
   move no wire). Its whole `signoff run` is SIGNOFF PASS with 27 checks,
@@ -100,12 +100,13 @@ Closed at this stage:
   (run record Partition Third Pass on the Rate RTL). From a clean checkout
   `make signoff` rebuilt it and signed it off with the same figures (run
   clean-6f15c75, and again in run clean-7e84388).
-- The two faults of the present RTL, each with a bench run that fails
-  before its mend and passes after it: `tx_credit` (BB_CREDIT read in a
-  link stall and no frame sent beyond the credit granted) and the workload
-  with each read's beats returned together in AR order (1.949 to 3.283
-  GB/s on the lowest port at the bench's seed). Every other bench run
-  passes (runs rate-old and rate-s16).
+- The transmit credit fault, with a bench run (`tx_credit`) that fails
+  before its mend and passes after it: BB_CREDIT reads the peer's count in
+  a link stall, and no frame is sent beyond the credit granted (runs
+  rate-old and rate-s16). The read return stall is mended for whole reads
+  in AR order (1.949 to 3.283 GB/s on the lowest port at the bench's
+  seed), but the workload run that checks it still fails on its
+  interleaved half (open, below). Every other bench run passes.
 - The top's clock tree through routing: the trunk and now every other clock
   net are routed before the signal nets, so the tree keeps the balance it
   was built with. Hold at sign-off went from -153.22 ps (run top-s10) to
