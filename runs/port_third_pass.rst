@@ -139,3 +139,49 @@ placed database                 55.6% (57,725 cells, 9,155.0 um2 over 16,454.3 u
 The utilization grew from 52.9% with the rate changes (`DESC_DEPTH` 4, the
 return staging and the read cap), and the outline was kept, since it is
 fixed at RTL freeze and the partition closes on it.
+
+6 Pass on the Frame Start RTL
+=============================
+
+Run port-j laid the partition out again on the RTL of commit 2374c89 (the
+frame start of Transmit Credit at the Frame Start) with the flow of commit
+dd3a30e, `make fdp_port-abstract` at eight threads, in 82 minutes from the
+repair rounds on (106 minutes to the first stop). Synthesis gave 58,809
+cells (58,080 in port-i), and placement 55.7% of the free area. The base
+route ended with 0 violations.
+
+The first repair round stopped in the detailed router's second iteration:
+
+::
+
+  [ERROR DRT-1231] Pin u_host_if.txw_data\[114\]$_SDFF_PP0_/SI does not have access point
+
+The round had changed 34 cells (2 slew buffers, 4 resized, 28 hold buffers)
+and routed 1,565 nets again; the flop's own nets were kept, and a kept wire
+at its SI pin, ripped up near the new routes, could not be joined again. A
+scratch run that also routed that flop's nets again (eco1y) passed the same
+iteration, so the flow now runs such a round a second time with the nets
+of every instance named by a DRT-1231 line routed again. In port-j the
+second attempt routed 1,569 nets to 0 violations.
+
+============================== ================= ================= =========
+Round (flow figures)           Setup before      Setup after       Hold, FF
+============================== ================= ================= =========
+1, buffers and reroute         -8.94 ps          +2.38 ps          +3.04 ps
+2, swaps (sign-off extraction) -26.85 ps         +5.04 ps          +4.67 ps
+3, swaps alone                 +5.04 ps          +5.04 ps          +4.67 ps
+============================== ================= ================= =========
+
+Its whole `signoff run` (run port-j-signoff, `--record`, 24 minutes) ends
+in SIGNOFF FAIL with 22 checks passed: setup +5.04 ps and hold +4.67 ps,
+power 45.2 mW, IR drop 0.34%, port-register skew 27.3 ps, DRC, LVS, the
+RTL comparison and equivalence pass. It fails on clock-pin slew, 65.139 ps
+at TT on 9 of 13,995 pins (u_host_if.host_wr_addr[59]) against 60 ps, and
+on gate-level simulation, where only the workload run fails, on its rate
+as in the RTL bench; bench, coverage and mutants are open for the same
+rate miss. Own checks on port-j: scan shift through 4 chains (3,498 to
+3,499 flops), SLVT share 7.4% of 69,735 cells, and the floorplan checker's
+11 checks, utilization 55.7%.
+
+Not done in this pass: the clock-pin slew was not repaired, and the top
+was not laid out on these views.

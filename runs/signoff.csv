@@ -1,18 +1,16 @@
 name,figure,value
-fdp_port,bench_min_port_gbps,3.262
-fdp_port,bench_peak_tags,199
-fdp_port,cell_area_um2,10481.2
+fdp_port,cell_area_um2,10443
 fdp_port,core_area_um2,21516.6
 fdp_port,die_area_um2,22222.3
 fdp_port,excepted_endpoints,8
 fdp_port,exceptions,5
-fdp_port,hold_slack_ns,0.003255
+fdp_port,hold_slack_ns,0.00467
 fdp_port,period_ns,1
-fdp_port,power_mw,45.0963
-fdp_port,setup_slack_ns,0.005244
-fdp_port,synth_cells,58080
+fdp_port,power_mw,45.1917
+fdp_port,setup_slack_ns,0.005044
+fdp_port,synth_cells,58809
 fdp_port,timed_endpoints,58428
-fdp_port,wire_length_um,438144
+fdp_port,wire_length_um,443315
 fdp_top,bench_min_port_gbps,3.262
 fdp_top,bench_peak_tags,199
 fdp_top,cell_area_um2,9083.92

@@ -25,12 +25,17 @@ in `signoff/pending` (they pass in a scratch copy with the run's rate bar
 set aside, runs cm-port and cm-top). Whole reads returned in random order
 give 2.872 GB/s.
 
-The partition `fdp_port` was signed off on the RTL of commit `8fc8f0b`:
-its whole `signoff run` ended in SIGNOFF PASS (run port-i-signoff, flow of
-commit `4dbc227`). It is being laid out again on the present RTL (run
-port-j); its first repair round stopped in the detailed router at a pin
-without an access point (DRT-1231), and the round now runs once more with
-that instance's nets routed again (commit `dd3a30e`).
+The partition `fdp_port` was signed off on the RTL of commit `8fc8f0b`
+(SIGNOFF PASS, run port-i-signoff). Laid out again on the present RTL
+(run port-j, flow of commit `dd3a30e`), its whole `signoff run` (run
+port-j-signoff) ends in SIGNOFF FAIL with 22 checks passed: setup +5.04
+ps, hold +4.67 ps, DRC, LVS, IR drop and the RTL comparison pass. It
+misses clock-pin slew on 9 pins (65.139 ps at TT against 60 ps), and
+gate-level simulation fails only on the workload's rate; bench, coverage
+and mutants are open for the same rate miss. Its first repair round
+stopped in the detailed router at a pin without an access point
+(DRT-1231), and the round now runs once more with that instance's nets
+routed again (run record Partition Third Pass on the Rate RTL, section 6).
 
 The top `fdp_top` has not been laid out on the present RTL. Its last
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
@@ -49,8 +54,8 @@ flat-s13, own-s13, top-ir-s13). The picture above is run
 top-s13's routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue
 over the partitions' north halves, M7 in pink over the middle.
 
-The partition's figures below come from run port-i (flow of commit
-`4dbc227`, RTL of `8fc8f0b`). The top's timing, layout, electrical and power rows come from
+The partition's figures below come from run port-j and its sign-off
+run port-j-signoff (flow of commit `dd3a30e`, RTL of `2374c89`). The top's timing, layout, electrical and power rows come from
 run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL of
 `dcba0ce`), as do flat timing, the own checks and the own IR check (runs
 flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
@@ -64,28 +69,28 @@ section, each with its reason.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.24 ps** at sign-off; top **-233.97 ps** at sign-off after the threshold voltage swaps (243 of 27,040 endpoints, 13.75 ns in all; the grant loop's W FIFO free count), -319.46 ps on the routed database before them; -12.95 ps at TT | port-i-s13, top-s13-whole |
-| Hold, fast corner | 0 ps | partition **+3.26 ps**; top **-4.78 ps** (114 endpoints, scan paths in the host arbiter); -8.79 ps in run top-s12 | port-i-s13, top-s13-whole |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 0, **87 router violations**, **11 LVS shorts** and **14 DRC markers** (M4.S.1, M4.S.2, M5.S.2 on 493 of 2,465 windows), all at 411 to 414 um by 249 to 257 um in the grant loop's control | port-i-s13, top-s13-whole |
-| Slew and capacitance | 320 ps | partition passes; top **352 slew misses** at SS (worst 0.769 ns), 146 at TT, 109 at FF; capacitance passes | port-i-s13, top-s13-whole |
-| Clock pin slew | 60 ps | partition 53.1 ps at TT; top 62.38 ps at TT on 4 of 11,732 pins (105.94 ps on 5 in run top-s12) | port-i, top-s13-whole |
-| Port register skew | 50 ps | partition 31.7 ps; top passes | port-i, top-s13-whole |
-| Insertion delay | 595 ps | partition mean register latency 257.9 ps at SS; flat **593.5 ps** at SS (passes; 591.5 ps in run flat-s12, 822.3 ps in run flat-s8a), partition pin to register up to 280.9 ps | port-i, flat-s13 |
+| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.04 ps** at sign-off; top **-233.97 ps** at sign-off after the threshold voltage swaps (243 of 27,040 endpoints, 13.75 ns in all; the grant loop's W FIFO free count), -319.46 ps on the routed database before them; -12.95 ps at TT | port-j-signoff, top-s13-whole |
+| Hold, fast corner | 0 ps | partition **+4.67 ps**; top **-4.78 ps** (114 endpoints, scan paths in the host arbiter); -8.79 ps in run top-s12 | port-j-signoff, top-s13-whole |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 0, **87 router violations**, **11 LVS shorts** and **14 DRC markers** (M4.S.1, M4.S.2, M5.S.2 on 493 of 2,465 windows), all at 411 to 414 um by 249 to 257 um in the grant loop's control | port-j-signoff, top-s13-whole |
+| Slew and capacitance | 320 ps | partition passes; top **352 slew misses** at SS (worst 0.769 ns), 146 at TT, 109 at FF; capacitance passes | port-j-signoff, top-s13-whole |
+| Clock pin slew | 60 ps | partition **65.139 ps** at TT on 9 of 13,995 pins (53.1 ps in run port-i); top 62.38 ps at TT on 4 of 11,732 pins (105.94 ps on 5 in run top-s12) | port-j-signoff, top-s13-whole |
+| Port register skew | 50 ps | partition 27.3 ps; top passes | port-j-signoff, top-s13-whole |
+| Insertion delay | 595 ps | partition mean register latency 254.5 ps at SS (run port-j; 257.9 ps in port-i); flat **593.5 ps** at SS (passes; 591.5 ps in run flat-s12, 822.3 ps in run flat-s8a), partition pin to register up to 280.9 ps | port-i, flat-s13 |
 | Skew across the hierarchy | 100 ps | **151.5 ps** derated, 75.1 ps nominal, at SS; 115.1 ps at FF, 121.6 ps at TT (156.0 ps in run flat-s12, 393.7 ps in run flat-s8a) | flat-s13 |
 | Flat timing across the levels | met | FLAT TIMING FAIL, 7 limits missed: setup **-368.7 ps** at SS (u_csr_if.east_command[25] into u_port7; 564 endpoints), -149.5 ps at TT, hold **-4.5 ps** at FF (func and shift), derated skew; shift-mode setup passes (-475.3 ps and -8.5 ps in run flat-s12) | flat-s13 |
 | Port budgets: link, AXI4, register port | 400 ps, 400 ps, 5 ns | 400 ps + 20 ps neighbour clock mismatch, from the mean clock arrival; 5 ns; early checks pass on both levels | CI |
-| SLVT share | 28% of cells | 7.2% partition; 16.2% top after its swaps (56,388 cells) | own-s13 |
-| Partition utilization | 53% | **55.6%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | port-i, port-h |
+| SLVT share | 28% of cells | 7.4% partition (own-j); 16.2% top after its swaps (56,388 cells) | own-j, own-s13 |
+| Partition utilization | 53% | **55.7%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | own-j, port-h |
 | Channels between partitions | 12 um | 10.37 um | outline in `flow/` |
-| Static IR drop | 2% per rail | partition 0.29% VDD, 0.27% VSS (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item, read again on run top-s12); own check with the partitions' current on their pins **0.612%** VDD, 0.650% VSS (passes; 0.720% in run top-ir-s12, 1.059% in run top-s8a, before the channels' M5 straps), in the spine's north rows near x = 528 to 538 um, partition pins at most 0.129% | port-i, top-s13-whole, top-ir-s13 |
-| Power | none set | partition 45.1 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.48 mW | port-i, top-s13-whole |
+| Static IR drop | 2% per rail | partition 0.34% (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item, read again on run top-s12); own check with the partitions' current on their pins **0.612%** VDD, 0.650% VSS (passes; 0.720% in run top-ir-s12, 1.059% in run top-s8a, before the channels' M5 straps), in the spine's north rows near x = 528 to 538 um, partition pins at most 0.129% | port-j-signoff, top-s13-whole, top-ir-s13 |
+| Power | none set | partition 45.2 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.48 mW (run top-s13-whole, on port-i) | port-j-signoff, top-s13-whole |
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
 | Slowest port and direction | 3.2 GB/s | **3.192 GB/s** at 512-byte descriptors and DESC_DEPTH 4 with interleaved read beats, 3.283 with each read's beats returned together in AR order (the figure is the lower of the two); 3.232 and 3.225 at seeds 2 and 3; **2.872** with whole reads returned in random order; 1.949 with whole reads in AR order before the read spacing | rate-s16, rate-old (bench `test=workload +desc_bytes=512`, commit `f9e48a1`) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | **not judged** while the workload run misses its rate (sign-off needs every run to pass); with its bar set aside in a scratch copy, partition 100% lines and branches, 30 of 30 and 19 of 20; top 99.9% and 99.7%, 28 of 30 and 19 of 20 | cm-port, cm-top |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
-| Cells | about 191,000 (estimate) | 498,000 at synthesis: 8 x 58,080 + 33,734 in the top | port-i, top-s5a |
+| Cells | about 191,000 (estimate) | 505,000 at synthesis: 8 x 58,809 + 34,222 in the top | port-j, top-s16 |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
 
 ## What is closed and what is open
@@ -121,7 +126,8 @@ Closed at this stage:
   gone (run top-s12-whole).
 - The top's gate-level simulation, power, equivalence, RTL comparison and
   crossings on the present layout (run top-s12-whole).
-- The own checks on the final databases of port-i and top-s13 (run
+- The own checks on the final databases of port-j (run own-j: 4 chains,
+  SLVT 7.4%, floorplan checker) and of port-i and top-s13 (run
   own-s13): scan shift through all 4 partition and 3 top chains, four-state
   reset, SLVT share (7.2% and 16.2%) and the floorplan and scan targets of
   both placed levels and the final top, each seen to fail on bad inputs in
@@ -199,8 +205,12 @@ Open (rows in `signoff/pending`, details in the run records and the
   moves 2.872 GB/s: the read spacing does not bound that order. Because
   the run fails, sign-off judges neither coverage nor mutants at either
   level (run record Read Return Order and Read Spacing).
-- The top has not been laid out on the present RTL (the read spacing), nor
-  on the partition views of run port-j.
+- The partition on the present RTL (run port-j-signoff) misses clock-pin
+  slew on 9 of 13,995 pins, 65.139 ps at TT against 60 ps
+  (u_host_if.host_wr_addr[59]); no repair round has taken it yet.
+- The top has not been laid out on the present RTL to the end: run top-s16
+  (the read spacing, on port-j's views) was in global route when these
+  records were written (run record Top on the Present RTL, section 12).
 - No hand-off view of the block is built for either revision: no Makefile
   target writes the LEF, Liberty, netlist, SPEF or SDC by mode of
   Deauville-FDP Integration Notes, section 9, nor a pin-order file. The
