@@ -396,3 +396,26 @@ and one cell beyond; the east registers' outputs reach the partitions
 through more cells than that, which was not read further in this pass.
 Neither the RTL change nor the step is committed, and flat timing's worst
 path (section 8) stays open.
+
+12 Present RTL on Port-j's Views (run top-s16, in progress)
+============================================================
+
+Run top-s16 builds the top on the RTL of commit 7875711 (the read spacing)
+and the views of run port-j, with the flow as committed (`make
+fdp_top-grt`, eight threads, commit dd3a30e). Synthesis gave 34,222 cells.
+The read spacing adds a count and a pause flag to each port's queue, and
+the placement step now draws 921 cells (129.7 um2) of the grant loop's
+control to the centre:
+
+::
+
+   [INFO FLW-0981] Grant loop: 921 cells (129.7 um2) within 343.7 um of x = 420.3 um, now within 20.0 um.
+
+Global placement ended at a weighted congestion of 1.573. After the clock
+tree the flow reads setup -15.28 ps and hold +4.79 ps on placement
+estimates, with 6,547 hold buffers. The trunk was routed, and the global
+route of the other nets was still in its extra iterations to remove
+overflow (18 of 30) when these records were written; top-s13 had ended
+its global route with no overflow at -274.53 ps. Nothing after global
+route was run, and the top's sign-off, flat timing and own checks on the
+present RTL were not run.
