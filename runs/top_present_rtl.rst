@@ -415,7 +415,7 @@ Global placement ended at a weighted congestion of 1.573. After the clock
 tree the flow reads setup -15.28 ps and hold +4.79 ps on placement
 estimates, with 6,547 hold buffers. The trunk was routed, and the global
 route of the other nets was still in its extra iterations to remove
-overflow (18 of 30) when these records were written; top-s13 had ended
+overflow (28 of 30 at 21:48) when these records were written; top-s13 had ended
 its global route with no overflow at -274.53 ps. Nothing after global
 route was run, and the top's sign-off, flat timing and own checks on the
 present RTL were not run.
