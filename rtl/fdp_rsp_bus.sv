@@ -113,28 +113,126 @@ module fdp_rsp_bus (
   assert property (@(posedge core_clk) $past(rst_n) | ~rst_n | ~ready_q);
 
   // ---------------------------------------------------------------------------
-  // ID check and return credits
+  // ID check, hold entries and return credits
   // ---------------------------------------------------------------------------
 
-  logic [2:0]       head_port;
-  logic [7:0][3:0]  credit;
-  logic [7:0]       credit_return;
-  logic             credit_ok;
-  logic             send;
+  // A known head beat whose port has no return credit moves into one of four
+  // hold entries, so that the beats behind it, for other ports, go on. A held
+  // beat goes out as soon as its port has a credit, ahead of the head, the
+  // oldest first. A head beat never passes an older held beat of its own port:
+  // while its port has a beat held, it is held too. The entries fill from
+  // entry 0 up and close up when one leaves, so they stay in arrival order. A
+  // head beat whose read ID has its last beat held is a beat after RLAST and
+  // is dropped, as an unknown ID is.
+  localparam int HOLD = 4;
+
+  logic [2:0]             head_port;
+  logic [7:0][3:0]        credit;
+  logic [7:0]             credit_return;
+  logic                   head_known;
+  logic                   head_send;
+  logic                   park;
+  logic                   send;
+  logic [265:0]           send_beat;
+  logic [2:0]             send_port;
+  logic [HOLD-1:0]        hold_valid;
+  logic [265:0]           hold_beat [HOLD];
+  logic [HOLD-1:0]        hold_ready;
+  logic [HOLD-1:0][7:0]   hold_of_port;
+  logic [HOLD-1:0]        hold_last_id;
+  logic [7:0]             hold_port_busy;
+  logic                   hold_send;
+  logic [1:0]             hold_pick;
+  logic                   hold_space;
+  logic [2:0]             hold_count;
+  logic [2:0]             kept_count;
+
+  for (genvar i = 0; i < HOLD; i++) begin : hold_state
+    logic [2:0] port;
+
+    assign port            = hold_beat[i][265:263];
+    assign hold_ready[i]   = hold_valid[i] & (credit[port] != 4'd0);
+    assign hold_of_port[i] = {8{hold_valid[i]}} & (8'd1 << port);
+    assign hold_last_id[i] = hold_valid[i] & hold_beat[i][0] &
+                             (hold_beat[i][265:258] == head_beat[265:258]);
+  end
+
+  always_comb begin
+    hold_port_busy = '0;
+    hold_count     = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      hold_port_busy = hold_port_busy | hold_of_port[i];
+      hold_count     = hold_count + 3'(hold_valid[i]);
+    end
+  end
+
+  assign hold_send  = |hold_ready;
+  assign hold_pick  = hold_ready[0] ? 2'd0 : hold_ready[1] ? 2'd1 : hold_ready[2] ? 2'd2 : 2'd3;
+  assign kept_count = hold_count - 3'(hold_send);
+  assign hold_space = ~hold_valid[HOLD-1] | hold_send;
 
   assign lookup_id   = head_beat[265:258];
   assign head_port   = head_beat[265:263];
-  assign credit_ok   = credit[head_port] != 4'd0;
-  assign send        = head_valid & lookup_known & credit_ok;
-  assign drop_valid  = head_valid & ~lookup_known;
-  assign pop         = send | drop_valid;
-  assign clear_valid = send & head_beat[0];
-  assign clear_id    = lookup_id;
+  assign head_known  = lookup_known & ~|hold_last_id;
+  assign head_send   = head_valid & head_known & (credit[head_port] != 4'd0) &
+                       ~hold_port_busy[head_port] & ~hold_send;
+  assign park        = head_valid & head_known & ~head_send & hold_space;
+  assign drop_valid  = head_valid & ~head_known;
+  assign pop         = head_send | park | drop_valid;
+  assign send        = head_send | hold_send;
+  assign send_beat   = hold_send ? hold_beat[hold_pick] : head_beat;
+  assign send_port   = send_beat[265:263];
+  assign clear_valid = send & send_beat[0];
+  assign clear_id    = send_beat[265:258];
+
+  // Entry i takes the next entry's beat when an entry at or below it leaves,
+  // and the head beat when it is the first free entry after that.
+  for (genvar i = 0; i < HOLD; i++) begin : hold_entry
+    logic         take_next;
+    logic         take_head;
+    logic         next_valid;
+    logic [265:0] next_beat;
+    logic         entry_clk;
+
+    assign take_next = hold_send & (hold_pick <= 2'(i));
+    assign take_head = park & (kept_count == 3'(i));
+
+    if (i + 1 < HOLD) begin : inner
+      assign next_valid = hold_valid[i + 1];
+      assign next_beat  = hold_beat[i + 1];
+    end else begin : outer
+      assign next_valid = 1'b0;
+      assign next_beat  = '0;
+    end
+
+    fdp_clk_gate u_entry_gate (
+      .clk       (core_clk),
+      .enable    (take_next | take_head | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        hold_beat[i] <= '0;
+      end else begin
+        hold_beat[i] <= take_head ? head_beat : next_beat;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        hold_valid[i] <= 1'b0;
+      end else begin
+        hold_valid[i] <= take_head | (take_next ? next_valid : hold_valid[i]);
+      end
+    end
+  end
 
   for (genvar p = 0; p < 8; p++) begin : credit_count
     logic taken;
 
-    assign taken = send & (head_port == 3'(p));
+    assign taken = send & (send_port == 3'(p));
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -144,6 +242,16 @@ module fdp_rsp_bus (
       end
     end
   end
+
+  // A beat goes out only on a credit of its port, the held entries stay in
+  // arrival order from entry 0 up, and a head beat never passes a held beat
+  // of its own port.
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    send |-> credit[send_port] != 4'd0);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    ((hold_valid + 4'd1) & hold_valid) == 4'd0);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    head_send |-> !hold_port_busy[head_port]);
 
   // ---------------------------------------------------------------------------
   // Issue register
@@ -164,7 +272,7 @@ module fdp_rsp_bus (
     if (!rst_n) begin
       issue_beat <= '0;
     end else begin
-      issue_beat <= head_beat;
+      issue_beat <= send_beat;
     end
   end
 

@@ -65,6 +65,7 @@ module fdp_axi_mem
   // The read whose beats go out on consecutive cycles, with rd_order whole
   // or whole_random
   int              whole_id     = -1;
+  real             read_ar_time [256];
 
   typedef struct {
     int              id;
@@ -256,6 +257,7 @@ module fdp_axi_mem
             end
           end
           read_order.push_back(arid);
+          read_ar_time[arid] = $realtime;
 
           // A port keeps eight read tags for descriptor fetches
           if (kind == 3) begin
@@ -277,6 +279,10 @@ module fdp_axi_mem
         if (rlast) begin
           if (read_busy[id]) begin
             read_busy[id] = 1'b0;
+            read_latency_sum += $realtime - read_ar_time[id];
+            read_latency_count++;
+            if ($realtime - read_ar_time[id] > read_latency_max)
+              read_latency_max = $realtime - read_ar_time[id];
             if (read_slow[id])
               slow_read_done[int'(id >> 5)] = $realtime;
             foreach (read_order[i])

@@ -37,7 +37,11 @@ package fdp_tb_pkg;
   bit           hold_payload_reads [8];
   bit           hold_desc_reads    [8];
 
-  // Memory behaviour
+  // Memory behaviour. With axi_pauses (the default, and every run of the
+  // bench) the memory adds 0 to 47 ns to each interleaved read, withholds R
+  // in one cycle of 32 and drops AR, AW and W ready in one of 32; the
+  // plusarg +axi_pauses=0 turns these off for a measurement at exactly the
+  // read latency.
   bit           axi_pauses        = 1'b1;
   int           ready_pause_max   = 0;
   int           read_latency_ns   = 500;
@@ -60,6 +64,9 @@ package fdp_tb_pkg;
   // Channel activity for the workload report
   longint       count_cycles      = 0;
   longint       count_r_beats     = 0;
+  real          read_latency_sum  = 0.0;
+  longint       read_latency_count = 0;
+  real          read_latency_max  = 0.0;
   longint       count_r_held      = 0;
   longint       count_w_beats     = 0;
   longint       count_w_held      = 0;
@@ -543,6 +550,11 @@ package fdp_tb_pkg;
       read_candidates = 64;
     if (!$value$plusargs("ready_pause_max=%d", ready_pause_max))
       ready_pause_max = 0;
+    begin
+      int pauses;
+      if ($value$plusargs("axi_pauses=%d", pauses))
+        axi_pauses = pauses != 0;
+    end
     begin
       string order;
       if (!$value$plusargs("rd_order=%s", order))

@@ -716,6 +716,8 @@ module fdp_top_tb;
     string       min_name;
     string       order;
     longint      cycles;
+    real         lat_sum;
+    longint      lat_count;
 
     order = (rd_order == RD_WHOLE) ? "whole" : (rd_order == RD_WHOLE_RANDOM) ? "whole_random" : "interleave";
     #(warmup_ns);
@@ -725,7 +727,13 @@ module fdp_top_tb;
       rx_start[p] = rx_link_bytes[p];
       tx_start[p] = tx_link_bytes[p];
     end
+    lat_sum   = read_latency_sum;
+    lat_count = read_latency_count;
+    read_latency_max = 0.0;
     #(window_length);
+    $display("read latency (%s), AR to last beat: mean %0.1f ns, max %0.1f ns over %0d reads", order,
+             (read_latency_sum - lat_sum) / real'(read_latency_count - lat_count), read_latency_max,
+             read_latency_count - lat_count);
     window_ns = $realtime - window_start;
     cycles    = count_cycles - start_counts[0];
     $display("window (%s): R %0d beats, %0d held by rready; W %0d beats, %0d held by wready; AR %0d, AW %0d in %0d cycles",
