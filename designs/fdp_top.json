@@ -67,6 +67,7 @@
       "+test=rx_errors",
       "+test=tx_checks",
       "+test=tx_credit",
+      "+test=rsp_hold +rd_order=whole",
       "+test=host_errors",
       "+test=link +ready_pause_max=16",
       "+test=writes",

@@ -279,6 +279,11 @@ module fdp_axi_mem
         if (rlast) begin
           if (read_busy[id]) begin
             read_busy[id] = 1'b0;
+            if (repeat_last_after > 0 && read_kind[id] == 3) begin
+              repeat_last_after--;
+              if (repeat_last_after == 0)
+                repeat_last_id = id;
+            end
             read_latency_sum += $realtime - read_ar_time[id];
             read_latency_count++;
             if ($realtime - read_ar_time[id] > read_latency_max)
@@ -303,7 +308,15 @@ module fdp_axi_mem
         int pick;
         candidates.delete();
         pick = -1;
-        if (rd_order != RD_INTERLEAVE && whole_id >= 0 && read_busy[whole_id] &&
+        if (repeat_last_id >= 0) begin
+          pick           = repeat_last_id;
+          repeat_last_id = -1;
+          rid    <= 8'(pick);
+          rdata  <= '0;
+          rresp  <= 2'b00;
+          rlast  <= 1'b1;
+          rvalid <= 1'b1;
+        end else if (rd_order != RD_INTERLEAVE && whole_id >= 0 && read_busy[whole_id] &&
             !(rvalid && rready && rlast && rid == whole_id)) begin
           int beat;
           pick   = whole_id;

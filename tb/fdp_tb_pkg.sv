@@ -60,6 +60,10 @@ package fdp_tb_pkg;
   int           rd_order          = RD_INTERLEAVE;
   int           stray_b_request   = 0;
   int           stray_r_request   = 0;
+  // After this many more payload RLAST beats, the memory sends one more beat
+  // with the ID of the last of them, a beat after RLAST
+  int           repeat_last_after = 0;
+  int           repeat_last_id    = -1;
 
   // Channel activity for the workload report
   longint       count_cycles      = 0;

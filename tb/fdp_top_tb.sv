@@ -1291,6 +1291,49 @@ module fdp_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Return bus hold entries
+  // ---------------------------------------------------------------------------
+
+  // Port 0's payload reads are held until the payload limit stops them and
+  // then released together, so that, with whole reads, their beats come back
+  // to back and the port runs out of return credits (run with +rd_order=whole).
+  // The beats of the other ports' frames, sent at the same time, must pass.
+  // After port 0's second released read, the memory sends one more beat with
+  // its ID while its RLAST beat waits in a hold entry: that beat must be
+  // dropped and flagged as an unknown ID, not sent to the partition.
+  int held_last_drops = 0;
+
+  always @(posedge core_clk)
+    if (dut.u_rsp_bus.drop_valid && |dut.u_rsp_bus.hold_last_id)
+      held_last_drops++;
+
+  task automatic test_rsp_hold();
+    power_on();
+    for (int p = 0; p < 4; p++)
+      u_host.port_setup(p, 1'b0, 1'b1, 8, 1'b0, 12'h100, 12'h100);
+    hold_payload_reads[0] = 1'b1;
+    for (int i = 0; i < 2; i++)
+      void'(chains.tx_add_frame(0, 2048, 512, 1'b1));
+    u_host.post(1);
+    #1500;
+    u_host.csr_expect(u_host.TOP_STATUS, 32'h2, 32'h0, "top STATUS unknown ID flag before the beat after RLAST");
+    for (int p = 1; p < 4; p++) begin
+      for (int i = 0; i < 2; i++)
+        void'(chains.tx_add_frame(p, 1024, 512, 1'b1));
+      u_host.post(2 * p + 1);
+    end
+    #300;
+    repeat_last_after     = 2;
+    hold_payload_reads[0] = 1'b0;
+    for (int p = 0; p < 4; p++)
+      wait_tx_expected(p, 20000.0);
+    if (held_last_drops == 0)
+      fail("the beat after RLAST never met its RLAST beat in a hold entry");
+    u_host.csr_expect(u_host.TOP_STATUS, 32'h2, 32'h2, "top STATUS unknown ID flag after the beat after RLAST");
+    wait_idle(5000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Host error outcomes
   // ---------------------------------------------------------------------------
 
@@ -1935,7 +1978,7 @@ module fdp_top_tb;
     void'($urandom(seed));
     if (test != "workload" && test != "rx_errors" && test != "tx_checks" && test != "host_errors" &&
         test != "link" && test != "writes" && test != "reset_core" && test != "reset_reg" &&
-        test != "reset_sweep" && test != "tx_credit") begin
+        test != "reset_sweep" && test != "tx_credit" && test != "rsp_hold") begin
       fail($sformatf("unknown test %s", test));
       finish_run();
     end
@@ -1951,6 +1994,7 @@ module fdp_top_tb;
   initial begin #0.0001; if (test == "reset_reg")   begin test_reset_reg();   finish_run(); end end
   initial begin #0.0001; if (test == "reset_sweep") begin test_reset_sweep(); finish_run(); end end
   initial begin #0.0001; if (test == "tx_credit")   begin test_tx_credit();   finish_run(); end end
+  initial begin #0.0001; if (test == "rsp_hold")    begin test_rsp_hold();    finish_run(); end end
 
   initial begin
     #1;
