@@ -193,6 +193,7 @@ module fdp_rsp_bus (
     logic         next_valid;
     logic [265:0] next_beat;
     logic         entry_clk;
+    logic [265:0] beat;
 
     assign take_next = hold_send & (hold_pick <= 2'(i));
     assign take_head = park & (kept_count == 3'(i));
@@ -214,11 +215,13 @@ module fdp_rsp_bus (
 
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        hold_beat[i] <= '0;
+        beat <= '0;
       end else begin
-        hold_beat[i] <= take_head ? head_beat : next_beat;
+        beat <= take_head ? head_beat : next_beat;
       end
     end
+
+    assign hold_beat[i] = beat;
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
