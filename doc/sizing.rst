@@ -164,11 +164,9 @@ The credit loop is therefore 7 to 9 cycles. The staging drains a payload
 beat in 2 cycles (128 bits a cycle into tx0 and tx1) and a descriptor beat
 in 1 cycle.
 
-The top sends a beat only with a credit for its port, and `m_axi_rready`
-falls while the beat at the head of R has none, so one port short of
-credits stalls every port. With C credits, at most C beats go to one port in
-any loop of 7 to 9 cycles. The R utilization when every beat goes to one
-port is listed below.
+The top sends a beat only with a credit for its port. With C credits, at
+most C beats go to one port in any loop of 7 to 9 cycles. The R utilization
+when every beat goes to one port is listed below.
 
 ========= =================== ================================
 Credits   R beats per cycle   Note
@@ -184,32 +182,36 @@ single port needs 0.11. Six credits let two 4-beat reads to one port go back
 to back with at most one stall cycle, and seven without one. The port itself
 cannot take more than the drain rate of 0.5 beats a cycle (16 GB/s).
 
-R also stalls while the beats spread over all ports. Under the workload's
-merges and link reads a beat takes 3.4 to 3.9 cycles in the frame buffer
-(run record Transmit Drain and the Workload Rate, section 1), so a port that
-receives a few beats close together runs out of credits within one loop. In
-the workload at DESC_DEPTH 2, `m_axi_rready` was low with a beat waiting in
-648 to 814 of 3,000 cycles at seeds 1 to 4. In 53 to 61% of these cycles the
-head beat had no credit, and the rest were the cycle after such a beat left,
-because `m_axi_rready` is registered.
+Before the hold entries, `m_axi_rready` fell while the beat at the head of R
+had no credit, so one port short of credits stalled every port. That happened
+while the beats spread over all ports, since under the workload's merges and
+link reads a beat takes 3.4 to 3.9 cycles in the frame buffer (run record
+Transmit Drain and the Workload Rate, section 1), and more so when one port's
+reads returned back to back, which AXI4 allows: a 512-byte piece is four or
+five reads of up to 128 bytes of one port, 16 or 17 beats issued close
+together, and returned whole in AR order they took R for about 7 + 2 x 10 =
+27 cycles, or 0.63 beats a cycle, against the 0.9 that eight ports at line
+rate need.
 
-R also stalls when one port's reads return back to back, which AXI4 allows. A
-512-byte piece is four or five reads of up to 128 bytes of one port, 16 or 17
-beats, issued close together, and the memory may return them in AR order with
-each read's beats together. The top then sends that port 7 beats on its
-credits and each further beat only as the staging drains one, at best every 2
-cycles, while `m_axi_rready` holds every port. A 17-beat piece then takes R
-for about 7 + 2 x 10 = 27 cycles, or 0.63 beats a cycle, against the 0.9 that
-eight ports at line rate need. To avoid this, the top grants a port's next
-read no sooner than five cycles per beat of its last one (Deauville-FDP
-Specification, section 3.4). A port can then issue 6.4 GB/s of beats, twice
-what line rate needs with unaligned pieces and descriptors, and the reads that
-other ports issue in that time lie between its reads in AR order. Returned
-whole and in AR order, one port's beats then reach it about as fast as its
-staging drains them. The spacing does not bound a memory that picks whole
-reads at random among the due ones, or that holds back one port's reads and
-returns them together; the first case misses line rate (run record Read Return
-Order and Read Spacing).
+Two measures bound this (Deauville-FDP Specification, section 3.4). The top
+grants a port's next read no sooner than five cycles per beat of its last
+one, so that the reads of other ports lie between one port's reads in AR
+order; a port can still issue 6.4 GB/s of beats, twice what line rate needs
+with unaligned pieces and descriptors. And a beat whose port has no credit
+moves into one of four hold entries, so that R goes on with the beats behind
+it for other ports. Four entries hold the beats that arrive for a port in the
+two cycles or so until its next credit returns, with room for a second port.
+In the workload `m_axi_rready` is now low under a waiting beat in 0.0 to 0.1%
+of cycles, against 1.6% with the spacing alone and 42% with neither (run
+record Read Return Order and Read Spacing, sections 4 and 6).
+
+Neither measure bounds a memory that holds one port's reads back and returns
+them together: R then runs at that port's drain rate of 0.5 beats a cycle once
+the hold entries are full. A memory that picks whole reads at random among
+the due ones keeps some reads up to 380 ns beyond their 500 ns, and the
+lowest port then moves 3.15 GB/s, short of line rate, with `m_axi_rready` low
+in under 1% of cycles: the miss comes from the read latency, not from R
+(section 4.1).
 
 4.1 Bus Load in the Workload
 ----------------------------
@@ -235,10 +237,19 @@ Beats a cycle                             0.92         0.83
 ========================================= ============ ============
 
 With interleaved beats the testbench memory withholds R in one cycle of 32 at
-random, so R carries at most about 0.97 beats a cycle, and line rate leaves
-about 5% of R in hand. The workload measures 0.93 beats a cycle with
-interleaved beats and 0.96 with whole reads in AR order, with the lowest port
-near 3.2 GB/s (run record Read Return Order and Read Spacing).
+random and adds 0 to 47 ns to each read's latency, so R carries at most about
+0.97 beats a cycle, and line rate leaves about 5% of R in hand. The workload
+measures 0.94 beats a cycle with interleaved beats and 0.97 with whole reads
+in AR order (run record Read Return Order and Read Spacing, section 6).
+
+Transmit is then bound by the read latency rather than by R. With each
+read's last beat 528 ns after its AR on average (whole reads in AR order, or
+interleaved beats at exactly 500 ns), the lowest port moves 3.28 to 3.39
+GB/s; with the memory's added 0 to 47 ns (550 ns on average), 3.18 to 3.28
+GB/s over four seeds, so the interleaved case misses at one seed of four,
+while R carries 0.93 to 0.94 beats a cycle with `m_axi_rready` low in at most
+0.1% of cycles. How the transmit buffer and the spacing's 340 or so cycles to
+grant a frame's reads share that latency budget has not been derived here.
 
 5 W FIFO
 ========

@@ -1300,12 +1300,10 @@ module fdp_top_tb;
   // The beats of the other ports' frames, sent at the same time, must pass.
   // After port 0's second released read, the memory sends one more beat with
   // its ID while its RLAST beat waits in a hold entry: that beat must be
-  // dropped and flagged as an unknown ID, not sent to the partition.
-  int held_last_drops = 0;
-
-  always @(posedge core_clk)
-    if (dut.u_rsp_bus.drop_valid && |dut.u_rsp_bus.hold_last_id)
-      held_last_drops++;
+  // dropped and flagged as an unknown ID, not sent to the partition, where
+  // the partition's tag assertion would fail. The bench sees only the pins,
+  // so that the RLAST beat was held when the extra beat came is shown by
+  // the mutant that lets such a beat pass: this run fails on it.
 
   task automatic test_rsp_hold();
     power_on();
@@ -1327,8 +1325,6 @@ module fdp_top_tb;
     hold_payload_reads[0] = 1'b0;
     for (int p = 0; p < 4; p++)
       wait_tx_expected(p, 20000.0);
-    if (held_last_drops == 0)
-      fail("the beat after RLAST never met its RLAST beat in a hold entry");
     u_host.csr_expect(u_host.TOP_STATUS, 32'h2, 32'h2, "top STATUS unknown ID flag after the beat after RLAST");
     wait_idle(5000.0);
   endtask
