@@ -198,20 +198,22 @@ grants a port's next read no sooner than five cycles per beat of its last
 one, so that the reads of other ports lie between one port's reads in AR
 order; a port can still issue 6.4 GB/s of beats, twice what line rate needs
 with unaligned pieces and descriptors. And a beat whose port has no credit
-moves into one of four hold entries, so that R goes on with the beats behind
-it for other ports. Four entries hold the beats that arrive for a port in the
-two cycles or so until its next credit returns, with room for a second port.
-In the workload `m_axi_rready` is now low under a waiting beat in 0.0 to 0.1%
-of cycles, against 1.6% with the spacing alone and 42% with neither (run
-record Read Return Order and Read Spacing, sections 4 and 6).
+moves into one of two hold entries, so that R goes on with the beats behind
+it for other ports. Two entries hold the beats that arrive for a port in the
+two cycles or so until its next credit returns. In the workload
+`m_axi_rready` is now low under a waiting beat in 0.1 to 0.5% of cycles,
+against 1.6% with the spacing alone and 42% with neither (run record Read
+Return Order and Read Spacing, sections 4 and 6). Four entries took that to
+0.0 to 0.1% for twice the registers, without a higher lowest rate.
 
 Neither measure bounds a memory that holds one port's reads back and returns
 them together: R then runs at that port's drain rate of 0.5 beats a cycle once
 the hold entries are full. A memory that picks whole reads at random among
-the due ones keeps some reads up to 380 ns beyond their 500 ns, and the
-lowest port then moves 3.15 GB/s, short of line rate, with `m_axi_rready` low
-in under 1% of cycles: the miss comes from the read latency, not from R
-(section 4.1).
+the due ones keeps some reads up to 600 ns beyond their 500 ns, and the
+lowest port then moves 3.12 GB/s, short of line rate, with `m_axi_rready` low
+in 3.5% of cycles. With four hold entries `m_axi_rready` was low in 0.5% of
+cycles and the lowest port still moved only 3.15 GB/s, so most of that miss
+comes from the read latency (section 4.1).
 
 4.1 Bus Load in the Workload
 ----------------------------
@@ -245,11 +247,11 @@ in AR order (run record Read Return Order and Read Spacing, section 6).
 Transmit is then bound by the read latency rather than by R. With each
 read's last beat 528 ns after its AR on average (whole reads in AR order, or
 interleaved beats at exactly 500 ns), the lowest port moves 3.28 to 3.39
-GB/s; with the memory's added 0 to 47 ns (550 ns on average), 3.18 to 3.28
-GB/s over four seeds, so the interleaved case misses at one seed of four,
-while R carries 0.93 to 0.94 beats a cycle with `m_axi_rready` low in at most
-0.1% of cycles. How the transmit buffer and the spacing's 340 or so cycles to
-grant a frame's reads share that latency budget has not been derived here.
+GB/s; with the memory's added 0 to 47 ns (550 ns on average), 3.22 to 3.26
+GB/s over four seeds, while R carries 0.94 beats a cycle with `m_axi_rready`
+low in at most 0.5% of cycles. How the transmit buffer and the spacing's 340
+or so cycles to grant a frame's reads share that latency budget has not been
+derived here.
 
 5 W FIFO
 ========

@@ -130,7 +130,7 @@ fdp_host_arb     Read queue of 2 (one entry for descriptor fetches) and write
 fdp_rd_tags      Outstanding bit for each of the 256 read IDs, set when the
                  read is issued and cleared by RLAST. Drives TAGS_IN_USE,
                  TAGS_PEAK and the unknown-ID flag
-fdp_rsp_bus      R input register with skid, ID check, four hold entries
+fdp_rsp_bus      R input register with skid, ID check, two hold entries
                  for beats whose port has no return credit, issue register,
                  one pipeline register in each half at its quarter point,
                  broadcast to the four partitions of each half. Return
@@ -298,15 +298,15 @@ Returned beats are checked against the outstanding bit of their ID and
 broadcast to the four partitions of their half. Each partition stages up to 7
 beats and returns a credit on `host_rsp_credit` when a beat has left its
 staging. The top sends a partition a beat only while it holds a credit for it.
-A beat whose port has no credit moves into one of four hold entries, so that
+A beat whose port has no credit moves into one of two hold entries, so that
 the beats behind it, for other ports, go on; a held beat leaves as soon as its
 port has a credit, ahead of newer beats, the oldest first. A beat never passes
 an older held beat of its own port, so the beats of each port, and of each
 read ID, keep their order. A beat whose ID has its RLAST beat held is a beat
-after RLAST and is dropped as an unknown ID. `m_axi_rready` falls only while
-the input register and its skid both hold a beat that can neither go nor be
-held, that is, while the hold entries are full or hold a beat of its port and
-its port has no credit.
+after RLAST and is dropped as an unknown ID. `m_axi_rready` falls when the
+input register and its skid both hold a beat, which needs a head beat that
+can neither go nor be held: its port has no credit, or a held beat goes
+first, while the entries are full or hold a beat of its port.
 
 Write beats travel on an AND-OR chain along the spine. A partition drives zero
 when it has no beat, and the chain has one register in each half. Because the
@@ -631,7 +631,7 @@ A port's reads granted at least The workload fails at 1.95 GB/s with the
 five cycles per beat apart      memory returning each read's beats together
 (`fdp_host_arb`)                in AR order (run record Read Return Order
                                 and Read Spacing)
-Four hold entries on the        One port without return credit stopped R
+Two hold entries on the         One port without return credit stopped R
 return bus for beats whose      for all eight: the workload's interleaved
 port has no credit              case missed at 3.192 GB/s, and whole reads
 (`fdp_rsp_bus`)                 in random order gave 2.872 GB/s (run record

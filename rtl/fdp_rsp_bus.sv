@@ -116,7 +116,7 @@ module fdp_rsp_bus (
   // ID check, hold entries and return credits
   // ---------------------------------------------------------------------------
 
-  // A known head beat whose port has no return credit moves into one of four
+  // A known head beat whose port has no return credit moves into one of two
   // hold entries, so that the beats behind it, for other ports, go on. A held
   // beat goes out as soon as its port has a credit, ahead of the head, the
   // oldest first. A head beat never passes an older held beat of its own port:
@@ -124,7 +124,7 @@ module fdp_rsp_bus (
   // entry 0 up and close up when one leaves, so they stay in arrival order. A
   // head beat whose read ID has its last beat held is a beat after RLAST and
   // is dropped, as an unknown ID is.
-  localparam int HOLD = 4;
+  localparam int HOLD = 2;
 
   logic [2:0]             head_port;
   logic [7:0][3:0]        credit;
@@ -142,10 +142,10 @@ module fdp_rsp_bus (
   logic [HOLD-1:0]        hold_last_id;
   logic [7:0]             hold_port_busy;
   logic                   hold_send;
-  logic [1:0]             hold_pick;
+  logic                   hold_pick;
   logic                   hold_space;
-  logic [2:0]             hold_count;
-  logic [2:0]             kept_count;
+  logic [1:0]             hold_count;
+  logic [1:0]             kept_count;
 
   for (genvar i = 0; i < HOLD; i++) begin : hold_state
     logic [2:0] port;
@@ -162,13 +162,13 @@ module fdp_rsp_bus (
     hold_count     = '0;
     for (int i = 0; i < HOLD; i++) begin
       hold_port_busy = hold_port_busy | hold_of_port[i];
-      hold_count     = hold_count + 3'(hold_valid[i]);
+      hold_count     = hold_count + 2'(hold_valid[i]);
     end
   end
 
   assign hold_send  = |hold_ready;
-  assign hold_pick  = hold_ready[0] ? 2'd0 : hold_ready[1] ? 2'd1 : hold_ready[2] ? 2'd2 : 2'd3;
-  assign kept_count = hold_count - 3'(hold_send);
+  assign hold_pick  = ~hold_ready[0];      // entry 0 is the older
+  assign kept_count = hold_count - 2'(hold_send);
   assign hold_space = ~hold_valid[HOLD-1] | hold_send;
 
   assign lookup_id   = head_beat[265:258];
@@ -195,8 +195,8 @@ module fdp_rsp_bus (
     logic         entry_clk;
     logic [265:0] beat;
 
-    assign take_next = hold_send & (hold_pick <= 2'(i));
-    assign take_head = park & (kept_count == 3'(i));
+    assign take_next = hold_send & (32'(hold_pick) <= i);
+    assign take_head = park & (kept_count == 2'(i));
 
     if (i + 1 < HOLD) begin : inner
       assign next_valid = hold_valid[i + 1];
@@ -252,7 +252,7 @@ module fdp_rsp_bus (
   assert property (@(posedge core_clk) disable iff (!rst_n)
     send |-> credit[send_port] != 4'd0);
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    ((hold_valid + 4'd1) & hold_valid) == 4'd0);
+    ((hold_valid + 2'd1) & hold_valid) == 2'd0);
   assert property (@(posedge core_clk) disable iff (!rst_n)
     head_send |-> !hold_port_busy[head_port]);
 
