@@ -111,3 +111,83 @@ The spacing has no assertion of its own: the testbench sees AR only at the
 pins, where the output register's skid entries may release spaced grants
 together. It is held by the arbiter's grant check (a grant only to an
 eligible port) and by the workload's rate with whole reads.
+
+6 Hold Entries on the Return Bus
+================================
+
+With the spacing alone, `m_axi_rready` was still low under a waiting beat in
+1.6% of cycles of the workload, and in 12.8% with whole reads picked at
+random among the due ones: the head beat waited for its port's credit and
+held every other port. `fdp_rsp_bus` now moves such a beat into a hold
+entry, from which it leaves, oldest first, as soon as its port has a credit,
+while R goes on with the beats behind it (Deauville-FDP Specification,
+section 3.4). A beat never passes an older held beat of its port, and a beat
+whose ID has its RLAST beat held is dropped as an unknown ID.
+
+The number of entries and the spacing were measured together on the
+workload at 512 bytes (scratch clones of commits eb3f633 to cf0151e, the
+top's bench with only the runs named; lowest transmit port in GB/s, and the
+share of cycles with RVALID high and RREADY low):
+
+================== =============== =============== ==================
+Entries, spacing   Whole in AR     Interleaved     Whole in random
+                   order, seed 1   seed 1          order, seed 1
+================== =============== =============== ==================
+none, 5 (rate-s16) 3.283, 1.6%     3.192, 1.6%     2.872, 12.8%
+4, none            2.975, 14.1%    3.181, 1.2%     2.975, 10.7%
+4, 3 a beat        3.283, 2.5%     3.255, 1.0%     3.021, 6.9%
+4, 4 a beat        3.296, 0.6%     3.235, 0.4%     3.072, 4.3%
+8, 4 a beat        3.293, 0.0%     3.241, 0.1%     3.148, 0.8%
+4, 5               3.308, 0.0%     3.280, 0.1%     3.146, 0.5%
+8, 5               3.309, 0.0%     3.236, 0.0%     3.168, 0.1%
+2, 5 (cf0151e)     3.317, 0.2%     3.262, 0.3%     3.116, 3.5%
+================== =============== =============== ==================
+
+The spacing is still needed: without it one port's reads, returned whole in
+AR order, fill any number of entries that fits here. Over four seeds the
+interleaved case's lowest port was 3.280, 3.181, 3.283 and 3.215 GB/s with
+four entries, and 3.262, 3.251, 3.215 and 3.253 GB/s with two; whole reads in
+AR order gave 3.283 to 3.317 GB/s with either. Four entries took the top's
+synthesis from 34,222 to 41,030 cells (commit 83f1ff9), in the unit next to
+the top's most crowded place, the grant loop at the centre. Two entries
+(commit cf0151e) are kept: they pass the workload at all four seeds for half
+the registers.
+
+Four entries written as one unpacked array from four gated processes were
+inferred as a memory cell that the top's synthesis refused (`check
+-assert`, $mem_v2); each entry now keeps its beat in a register of its own
+generate block (commit 83f1ff9).
+
+The read latency bounds what is left. The workload window now prints the
+mean and largest time from AR to each read's last beat, and `+axi_pauses=0`
+turns off the memory's added 0 to 47 ns, its R gaps and its ready drops
+(run rate-k, commit cf0151e, seed 1):
+
+=============================== ============== ============== ======== ======
+Order                           Mean latency   Largest        R        Lowest
+                                ns             ns             a cycle  GB/s
+=============================== ============== ============== ======== ======
+Whole in AR order               528.4          569            0.965    3.317
+Interleaved                     550.2          759            0.941    3.262
+Interleaved, exactly 500 ns     527.5          675            0.982    3.393
+Whole in random order           551.3          1,108          0.900    3.116
+Whole in random order, 500 ns   536.1          997            0.920    3.078
+=============================== ============== ============== ======== ======
+
+Whole reads in random order among the due ones keep some reads up to 600 ns
+past their 500 ns, and they still miss line rate with two entries, and with
+four or eight (3.146 and 3.168 GB/s with RREADY low in 0.5% and 0.1% of
+cycles). That miss comes mostly from the read latency: the lowest port's
+frames wait for their last reads. It is listed as open in the README; the
+bench's workload run measures whole reads in AR order and interleaved beats,
+as before, and does not run this order.
+
+The rsp_hold run (commit f86a191) holds port 0's payload reads until the
+payload limit stops them, releases them together with whole reads, so that
+the port runs out of credits while three other ports send, and has the
+memory send one beat after the RLAST of the second released read. It passes
+on commit cf0151e, and fails on the mutant that lets such a beat pass its
+held RLAST (`head_known` without the held-RLAST term): the partition's tag
+assertion fires (`fdp_host_if.sv`, line 913). The bench sees only the pins,
+since sign-off refuses a bench that reaches inside the design, so that the
+RLAST beat was held when the extra beat came is shown by that mutant only.

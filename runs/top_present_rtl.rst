@@ -346,7 +346,7 @@ stage stays a target of its own (`make fdp_top-fix`, global route mode
 full), outside the flow's chain; the top's final database is the swaps'.
 
 11 Placement Steps and Quarter-Point Register Port (trials top-s15-half and top-s15-qp, in progress)
-===================================================================================================
+====================================================================================================
 
 Two trials from synthesis, each in a scratch worktree at eight threads on
 the partition views of run clean-41d828b, were started at 01:12.
@@ -397,8 +397,8 @@ through more cells than that, which was not read further in this pass.
 Neither the RTL change nor the step is committed, and flat timing's worst
 path (section 8) stays open.
 
-12 Present RTL on Port-j's Views (run top-s16, in progress)
-============================================================
+12 Read Spacing RTL on Port-j's Views (run top-s16)
+=====================================================
 
 Run top-s16 builds the top on the RTL of commit 7875711 (the read spacing)
 and the views of run port-j, with the flow as committed (`make
@@ -414,8 +414,37 @@ control to the centre:
 Global placement ended at a weighted congestion of 1.573. After the clock
 tree the flow reads setup -15.28 ps and hold +4.79 ps on placement
 estimates, with 6,547 hold buffers. The trunk was routed, and the global
-route of the other nets was still in its extra iterations to remove
-overflow (28 of 30 at 21:48) when these records were written; top-s13 had ended
-its global route with no overflow at -274.53 ps. Nothing after global
-route was run, and the top's sign-off, flat timing and own checks on the
-present RTL were not run.
+route of the other nets, stopped in its extra iterations at the end of one
+session, was run again from the kept trunk database in the next (61
+minutes). It ended with overflow on M2 (total 1) and, on its own estimate,
+setup -693.81 ps and hold -12.72 ps; top-s13 had ended with no overflow at
+-274.53 ps. A report of the global route's database (estimated wires,
+propagated clocks) reads -657.45 ps and 530.0 ns of TNS, led by the write
+gather:
+
+::
+
+   u_port2/host_wd_data[144] (fdp_port)     484.3  766.0 v
+   wire28189/Y (BUFx6f_ASAP7_75t_L)          32.8  907.2 v   105.7 fF
+   _50708_/Y (OR4x1_ASAP7_75t_SL)           892.1 1799.3 v
+   u_wr_gather.gather_beat[178]/D                   2098.6   slack -657.5
+
+The write gather's OR4 takes 892 ps behind a 105.7 fF wire, and the next
+twelve endpoints are all in the write gather (its west beat registers and
+skid clock gate clones, -376 to -512 ps). Hold misses by 8.3 ps at most, on
+scan inputs in the write gather and the host arbiter. The run was not taken
+further: the return bus's hold entries changed the top's RTL (run record
+Read Return Order and Read Spacing, section 6), and the top is laid out
+again on that RTL (section 13).
+
+13 Hold Entry RTL on Port-j's Views (run top-s17, in progress)
+===============================================================
+
+Run top-s17 builds the top on the RTL of commit cf0151e (the read spacing
+and two hold entries on the return bus) and the views of run port-j, with
+the flow as committed (`make fdp_top-grt`, eight threads). A first start on
+commit eb3f633 stopped in synthesis: four hold entries written as one array
+became a memory cell (`check -assert`, $mem_v2). With the entries in
+registers of their own, four entries gave 41,030 cells (34,222 in top-s16),
+and the run was stopped in global placement for the choice of two entries.
+Synthesis with two entries gave 36,620 cells.

@@ -9,21 +9,21 @@ link MACs sit to the south and the PCIe controller to the north.
 
 ![fdp_top routed, run top-s13](doc/images/fdp_top_routed_s13.png)
 
-The design is **not signed off**. Two faults were mended in the RTL after
+The design is **not signed off**. Three faults were mended in the RTL after
 the last layouts. The partition now counts a transmit frame against the
 link credit only as its SOF enters the egress register (run record
-Transmit Credit at the Frame Start), and the top grants a port's next read
-no sooner than five cycles per beat of its last one, so that reads returned
-whole and in AR order no longer stop R (run record Read Return Order and
-Read Spacing). The workload now runs the requirement's case: 512-byte
-descriptors at DESC_DEPTH 4, measured with each read's beats returned
-together in AR order and with interleaved beats. Its lowest port moves
-3.283 GB/s in the first order and **3.192 GB/s** in the second at the
-bench's seed, 0.25% short of 3.2 GB/s, so the workload run fails. Sign-off
-then judges neither coverage nor mutants at either level, which stand open
-in `signoff/pending` (they pass in a scratch copy with the run's rate bar
-set aside, runs cm-port and cm-top). Whole reads returned in random order
-give 2.872 GB/s.
+Transmit Credit at the Frame Start). The top grants a port's next read no
+sooner than five cycles per beat of its last one, and its return bus moves
+a beat whose port has no return credit into one of two hold entries, so
+that one port short of credits no longer stops R for the others (run
+record Read Return Order and Read Spacing, section 6). The workload runs
+the requirement's case, 512-byte descriptors at DESC_DEPTH 4, with each
+read's beats returned together in AR order and with interleaved beats: its
+lowest port moves **3.317 and 3.262 GB/s** at the bench's seed, and 3.215
+GB/s or more in either order at seeds 2 to 4, so every bench run passes
+and sign-off judges coverage and mutants again at both levels. Whole reads
+returned in random order among the due ones still give **3.116 GB/s**, which
+the bench does not run (open, below).
 
 The partition `fdp_port` was signed off on the RTL of commit `8fc8f0b`
 (SIGNOFF PASS, run port-i-signoff). Laid out again on the present RTL
@@ -59,7 +59,7 @@ run port-j-signoff (flow of commit `dd3a30e`, RTL of `2374c89`). The top's timin
 run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL of
 `dcba0ce`), as do flat timing, the own checks and the own IR check (runs
 flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
-`7e84388`). The rate, coverage and mutant rows come from commit `f9e48a1`.
+`7e84388`). The rate, coverage and mutant rows come from commit `cf0151e`.
 Each figure names its run ([runs/](runs/README.rst)). The SRAM has a
 typical-only timing view, so every timing figure with an SRAM path is an
 estimate. The outline is that of Deauville-FDP Specification, section 7.1:
@@ -87,10 +87,10 @@ section, each with its reason.
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
-| Slowest port and direction | 3.2 GB/s | **3.192 GB/s** at 512-byte descriptors and DESC_DEPTH 4 with interleaved read beats, 3.283 with each read's beats returned together in AR order (the figure is the lower of the two); 3.232 and 3.225 at seeds 2 and 3; **2.872** with whole reads returned in random order; 1.949 with whole reads in AR order before the read spacing | rate-s16, rate-old (bench `test=workload +desc_bytes=512`, commit `f9e48a1`) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | **not judged** while the workload run misses its rate (sign-off needs every run to pass); with its bar set aside in a scratch copy, partition 100% lines and branches, 30 of 30 and 19 of 20; top 99.9% and 99.7%, 28 of 30 and 19 of 20 | cm-port, cm-top |
+| Slowest port and direction | 3.2 GB/s | **3.262 GB/s** at 512-byte descriptors and DESC_DEPTH 4 with interleaved read beats, 3.317 with each read's beats returned together in AR order (the figure is the lower of the two); 3.251, 3.215 and 3.253 interleaved at seeds 2 to 4; 3.393 interleaved at exactly 500 ns read latency; **3.116** with whole reads returned in random order (not a bench run); 3.192 before the hold entries, 1.949 with whole reads in AR order before the read spacing | cm-top-k, rate-k, rate-s16, rate-old (bench `test=workload +desc_bytes=512`, commit `cf0151e`) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20 (survivors 1 and 92, Coverage and Surviving Mutants); partition 100% lines and branches, 30 of 30 and 19 of 20 (survivor 109) | cm-top-k, port-k-signoff |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
-| Cells | about 191,000 (estimate) | 505,000 at synthesis: 8 x 58,809 + 34,222 in the top | port-j, top-s16 |
+| Cells | about 191,000 (estimate) | 507,000 at synthesis: 8 x 58,809 + 36,620 in the top | port-j, top-s17 |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
 
 ## What is closed and what is open
@@ -108,10 +108,15 @@ Closed at this stage:
 - The transmit credit fault, with a bench run (`tx_credit`) that fails
   before its mend and passes after it: BB_CREDIT reads the peer's count in
   a link stall, and no frame is sent beyond the credit granted (runs
-  rate-old and rate-s16). The read return stall is mended for whole reads
-  in AR order (1.949 to 3.283 GB/s on the lowest port at the bench's
-  seed), but the workload run that checks it still fails on its
-  interleaved half (open, below). Every other bench run passes.
+  rate-old and rate-s16).
+- The read return stall, in the RTL and its bench: with the read spacing
+  and two hold entries the workload run, which failed at 1.949 GB/s with
+  whole reads in AR order, passes in both orders at four seeds, with RREADY
+  low under a waiting beat in at most 0.5% of cycles (42% before). The
+  `rsp_hold` run holds a port out of credits with a beat after RLAST
+  behind its held last beat, and fails on the mutant that lets that beat
+  pass. Every bench run passes, and the top's coverage and mutants pass
+  (run cm-top-k: 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20).
 - The top's clock tree through routing: the trunk and now every other clock
   net are routed before the signal nets, so the tree keeps the balance it
   was built with. Hold at sign-off went from -153.22 ps (run top-s10) to
@@ -194,23 +199,33 @@ Open (rows in `signoff/pending`, details in the run records and the
   On a new machine (commit `41d828b`, run clean-41d828b) the partition
   alone took 293 minutes under load, and the top was in its clock tree when
   these records were written (same record, section 7).
-- The workload at 512-byte descriptors, the requirement's case, misses
-  3.2 GB/s at the bench's seed: 3.192 GB/s on the lowest port with
-  interleaved read beats (3.283 with each read's beats together in AR
-  order; both orders pass at seeds 2 and 3, at 3.225 GB/s and above). R
-  then carries 0.93 beats a cycle against the 0.92 that line rate needs
-  and the 0.97 that the testbench memory offers, so the lowest port stays
-  near 3.2 GB/s (Deauville-FDP Sizing and Throughput, section 4.1). With
-  whole reads returned in random order among the due ones the lowest port
-  moves 2.872 GB/s: the read spacing does not bound that order. Because
-  the run fails, sign-off judges neither coverage nor mutants at either
-  level (run record Read Return Order and Read Spacing).
+- Whole reads returned in random order among the due ones: the lowest
+  port moves 3.116 GB/s against 3.2 (run rate-k). The memory then keeps
+  some reads up to 600 ns past their 500 ns (1,108 ns at most, against
+  569 ns in AR order), and with four or eight hold entries, where RREADY
+  was low in 0.5% and 0.1% of cycles, the lowest port still moved only
+  3.146 and 3.168 GB/s, so most of the miss comes from the read latency.
+  AXI4 allows that order, so the expectation of line rate in every order
+  it allows is not met; the bench's workload run does not run this order.
+  A memory that holds one port's reads back and returns them together
+  takes R down to that port's drain rate of 0.5 beats a cycle, which no
+  finite hold store bounds (Deauville-FDP Sizing and Throughput, section
+  4; run record Read Return Order and Read Spacing, section 6).
+- The interleaved workload is bound by the read latency: with the
+  testbench memory's added 0 to 47 ns (550 ns on average) the lowest port
+  is 3.215 to 3.262 GB/s over four seeds, 0.5 to 1.9% above 3.2, and at
+  exactly 500 ns 3.393 GB/s (Sizing and Throughput, section 4.1).
 - The partition on the present RTL (run port-j-signoff) misses clock-pin
   slew on 9 of 13,995 pins, 65.139 ps at TT against 60 ps
   (u_host_if.host_wr_addr[59]); no repair round has taken it yet.
-- The top has not been laid out on the present RTL to the end: run top-s16
-  (the read spacing, on port-j's views) was in global route when these
-  records were written (run record Top on the Present RTL, section 12).
+- The top has not been laid out on the present RTL. Run top-s16 (the read
+  spacing alone, on port-j's views) ended its global route with overflow 1
+  and -693.81 ps, led by the write gather's OR chain behind 105.7 fF wires,
+  against -274.53 ps and no overflow in top-s13; it was not taken further.
+  Run top-s17 (two hold entries, 36,620 cells at synthesis against 34,222)
+  was in its global route stages when these records were written (run
+  record Top on the Present RTL, sections 12 and 13). No top sign-off,
+  flat timing or own check has run on the present RTL.
 - No hand-off view of the block is built for either revision: no Makefile
   target writes the LEF, Liberty, netlist, SPEF or SDC by mode of
   Deauville-FDP Integration Notes, section 9, nor a pin-order file. The
