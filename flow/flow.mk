@@ -84,8 +84,10 @@ FDP_PORT_BASE    = $(FDP_PORT_RESULTS)/6_final.odb
 FDP_PORT_ECO1    = $(FDP_PORT_WORK)/results/asap7/fdp_port/eco1
 FDP_PORT_ROUND1  = $(FDP_PORT_ECO1)/6_final.odb
 FDP_PORT_ECO     = $(FDP_PORT_WORK)/results/asap7/fdp_port/eco
-FDP_PORT_FINAL   = $(FDP_PORT_ECO)/6_final.odb
-FDP_PORT_GDS     = $(FDP_PORT_ECO)/6_final.gds
+FDP_PORT_SWAPPED = $(FDP_PORT_ECO)/6_final.odb
+FDP_PORT_CLOCK   = $(FDP_PORT_WORK)/results/asap7/fdp_port/clock
+FDP_PORT_FINAL   = $(FDP_PORT_CLOCK)/6_final.odb
+FDP_PORT_GDS     = $(FDP_PORT_CLOCK)/6_final.gds
 FDP_PORT_VIEWS   = $(FDP_PORT_WORK)/views
 FDP_PORT_LEF     = $(FDP_PORT_VIEWS)/fdp_port.lef
 FDP_PORT_LIB_SLOW = $(FDP_PORT_VIEWS)/fdp_port_slow.lib
@@ -182,7 +184,7 @@ $(FDP_PORT_ROUND2): $(FDP_PORT_ROUND1) flow/scripts/eco_repair.tcl
 	cp $(FDP_PORT_ECO2)/6_1_fill.sdc $(FDP_PORT_ECO2)/6_final.sdc
 	$(FDP_PORT_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
 
-$(FDP_PORT_FINAL): $(FDP_PORT_ROUND2) flow/scripts/eco_repair.tcl
+$(FDP_PORT_SWAPPED): $(FDP_PORT_ROUND2) flow/scripts/eco_repair.tcl
 	test $(FDP_PORT_ECO2_SPEF)/parasitics/FF.spef -nt $(FDP_PORT_ROUND2) || \
 	  $(SIGNOFF) run signoff/fdp_port.toml -D stage=eco2 --only parasitics -j 2 --out $(FDP_PORT_ECO2_SPEF)
 	test -s $(FDP_PORT_ECO2_SPEF)/parasitics/SS.spef && test -s $(FDP_PORT_ECO2_SPEF)/parasitics/FF.spef && \
@@ -193,6 +195,25 @@ $(FDP_PORT_FINAL): $(FDP_PORT_ROUND2) flow/scripts/eco_repair.tcl
 	  FDP_ECO_HOLD_MARGIN=3 $(FDP_PORT_ECO_TYP) run
 	cp $(FDP_PORT_ECO)/6_1_fill.sdc $(FDP_PORT_ECO)/6_final.sdc
 	$(FDP_PORT_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Clock leaf buffers that are already the largest, and whose clock pins
+# still see more than 55 ps at the typical corner where sign-off reads 60,
+# drive long wires: they are moved to the middle of their sinks, and only
+# their nets and their neighbours' are routed again (flow variant clock,
+# port_clock_move.tcl), against sign-off's own extraction of the swapped
+# database. This is the partition's final database.
+FDP_PORT_SWAP_SPEF = build/signoff/fdp_port.swapped
+
+$(FDP_PORT_FINAL): $(FDP_PORT_SWAPPED) flow/scripts/port_clock_move.tcl
+	test $(FDP_PORT_SWAP_SPEF)/parasitics/TT.spef -nt $(FDP_PORT_SWAPPED) || \
+	  $(SIGNOFF) run signoff/fdp_port.toml -D stage=eco --only parasitics -j 3 --out $(FDP_PORT_SWAP_SPEF)
+	test -s $(FDP_PORT_SWAP_SPEF)/parasitics/SS.spef && test -s $(FDP_PORT_SWAP_SPEF)/parasitics/TT.spef
+	rm -rf $(FDP_PORT_CLOCK) && mkdir -p $(FDP_PORT_CLOCK)
+	$(FDP_PORT_ORFS) FLOW_VARIANT=clock RUN_LOG_NAME_STEM=clock_move RUN_SCRIPT=flow/scripts/port_clock_move.tcl \
+	  FDP_ECO_ODB=$(FDP_PORT_SWAPPED) FDP_ECO_SPEF_DIR=$(FDP_PORT_SWAP_SPEF)/parasitics FDP_CLOCK_MOVE_SLEW=55 \
+	  $(FDP_PORT_ECO_TYP) run
+	cp $(FDP_PORT_CLOCK)/6_1_fill.sdc $(FDP_PORT_CLOCK)/6_final.sdc
+	$(FDP_PORT_ORFS) FLOW_VARIANT=clock do-6_report do-gds
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded the fast view gets the slow clock-to-output. The views come

@@ -185,3 +185,36 @@ rate miss. Own checks on port-j: scan shift through 4 chains (3,498 to
 
 Not done in this pass: the clock-pin slew was not repaired, and the top
 was not laid out on these views.
+
+7 Present Bench and the Clock Leaf Buffer
+=========================================
+
+The top's return bus gained its hold entries (run record Read Return Order
+and Read Spacing, section 6); the partition's RTL and layout did not
+change. Its whole `signoff run` on port-j's database with the present RTL
+around it in the bench (run port-k-signoff, commit cf0151e, `--record`,
+36 minutes) ends in SIGNOFF OPEN with 26 checks passed and the clock row
+open: bench (14 runs), coverage (100% of lines and branches), mutants (30
+of 30 and 19 of 20, survivor 109 as before) and gate-level simulation (22
+items) pass again, with the workload at 3.262 GB/s.
+
+The 9 clock pins over 60 ps at TT are those of one leaf net,
+`clknet_3_1__leaf_u_host_if.u_cg_wr.gated_clk`: a BUFx16f at (63.34,
+168.48) um drives 9 write address registers that stand about 59 um north
+of it, so the slew comes from the wire, and the repair rounds' step, which
+only sizes a leaf buffer up, had nothing left to size. A stage of its own
+(flow variant clock, `flow/scripts/port_clock_move.tcl`) now moves such a
+buffer to the middle of its sinks on the swapped database, against
+sign-off's extraction of that database, places only it, and routes again
+only its nets and those of the cells beside it:
+
+::
+
+   [INFO FLW-0991] before: worst clock pin slew 66.33 ps, 9 pins over 55 ps
+   [INFO FLW-0995] clkbuf_3_1__f_u_host_if.u_cg_wr.gated_clk: 9 sinks, moved from (63.34, 168.48) to (64.10, 227.47) um before legalisation
+   [INFO FLW-0996] Clock buffers moved: 1, cells moved: 1, nets routed again: 39
+
+The detailed router took those 39 nets from 141 violations after its first
+iteration to 0 (run port-l, four threads, about 30 minutes). A first start
+stopped at once: the script moved the buffer while it was still locked
+(ODB-0359).

@@ -7,10 +7,11 @@ include = "signoff/fdp_port.limits.toml"
 design  = "designs/fdp_port.json"
 
 # Layout and netlists from the flow. The routed level is signed off after its
-# repair on the routed database (variant eco); the parasitics of the flow's
-# own final database (variant base) drive that repair.
+# repair rounds on the routed database (variants eco1, eco2 and eco) and the
+# move of its long clock leaf buffers (variant clock); each step is driven by
+# sign-off's parasitics of the one before (-D stage=NAME).
 [vars]
-stage = "eco"
+stage = "clock"
 
 [files]
 synth = "build/flow/fdp_port/results/asap7/fdp_port/base/1_2_yosys.v"
