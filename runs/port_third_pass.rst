@@ -218,3 +218,23 @@ The detailed router took those 39 nets from 141 violations after its first
 iteration to 0 (run port-l, four threads, about 30 minutes). A first start
 stopped at once: the script moved the buffer while it was still locked
 (ODB-0359).
+
+Its whole `signoff run` (run port-m-signoff, commit 37067de, `--record`,
+28 minutes) ends in **SIGNOFF PASS** with 27 checks: setup +5.43 ps and
+hold +3.57 ps (fast corner, a scan path in the tail store), clock-pin slew
+51.282 ps at TT on every pin against 60 ps, port-register skew 27.4 ps, IR
+drop 0.285% (VDD) and 0.339% (VSS), power 45.2 mW, DRC, LVS, equivalence,
+gate-level simulation (22 items), coverage and mutants. An earlier run of
+the same database (port-l-signoff) was stopped once its clock row had
+passed, since the row's pending entry, no longer failing, failed it.
+
+Own checks on the clock stage's database (run own-k): scan shift through
+the 4 chains (3,498 to 3,499 flops) passes, SLVT share 7.4% of 69,735
+cells, and the floorplan checker passes its 11 checks on port-j's placement
+(55.7%). Run on the final database, the checker's utilization band fails
+at 63.5% (10,443 um2 of cells, repair buffers, tree and all, over 16,454
+um2); the specification measures utilization at the end of placement.
+
+The partition's views (LEF and the three Liberty views) were not written
+again from this database in this pass, because the top's run top-s17 was
+reading port-j's views.

@@ -6,13 +6,13 @@ fdp_port,core_area_um2,21516.6
 fdp_port,die_area_um2,22222.3
 fdp_port,excepted_endpoints,8
 fdp_port,exceptions,5
-fdp_port,hold_slack_ns,0.00467
+fdp_port,hold_slack_ns,0.00357
 fdp_port,period_ns,1
-fdp_port,power_mw,45.2369
-fdp_port,setup_slack_ns,0.005044
+fdp_port,power_mw,45.2372
+fdp_port,setup_slack_ns,0.005431
 fdp_port,synth_cells,58809
 fdp_port,timed_endpoints,58428
-fdp_port,wire_length_um,443315
+fdp_port,wire_length_um,443312
 fdp_top,bench_min_port_gbps,3.262
 fdp_top,bench_peak_tags,199
 fdp_top,cell_area_um2,9083.92

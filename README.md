@@ -25,17 +25,15 @@ and sign-off judges coverage and mutants again at both levels. Whole reads
 returned in random order among the due ones still give **3.116 GB/s**, which
 the bench does not run (open, below).
 
-The partition `fdp_port` was signed off on the RTL of commit `8fc8f0b`
-(SIGNOFF PASS, run port-i-signoff). Laid out again on the present RTL
-(run port-j, flow of commit `dd3a30e`), its whole `signoff run` (run
-port-j-signoff) ends in SIGNOFF FAIL with 22 checks passed: setup +5.04
-ps, hold +4.67 ps, DRC, LVS, IR drop and the RTL comparison pass. It
-misses clock-pin slew on 9 pins (65.139 ps at TT against 60 ps), and
-gate-level simulation fails only on the workload's rate; bench, coverage
-and mutants are open for the same rate miss. Its first repair round
-stopped in the detailed router at a pin without an access point
-(DRT-1231), and the round now runs once more with that instance's nets
-routed again (run record Partition Third Pass on the Rate RTL, section 6).
+The partition `fdp_port` is **signed off on the present RTL** (SIGNOFF
+PASS with 27 checks, run port-m-signoff, commit `37067de`): setup +5.43 ps,
+hold +3.57 ps, clock-pin slew 51.3 ps, DRC, LVS, IR drop, gate-level
+simulation, coverage, mutants and the RTL comparison pass. Its layout is
+that of run port-j (flow of commit `dd3a30e`, RTL of `2374c89`; the
+partition's RTL has not changed since) with one more scripted stage on the
+routed database, which moves a clock leaf buffer that stood 59 um from its
+sinks to their middle and routes only its nets and its neighbours' again
+(run record Partition Third Pass on the Rate RTL, section 7).
 
 The top `fdp_top` has not been laid out on the present RTL. Its last
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
@@ -54,8 +52,9 @@ flat-s13, own-s13, top-ir-s13). The picture above is run
 top-s13's routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue
 over the partitions' north halves, M7 in pink over the middle.
 
-The partition's figures below come from run port-j and its sign-off
-run port-j-signoff (flow of commit `dd3a30e`, RTL of `2374c89`). The top's timing, layout, electrical and power rows come from
+The partition's figures below come from run port-j, its clock stage, and
+the sign-off run port-m-signoff (flow of commit `37067de`, RTL of `cf0151e`
+around it in the bench). The top's timing, layout, electrical and power rows come from
 run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL of
 `dcba0ce`), as do flat timing, the own checks and the own IR check (runs
 flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
@@ -69,21 +68,21 @@ section, each with its reason.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.04 ps** at sign-off; top **-233.97 ps** at sign-off after the threshold voltage swaps (243 of 27,040 endpoints, 13.75 ns in all; the grant loop's W FIFO free count), -319.46 ps on the routed database before them; -12.95 ps at TT | port-j-signoff, top-s13-whole |
-| Hold, fast corner | 0 ps | partition **+4.67 ps**; top **-4.78 ps** (114 endpoints, scan paths in the host arbiter); -8.79 ps in run top-s12 | port-j-signoff, top-s13-whole |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 0, **87 router violations**, **11 LVS shorts** and **14 DRC markers** (M4.S.1, M4.S.2, M5.S.2 on 493 of 2,465 windows), all at 411 to 414 um by 249 to 257 um in the grant loop's control | port-j-signoff, top-s13-whole |
-| Slew and capacitance | 320 ps | partition passes; top **352 slew misses** at SS (worst 0.769 ns), 146 at TT, 109 at FF; capacitance passes | port-j-signoff, top-s13-whole |
-| Clock pin slew | 60 ps | partition **65.139 ps** at TT on 9 of 13,995 pins (53.1 ps in run port-i); top 62.38 ps at TT on 4 of 11,732 pins (105.94 ps on 5 in run top-s12) | port-j-signoff, top-s13-whole |
-| Port register skew | 50 ps | partition 27.3 ps; top passes | port-j-signoff, top-s13-whole |
-| Insertion delay | 595 ps | partition mean register latency 254.5 ps at SS (run port-j; 257.9 ps in port-i); flat **593.5 ps** at SS (passes; 591.5 ps in run flat-s12, 822.3 ps in run flat-s8a), partition pin to register up to 280.9 ps | port-i, flat-s13 |
+| Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.43 ps** at sign-off; top **-233.97 ps** at sign-off after the threshold voltage swaps (243 of 27,040 endpoints, 13.75 ns in all; the grant loop's W FIFO free count), -319.46 ps on the routed database before them; -12.95 ps at TT | port-m-signoff, top-s13-whole |
+| Hold, fast corner | 0 ps | partition **+3.57 ps**; top **-4.78 ps** (114 endpoints, scan paths in the host arbiter); -8.79 ps in run top-s12 | port-m-signoff, top-s13-whole |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 0, **87 router violations**, **11 LVS shorts** and **14 DRC markers** (M4.S.1, M4.S.2, M5.S.2 on 493 of 2,465 windows), all at 411 to 414 um by 249 to 257 um in the grant loop's control | port-m-signoff, top-s13-whole |
+| Slew and capacitance | 320 ps | partition passes; top **352 slew misses** at SS (worst 0.769 ns), 146 at TT, 109 at FF; capacitance passes | port-m-signoff, top-s13-whole |
+| Clock pin slew | 60 ps | partition 51.3 ps at TT (65.139 ps on 9 pins before the clock stage, run port-j-signoff); top 62.38 ps at TT on 4 of 11,732 pins (105.94 ps on 5 in run top-s12) | port-m-signoff, top-s13-whole |
+| Port register skew | 50 ps | partition 27.4 ps; top passes | port-m-signoff, top-s13-whole |
+| Insertion delay | 595 ps | partition mean register latency 254.5 ps at SS (run port-j; 257.9 ps in port-i); flat **593.5 ps** at SS (passes; 591.5 ps in run flat-s12, 822.3 ps in run flat-s8a), partition pin to register up to 280.9 ps | port-j, flat-s13 |
 | Skew across the hierarchy | 100 ps | **151.5 ps** derated, 75.1 ps nominal, at SS; 115.1 ps at FF, 121.6 ps at TT (156.0 ps in run flat-s12, 393.7 ps in run flat-s8a) | flat-s13 |
 | Flat timing across the levels | met | FLAT TIMING FAIL, 7 limits missed: setup **-368.7 ps** at SS (u_csr_if.east_command[25] into u_port7; 564 endpoints), -149.5 ps at TT, hold **-4.5 ps** at FF (func and shift), derated skew; shift-mode setup passes (-475.3 ps and -8.5 ps in run flat-s12) | flat-s13 |
 | Port budgets: link, AXI4, register port | 400 ps, 400 ps, 5 ns | 400 ps + 20 ps neighbour clock mismatch, from the mean clock arrival; 5 ns; early checks pass on both levels | CI |
-| SLVT share | 28% of cells | 7.4% partition (own-j); 16.2% top after its swaps (56,388 cells) | own-j, own-s13 |
+| SLVT share | 28% of cells | 7.4% partition (own-k); 16.2% top after its swaps (56,388 cells) | own-k, own-s13 |
 | Partition utilization | 53% | **55.7%** at placement of the present RTL, open (inside the own check's band of 50 to 56%); 52.9% on the frozen RTL | own-j, port-h |
 | Channels between partitions | 12 um | 10.37 um | outline in `flow/` |
-| Static IR drop | 2% per rail | partition 0.34% (its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item, read again on run top-s12); own check with the partitions' current on their pins **0.612%** VDD, 0.650% VSS (passes; 0.720% in run top-ir-s12, 1.059% in run top-s8a, before the channels' M5 straps), in the spine's north rows near x = 528 to 538 um, partition pins at most 0.129% | port-j-signoff, top-s13-whole, top-ir-s13 |
-| Power | none set | partition 45.2 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.48 mW (run top-s13-whole, on port-i) | port-j-signoff, top-s13-whole |
+| Static IR drop | 2% per rail | partition 0.34% (VSS; 0.29% VDD; its share 1%); top: sign-off **2.72%** VDD, **3.31%** VSS against its 1%, at the partitions' own nodes, where the analysis puts each partition's current at one point (tool: item, read again on run top-s12); own check with the partitions' current on their pins **0.612%** VDD, 0.650% VSS (passes; 0.720% in run top-ir-s12, 1.059% in run top-s8a, before the channels' M5 straps), in the spine's north rows near x = 528 to 538 um, partition pins at most 0.129% | port-m-signoff, top-s13-whole, top-ir-s13 |
+| Power | none set | partition 45.2 mW in the workload at TT, 35.2 mW of it in the SRAMs; whole design 384.48 mW (run top-s13-whole, on port-i) | port-m-signoff, top-s13-whole |
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
@@ -97,14 +96,18 @@ section, each with its reason.
 
 Closed at this stage:
 
-- The partition on the RTL of commit `8fc8f0b`, from synthesis to GDS with three repair
+- The partition on the present RTL, from synthesis to GDS with three repair
   rounds on the routed database (buffers and a local reroute, then
   threshold voltage swaps with buffers for the rest, then swaps alone, which
-  move no wire). Its whole `signoff run` is SIGNOFF PASS with 27 checks,
-  gate-level simulation, power, IR drop and the RTL comparison among them
-  (run record Partition Third Pass on the Rate RTL). From a clean checkout
-  `make signoff` rebuilt it and signed it off with the same figures (run
-  clean-6f15c75, and again in run clean-7e84388).
+  move no wire) and the clock leaf buffer move. Its whole `signoff run` is
+  SIGNOFF PASS with 27 checks (run port-m-signoff). Own checks on its final
+  database (run own-k): scan shift through 4 chains, SLVT 7.4%, and the
+  floorplan checker's 11 checks on its placement at 55.7%; on the final
+  database the checker's utilization band fails at 63.5%, which is not the
+  specification's point of measure (end of placement). From a clean
+  checkout `make signoff` rebuilt the partition on the RTL of `8fc8f0b` and
+  signed it off (runs clean-6f15c75 and clean-7e84388); it has not been
+  rebuilt so on the present flow.
 - The transmit credit fault, with a bench run (`tx_credit`) that fails
   before its mend and passes after it: BB_CREDIT reads the peer's count in
   a link stall, and no frame is sent beyond the credit granted (runs
@@ -215,9 +218,10 @@ Open (rows in `signoff/pending`, details in the run records and the
   testbench memory's added 0 to 47 ns (550 ns on average) the lowest port
   is 3.215 to 3.262 GB/s over four seeds, 0.5 to 1.9% above 3.2, and at
   exactly 500 ns 3.393 GB/s (Sizing and Throughput, section 4.1).
-- The partition on the present RTL (run port-j-signoff) misses clock-pin
-  slew on 9 of 13,995 pins, 65.139 ps at TT against 60 ps
-  (u_host_if.host_wr_addr[59]); no repair round has taken it yet.
+- The partition's views (LEF and Liberty) have not been written from its
+  final database with the clock stage: top-s17 was reading port-j's views
+  when it was made. The next `make fdp_top-*` rebuilds them, and the top's
+  tree stage runs again if the latency they record changed.
 - The top has not been laid out on the present RTL. Run top-s16 (the read
   spacing alone, on port-j's views) ended its global route with overflow 1
   and -693.81 ps, led by the write gather's OR chain behind 105.7 fF wires,
@@ -251,7 +255,7 @@ needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI test, its steps side by side (11 minutes alone, 17 beside two flow runs: 1,018 s for commit 3cb5bdf from a clean clone with an empty environment, 8 passed): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
-| `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds, at eight threads; the top with its threshold voltage swaps on the routed database, flow variant swap, and without the buffering round, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
+| `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds and the move of its long-wire clock leaf buffers, at eight threads; the top with its threshold voltage swaps on the routed database, flow variant swap, and without the buffering round, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make fdp_top-eco`, `make fdp_top-fix` | Repair stages on the routed top, outside the flow's chain and CI, which the present layout does not use; they last ran at commits `a43f026` (run top-s10-eco) and `3300f9e` (run top-s13-fix2) |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
