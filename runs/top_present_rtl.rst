@@ -437,8 +437,8 @@ further: the return bus's hold entries changed the top's RTL (run record
 Read Return Order and Read Spacing, section 6), and the top is laid out
 again on that RTL (section 13).
 
-13 Hold Entry RTL on Port-j's Views (run top-s17, in progress)
-===============================================================
+13 Hold Entry RTL on Port-j's Views (run top-s17)
+=================================================
 
 Run top-s17 builds the top on the RTL of commit cf0151e (the read spacing
 and two hold entries on the return bus) and the views of run port-j, with
@@ -448,3 +448,21 @@ became a memory cell (`check -assert`, $mem_v2). With the entries in
 registers of their own, four entries gave 41,030 cells (34,222 in top-s16),
 and the run was stopped in global placement for the choice of two entries.
 Synthesis with two entries gave 36,620 cells.
+
+Global placement drew 1,001 cells of the grant loop's control to the centre
+and ended at a weighted congestion of 1.642 (1.573 in top-s16). After the
+clock tree the flow read -138.81 ps and +4.19 ps, with 6,464 hold buffers,
+and -92.78 ps and -18.05 ps after the tree's slew repair. Global route took
+67 minutes and ended with overflow 3 (2 on M2, 1 on M4) at -510.28 ps and
+hold -9.86 ps on its own estimate. The report of its database (estimated
+wires, propagated clocks) reads -502.98 ps and 440.6 ns of TNS; the write
+gather's beat registers lead again (west_beat, gather_beat, -375 to -503
+ps), then the register port's write data into u_port7 and u_port6
+(cfg_wdata[2], -409 and -390 ps) and the east write payload gate's enable
+(-402 ps). No endpoint of the return bus is among the worst; hold misses by
+23.5 ps at most, on scan inputs in the write gather. The run was stopped at
+global route: with overflow and half a nanosecond of setup left, it is not
+ready for the detailed router. The write gather's OR chain between the
+partitions' pins and its registers leads in top-s16 as well, and is the
+class to read first in the next pass.
+

@@ -227,9 +227,13 @@ Open (rows in `signoff/pending`, details in the run records and the
   and -693.81 ps, led by the write gather's OR chain behind 105.7 fF wires,
   against -274.53 ps and no overflow in top-s13; it was not taken further.
   Run top-s17 (two hold entries, 36,620 cells at synthesis against 34,222)
-  was in its global route stages when these records were written (run
-  record Top on the Present RTL, sections 12 and 13). No top sign-off,
-  flat timing or own check has run on the present RTL.
+  ended its global route with overflow 3 at -510.28 ps and hold -9.86 ps,
+  again led by the write gather's beat registers, then the register port's
+  write data into u_port7 and the east write payload gate; no return bus
+  endpoint is among the worst. It was stopped there (run record Top on the
+  Present RTL, sections 12 and 13). No top detailed route, sign-off, flat
+  timing or own check has run on the present RTL, and the top's rows above
+  and in `signoff/pending` are those of run top-s13.
 - No hand-off view of the block is built for either revision: no Makefile
   target writes the LEF, Liberty, netlist, SPEF or SDC by mode of
   Deauville-FDP Integration Notes, section 9, nor a pin-order file. The
