@@ -235,6 +235,7 @@ cells, and the floorplan checker passes its 11 checks on port-j's placement
 at 63.5% (10,443 um2 of cells, repair buffers, tree and all, over 16,454
 um2); the specification measures utilization at the end of placement.
 
-The partition's views (LEF and the three Liberty views) were not written
-again from this database in this pass, because the top's run top-s17 was
-reading port-j's views.
+The partition's views (LEF, the three Liberty views and their latency
+files) were written again from this database after top-s17's global route
+(`make fdp_port-abstract`, run views-k): each came out byte for byte equal
+to port-j's, so top-s17 stands on the final partition's views.

@@ -218,10 +218,6 @@ Open (rows in `signoff/pending`, details in the run records and the
   testbench memory's added 0 to 47 ns (550 ns on average) the lowest port
   is 3.215 to 3.262 GB/s over four seeds, 0.5 to 1.9% above 3.2, and at
   exactly 500 ns 3.393 GB/s (Sizing and Throughput, section 4.1).
-- The partition's views (LEF and Liberty) have not been written from its
-  final database with the clock stage: top-s17 was reading port-j's views
-  when it was made. The next `make fdp_top-*` rebuilds them, and the top's
-  tree stage runs again if the latency they record changed.
 - The top has not been laid out on the present RTL. Run top-s16 (the read
   spacing alone, on port-j's views) ended its global route with overflow 1
   and -693.81 ps, led by the write gather's OR chain behind 105.7 fF wires,
