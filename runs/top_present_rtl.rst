@@ -462,7 +462,21 @@ ps), then the register port's write data into u_port7 and u_port6
 (-402 ps). No endpoint of the return bus is among the worst; hold misses by
 23.5 ps at most, on scan inputs in the write gather. The run was stopped at
 global route: with overflow and half a nanosecond of setup left, it is not
-ready for the detailed router. The write gather's OR chain between the
-partitions' pins and its registers leads in top-s16 as well, and is the
-class to read first in the next pass.
+ready for the detailed router. Its worst path is the write gather's west
+reset register to a west beat register's synchronous reset, through ten
+wire buffers (about 370 ps), a fan-out tree, and a last BUFx3 that drives
+81 fF, so that the beat register's D pin sees a 941 ps slew:
+
+::
+
+   u_wr_west_rst.stage$_DFF_PN0_/QN          59.8   582.0 v
+   wire37352 ... wire28438 (10 buffers)              948.7 v
+   wire26541/Y (BUFx16f_ASAP7_75t_R)  43     51.3  1148.9 ^
+   place19881/Y (BUFx3_ASAP7_75t_L)    81.0 fF  121.1  1555.6 ^
+   u_wr_gather.west_beat[213]/D   slew 940.9 310.9  1866.4 ^   slack -503.0
+
+In top-s16 the worst path was the write gather's OR chain from a
+partition's pin to its gather register. Both are the write gather's beat
+registers, spread along the spine far from their reset register and from
+the partitions' pins, and are the class to read first in the next pass.
 
