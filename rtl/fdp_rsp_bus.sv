@@ -250,11 +250,11 @@ module fdp_rsp_bus (
   // arrival order from entry 0 up, and a head beat never passes a held beat
   // of its own port.
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    send |-> credit[send_port] != 4'd0);
+    ~send | (credit[send_port] != 4'd0));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     ((hold_valid + 2'd1) & hold_valid) == 2'd0);
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    head_send |-> !hold_port_busy[head_port]);
+    ~head_send | ~hold_port_busy[head_port]);
 
   // ---------------------------------------------------------------------------
   // Issue register
