@@ -191,3 +191,12 @@ held RLAST (`head_known` without the held-RLAST term): the partition's tag
 assertion fires (`fdp_host_if.sv`, line 913). The bench sees only the pins,
 since sign-off refuses a bench that reaches inside the design, so that the
 RLAST beat was held when the extra beat came is shown by that mutant only.
+
+CI's self-test of the four-state reset check then failed one case (24 of
+25): that check compiles the RTL with Icarus, which refuses a concurrent
+assertion written with `|->`, as the two new hold-entry assertions were.
+They are now written as the other assertions are (`~a | b`), with the same
+meaning and no change to the synthesized logic (commit d495edb); `make
+fourstate` passes with 47 control outputs known, and the self-test with 25
+of 25 cases. The sign-off runs of this record (cm-top-k, port-k-signoff,
+port-m-signoff) and run top-s17 used the earlier form.
