@@ -9,8 +9,9 @@ link MACs sit to the south and the PCIe controller to the north.
 
 ![fdp_top routed, run top-s13](doc/images/fdp_top_routed_s13.png)
 
-The design is **not signed off**. Three faults were mended in the RTL after
-the last layouts. The partition now counts a transmit frame against the
+The design is **not signed off**. Two faults were mended in the RTL, and a
+reset exception in the top's constraints, after the last top layout. The
+partition now counts a transmit frame against the
 link credit only as its SOF enters the egress register (run record
 Transmit Credit at the Frame Start). The top grants a port's next read no
 sooner than five cycles per beat of its last one, and its return bus moves
@@ -35,7 +36,9 @@ routed database, which moves a clock leaf buffer that stood 59 um from its
 sinks to their middle and routes only its nets and its neighbours' again
 (run record Partition Third Pass on the Rate RTL, section 7).
 
-The top `fdp_top` has not been laid out on the present RTL. Its last
+The top `fdp_top` has not been laid out on the present RTL: runs top-s16
+and top-s17 went only as far as global route (-510.28 ps with overflow 3
+on the present RTL, the write gather leading). Its last complete
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
 of commit `7d51eab` and port-i's partition views: every clock net routed
 before the signal nets, global route with no overflow (-274.53 ps), a
