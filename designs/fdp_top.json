@@ -64,6 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +desc_bytes=512",
+      "+test=workload +desc_bytes=512 +rd_order=port_runs +link_gbps=3.3 +link_burst=257",
       "+test=rx_errors",
       "+test=tx_checks",
       "+test=tx_credit",

@@ -242,7 +242,7 @@ module fdp_axi_mem
           read_error[arid] = 1'b0;
           read_slow[arid]  = 1'b0;
           read_due[arid]   = $realtime + read_latency_ns +
-                             ((axi_pauses && rd_order != RD_WHOLE) ? real'($urandom % 48) : 0.0);
+                             ((axi_pauses && rd_order != RD_WHOLE && rd_order != RD_PORT_RUNS) ? real'($urandom % 48) : 0.0);
           for (int k = 0; k <= arlen; k++) begin
             int g;
             g = granule_of(araddr + 32 * k);
@@ -349,7 +349,23 @@ module fdp_axi_mem
             if (candidates.size() == read_candidates || (rd_order == RD_WHOLE && candidates.size() > 0))
               break;
           end
-          if (candidates.size() > 0)
+          if (rd_order == RD_PORT_RUNS) begin
+            // The oldest due read of the port of the read just finished, and
+            // otherwise the oldest due read
+            candidates.delete();
+            foreach (read_order[i]) begin
+              int id;
+              id = read_order[i];
+              if (read_due[id] <= $realtime && !(rvalid && rready && rlast && rid == id) && !read_held(id)) begin
+                if (pick < 0)
+                  pick = id;
+                if (last_read_id >= 0 && (id >> 5) == (last_read_id >> 5)) begin
+                  pick = id;
+                  break;
+                end
+              end
+            end
+          end else if (candidates.size() > 0)
             pick = (rd_order == RD_WHOLE) ? candidates[0] : candidates[$urandom % candidates.size()];
           if (pick >= 0) begin
             int beat;

@@ -42,6 +42,8 @@ module fdp_mac_model
   int           word_count  = 0;
   int           error_word  = -1;
   int           stop_word   = -1;
+  real          rx_words    = 0.0;
+  bit           rx_paced;
 
   function automatic void build_frame(int kind, int length);
     int          seq;
@@ -169,8 +171,26 @@ module fdp_mac_model
         rx_valid <= 1'b0;
       end
 
-      if (sending) begin
+      // With link pacing, the line fills the MAC's receive buffer and a word
+      // is offered only while the buffer holds one
+      rx_paced = link_words_per_cycle > 0.0;
+      if (rx_paced) begin
+        if (rx_valid && rx_ready)
+          rx_words -= 1.0;
+        rx_words += link_words_per_cycle;
+        if (rx_words > real'(link_burst))
+          rx_words = real'(link_burst);
+      end
+
+      if (sending && rx_paced && rx_words < 1.0) begin
+        rx_valid <= 1'b0;
+      end else if (sending) begin
         drive_word();
+      end else if (rx_paced && rx_words < 1.0) begin
+        rx_valid <= 1'b0;
+        rx_sof   <= 1'b0;
+        rx_eof   <= 1'b0;
+        rx_err   <= 1'b0;
       end else begin
         int kind;
         int length;
@@ -228,6 +248,7 @@ module fdp_mac_model
   longint       rrdy_due [$];
   int           words_left    = 0;
   int           stall_left    = 0;
+  real          tx_room       = 0.0;
 
   task automatic finish_frame();
     logic [31:0] sent_crc;
@@ -357,7 +378,18 @@ module fdp_mac_model
           tx_stall_on[PORT]  = 1'b0;
           tx_stall_end[PORT] = $realtime;
         end
-        tx_ready <= (int'($urandom % 16) < tx_ready_duty[PORT]);
+        if (link_words_per_cycle > 0.0) begin
+          // The line empties the MAC's transmit buffer; tx_ready is high
+          // while it has room for a word
+          if (tx_valid && tx_ready)
+            tx_room -= 1.0;
+          tx_room += link_words_per_cycle;
+          if (tx_room > real'(link_burst))
+            tx_room = real'(link_burst);
+          tx_ready <= (tx_room >= 1.0);
+        end else begin
+          tx_ready <= (int'($urandom % 16) < tx_ready_duty[PORT]);
+        end
       end
     end
   end

@@ -53,10 +53,13 @@ package fdp_tb_pkg;
   // random due read (the default); 1 whole, each read's beats on consecutive
   // cycles, reads in AR order, 500 ns after AR with no spread; 2
   // whole_random, each read's beats on consecutive cycles, the read picked at
-  // random among the due ones
+  // random among the due ones; 3 port_runs, each read's beats on consecutive
+  // cycles, the oldest due read of the port (ARID 7:5) of the read just
+  // finished, and otherwise the oldest due read
   localparam int RD_INTERLEAVE    = 0;
   localparam int RD_WHOLE         = 1;
   localparam int RD_WHOLE_RANDOM  = 2;
+  localparam int RD_PORT_RUNS     = 3;
   int           rd_order          = RD_INTERLEAVE;
   int           stray_b_request   = 0;
   int           stray_r_request   = 0;
@@ -227,6 +230,15 @@ package fdp_tb_pkg;
   int           tx_rrdy_manual [8];
   int           tx_rrdy_delay  [8];
   int           tx_ready_duty  [8];
+
+  // Link pacing: with link_words_per_cycle above zero, each MAC holds a
+  // buffer of link_burst words each way that the line fills (receive) or
+  // empties (transmit) at link_words_per_cycle. tx_ready is high while the
+  // transmit buffer has room for a word, and a receive word is offered while
+  // the receive buffer holds one, so after a pause a MAC takes or offers up to
+  // link_burst words back to back and on average moves the line's rate.
+  real          link_words_per_cycle = 0.0;
+  int           link_burst           = 257;
 
   // Transmit stall: with tx_stall_words[p] set, the sink drops tx_ready when
   // that many words of the next frame are left, for tx_stall_cycles[p] and
@@ -554,6 +566,8 @@ package fdp_tb_pkg;
       read_candidates = 64;
     if (!$value$plusargs("ready_pause_max=%d", ready_pause_max))
       ready_pause_max = 0;
+    link_words_per_cycle = 0.0;
+    link_burst           = 257;
     begin
       int pauses;
       if ($value$plusargs("axi_pauses=%d", pauses))
@@ -569,8 +583,10 @@ package fdp_tb_pkg;
         rd_order = RD_WHOLE;
       else if (order == "whole_random")
         rd_order = RD_WHOLE_RANDOM;
+      else if (order == "port_runs")
+        rd_order = RD_PORT_RUNS;
       else
-        fail($sformatf("unknown +rd_order=%s (interleave, whole or whole_random)", order));
+        fail($sformatf("unknown +rd_order=%s (interleave, whole, whole_random or port_runs)", order));
     end
     for (int i = 0; i < MEM_WORDS; i++)
       granule_posted[i] = 1'b0;

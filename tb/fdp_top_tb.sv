@@ -699,8 +699,8 @@ module fdp_top_tb;
   // of desc_bytes, each piece at a random byte offset of its buffer; a LINK
   // after every 8 data blocks; BB_CREDIT 8 and each R_RDY returned 100 ns
   // after its frame; receive frames of 2,136 bytes offered a word a cycle
-  // into 2,200-byte buffers; write responses 50 to 100 ns after the last W
-  // beat; read latency 500 ns. Rates are read over window_ns after warmup_ns
+  // (unless +link_gbps paces the links) into 2,200-byte buffers; write
+  // responses 50 to 100 ns after the last W beat; read latency 500 ns. Rates are read over window_ns after warmup_ns
   // of traffic, once for each order of read returns: whole reads in AR order
   // from the start, then interleaved beats; or only the order that +rd_order
   // names. Whole reads come first because their rate depends on how the
@@ -719,7 +719,8 @@ module fdp_top_tb;
     real         lat_sum;
     longint      lat_count;
 
-    order = (rd_order == RD_WHOLE) ? "whole" : (rd_order == RD_WHOLE_RANDOM) ? "whole_random" : "interleave";
+    order = (rd_order == RD_WHOLE) ? "whole" : (rd_order == RD_WHOLE_RANDOM) ? "whole_random" :
+            (rd_order == RD_PORT_RUNS) ? "port_runs" : "interleave";
     #(warmup_ns);
     window_start = $realtime;
     start_counts = '{count_cycles, count_r_beats, count_r_held, count_w_beats, count_w_held, count_ar, count_aw};
@@ -811,6 +812,13 @@ module fdp_top_tb;
       write_latency_min = 50;
     if (!$value$plusargs("write_latency_max=%d", write_latency_max))
       write_latency_max = 100;
+    begin
+      real gbps;
+      if ($value$plusargs("link_gbps=%f", gbps))
+        link_words_per_cycle = gbps * period_ns / 8.0;
+      if (!$value$plusargs("link_burst=%d", link_burst))
+        link_burst = 257;
+    end
     if ($value$plusargs("rd_order=%s", order))
       orders = '{rd_order};
     else
