@@ -116,109 +116,140 @@ module fdp_rsp_bus (
   // ID check, hold entries and return credits
   // ---------------------------------------------------------------------------
 
-  // A known head beat whose port has no return credit moves into one of two
+  // A known head beat whose port has no return credit moves into one of 16
   // hold entries, so that the beats behind it, for other ports, go on. A held
-  // beat goes out as soon as its port has a credit, ahead of the head, the
-  // oldest first. A head beat never passes an older held beat of its own port:
-  // while its port has a beat held, it is held too. The entries fill from
-  // entry 0 up and close up when one leaves, so they stay in arrival order. A
+  // beat leaves as soon as its port has a credit, the oldest first. A head
+  // beat never passes an older held beat of its own port: while its port has
+  // a beat held, it is held too. An entry keeps its beat from arrival until
+  // it leaves, and an age matrix records which of two entries came first. A
   // head beat whose read ID has its last beat held is a beat after RLAST and
   // is dropped, as an unknown ID is.
-  localparam int HOLD = 2;
+  //
+  // The held beat that leaves is picked one cycle ahead: the pick takes its
+  // port's credit and frees its entry, and in the next cycle the registered
+  // one-hot pick selects its beat into the issue register, which the head
+  // beat then leaves to it. So the 16-way select of 266 bits starts from a
+  // register rather than from the credit counters.
+  localparam int HOLD = 16;
 
-  logic [2:0]             head_port;
-  logic [7:0][3:0]        credit;
-  logic [7:0]             credit_return;
-  logic                   head_known;
-  logic                   head_send;
-  logic                   park;
-  logic                   send;
-  logic [265:0]           send_beat;
-  logic [2:0]             send_port;
-  logic [HOLD-1:0]        hold_valid;
-  logic [265:0]           hold_beat [HOLD];
-  logic [HOLD-1:0]        hold_ready;
-  logic [HOLD-1:0][7:0]   hold_of_port;
-  logic [HOLD-1:0]        hold_last_id;
-  logic [7:0]             hold_port_busy;
-  logic                   hold_send;
-  logic                   hold_pick;
-  logic                   hold_space;
-  logic [1:0]             hold_count;
-  logic [1:0]             kept_count;
+  logic [2:0]                head_port;
+  logic [7:0][3:0]           credit;
+  logic [7:0]                credit_return;
+  logic                      head_known;
+  logic                      head_send;
+  logic                      park;
+  logic                      send;
+  logic [265:0]              send_beat;
+  logic [265:0]              hold_out;
+  logic [HOLD-1:0]           hold_valid;
+  logic [265:0]              hold_beat [HOLD];
+  logic [HOLD-1:0]           hold_ready;
+  logic [HOLD-1:0]           hold_pick;
+  logic [HOLD-1:0]           hold_take;
+  logic [HOLD-1:0]           hold_older [HOLD];
+  logic [HOLD-1:0][7:0]      hold_of_port;
+  logic [HOLD-1:0]           hold_last_id;
+  logic [7:0]                hold_port_busy;
+  logic [7:0]                hold_port_pick;
+  logic                      hold_space;
+  logic [HOLD-1:0]           leave;
+  logic                      leaving;
+  logic [7:0]                leave_id;
+  logic                      leave_last;
+  logic [7:0]                pick_id;
+  logic                      pick_last;
 
+  // hold_older[i][j]: entry i took its beat before entry j did (read only
+  // while both are valid)
   for (genvar i = 0; i < HOLD; i++) begin : hold_state
-    logic [2:0] port;
+    logic [2:0]      port;
+    logic [HOLD-1:0] ready_prior;
 
     assign port            = hold_beat[i][265:263];
     assign hold_ready[i]   = hold_valid[i] & (credit[port] != 4'd0);
     assign hold_of_port[i] = {8{hold_valid[i]}} & (8'd1 << port);
     assign hold_last_id[i] = hold_valid[i] & hold_beat[i][0] &
                              (hold_beat[i][265:258] == head_beat[265:258]);
+
+    // Oldest ready entry
+    for (genvar j = 0; j < HOLD; j++) begin : prior
+      assign ready_prior[j] = hold_ready[j] & hold_older[j][i];
+    end
+    assign hold_pick[i] = hold_ready[i] & ~|ready_prior;
   end
 
   always_comb begin
     hold_port_busy = '0;
-    hold_count     = '0;
+    hold_port_pick = '0;
+    pick_id        = '0;
+    pick_last      = 1'b0;
+    hold_out       = '0;
     for (int i = 0; i < HOLD; i++) begin
       hold_port_busy = hold_port_busy | hold_of_port[i];
-      hold_count     = hold_count + 2'(hold_valid[i]);
+      hold_port_pick = hold_port_pick | ({8{hold_pick[i]}} & hold_of_port[i]);
+      pick_id        = pick_id | ({8{hold_pick[i]}} & hold_beat[i][265:258]);
+      pick_last      = pick_last | (hold_pick[i] & hold_beat[i][0]);
+      hold_out       = hold_out | ({266{leave[i]}} & hold_beat[i]);
     end
   end
 
-  assign hold_send  = |hold_ready;
-  assign hold_pick  = ~hold_ready[0];      // entry 0 is the older
-  assign kept_count = hold_count - 2'(hold_send);
-  assign hold_space = ~hold_valid[HOLD-1] | hold_send;
+  // The free entry of lowest index takes a parked head beat
+  always_comb begin
+    hold_take = '0;
+    for (int i = HOLD - 1; i >= 0; i--) begin
+      if (!hold_valid[i])
+        hold_take = HOLD'(1) << i;
+    end
+  end
 
+  // Pick registered
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      leave      <= '0;
+      leave_id   <= 8'd0;
+      leave_last <= 1'b0;
+    end else begin
+      leave      <= hold_pick;
+      leave_id   <= pick_id;
+      leave_last <= pick_last;
+    end
+  end
+
+  assign leaving    = |leave;
+  assign hold_space = ~&hold_valid;
+
+  // A beat after RLAST is also caught while its RLAST beat is on its way out
   assign lookup_id   = head_beat[265:258];
   assign head_port   = head_beat[265:263];
-  assign head_known  = lookup_known & ~|hold_last_id;
+  assign head_known  = lookup_known & ~|hold_last_id &
+                       ~(leaving & leave_last & (leave_id == head_beat[265:258]));
   assign head_send   = head_valid & head_known & (credit[head_port] != 4'd0) &
-                       ~hold_port_busy[head_port] & ~hold_send;
+                       ~hold_port_busy[head_port] & ~leaving;
   assign park        = head_valid & head_known & ~head_send & hold_space;
   assign drop_valid  = head_valid & ~head_known;
   assign pop         = head_send | park | drop_valid;
-  assign send        = head_send | hold_send;
-  assign send_beat   = hold_send ? hold_beat[hold_pick] : head_beat;
-  assign send_port   = send_beat[265:263];
-  assign clear_valid = send & send_beat[0];
-  assign clear_id    = send_beat[265:258];
+  assign send        = head_send | leaving;
+  assign send_beat   = leaving ? hold_out : head_beat;
+  assign clear_valid = leaving ? leave_last : head_send & head_beat[0];
+  assign clear_id    = leaving ? leave_id : head_beat[265:258];
 
-  // Entry i takes the next entry's beat when an entry at or below it leaves,
-  // and the head beat when it is the first free entry after that.
   for (genvar i = 0; i < HOLD; i++) begin : hold_entry
-    logic         take_next;
-    logic         take_head;
-    logic         next_valid;
-    logic [265:0] next_beat;
+    logic         load;
     logic         entry_clk;
     logic [265:0] beat;
 
-    assign take_next = hold_send & (32'(hold_pick) <= i);
-    assign take_head = park & (kept_count == 2'(i));
+    assign load = park & hold_take[i];
 
-    if (i + 1 < HOLD) begin : inner
-      assign next_valid = hold_valid[i + 1];
-      assign next_beat  = hold_beat[i + 1];
-    end else begin : outer
-      assign next_valid = 1'b0;
-      assign next_beat  = '0;
-    end
-
+    // The beat is read only while the entry is valid, so it has no reset
     fdp_clk_gate u_entry_gate (
       .clk       (core_clk),
-      .enable    (take_next | take_head | ~rst_n),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        beat <= '0;
-      end else begin
-        beat <= take_head ? head_beat : next_beat;
-      end
+      beat <= head_beat;
     end
 
     assign hold_beat[i] = beat;
@@ -227,15 +258,39 @@ module fdp_rsp_bus (
       if (!rst_n) begin
         hold_valid[i] <= 1'b0;
       end else begin
-        hold_valid[i] <= take_head | (take_next ? next_valid : hold_valid[i]);
+        hold_valid[i] <= load | (hold_valid[i] & ~hold_pick[i]);
+      end
+    end
+
+    // A new beat is younger than every entry that holds one, and an entry
+    // that is not loaded keeps its order against the others
+    for (genvar j = 0; j < HOLD; j++) begin : age
+      if (i == j) begin : self
+        assign hold_older[i][j] = 1'b0;
+      end else begin : pair
+        logic older;
+
+        always_ff @(posedge core_clk) begin
+          if (!rst_n) begin
+            older <= 1'b0;
+          end else if (park & hold_take[i]) begin
+            older <= 1'b0;
+          end else if (park & hold_take[j]) begin
+            older <= hold_valid[i];
+          end
+        end
+
+        assign hold_older[i][j] = older;
       end
     end
   end
 
+  // A port's credit is taken by a head beat that goes, or by the pick of a
+  // held beat
   for (genvar p = 0; p < 8; p++) begin : credit_count
     logic taken;
 
-    assign taken = send & (send_port == 3'(p));
+    assign taken = (head_send & (head_port == 3'(p))) | hold_port_pick[p];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -246,15 +301,35 @@ module fdp_rsp_bus (
     end
   end
 
-  // A beat goes out only on a credit of its port, the held entries stay in
-  // arrival order from entry 0 up, and a head beat never passes a held beat
-  // of its own port.
+  // A beat goes only on a credit of its port, one held beat is picked at a
+  // time, a head beat never passes a held beat of its own port, and it never
+  // meets a held beat on its way out
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    ~send | (credit[send_port] != 4'd0));
+    ~head_send | (credit[head_port] != 4'd0));
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    ((hold_valid + 2'd1) & hold_valid) == 2'd0);
+    (hold_pick & (hold_pick - 1'b1)) == '0);
   assert property (@(posedge core_clk) disable iff (!rst_n)
     ~head_send | ~hold_port_busy[head_port]);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    ~(head_send & leaving));
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    (hold_port_pick & (8'(head_send) << head_port)) == 8'd0);
+
+  // Of two valid entries exactly one is the older, and an entry is picked
+  // only when no older entry of its own port is held
+  for (genvar i = 0; i < HOLD; i++) begin : order_check
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+      ~hold_pick[i] | (credit[hold_beat[i][265:263]] != 4'd0));
+    for (genvar j = 0; j < HOLD; j++) begin : pair
+      if (i != j) begin : other
+        assert property (@(posedge core_clk) disable iff (!rst_n)
+          ~(hold_valid[i] & hold_valid[j]) | (hold_older[i][j] ^ hold_older[j][i]));
+        assert property (@(posedge core_clk) disable iff (!rst_n)
+          ~(hold_pick[i] & hold_valid[j] & hold_older[j][i]) |
+          (hold_beat[j][265:263] != hold_beat[i][265:263]));
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Issue register
