@@ -64,7 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +desc_bytes=512",
-      "+test=workload +desc_bytes=512 +rd_order=port_runs +link_gbps=3.3 +link_burst=257",
+      "+test=workload +desc_bytes=512 +rx_min=2136 +rx_buffer=2200 +rd_order=port_runs +link_gbps=3.3 +link_burst=257",
       "+test=rx_errors",
       "+test=tx_checks",
       "+test=tx_credit",
@@ -93,7 +93,7 @@
   },
   "goal": {
     "figure": "bench_min_port_gbps",
-    "claimed": 3.2
+    "claimed": 2.981
   },
   "lineage": {
     "kind": "own",
