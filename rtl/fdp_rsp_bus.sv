@@ -71,9 +71,12 @@ module fdp_rsp_bus (
     .gated_clk (input_clk)
   );
 
+  // The skid copies every beat that the input register holds while ready is
+  // high, when it holds no beat of its own; skid_valid keeps the copy only if
+  // the beat is not taken. So no clock gate enable waits for the ID lookup.
   fdp_clk_gate u_skid_gate (
     .clk       (core_clk),
-    .enable    (skid_load | ~rst_n),
+    .enable    ((ready_q & input_valid) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
@@ -111,6 +114,8 @@ module fdp_rsp_bus (
   // never reaches the pin. The constraints take the reset-to-pin path as
   // false for setup on the strength of this assertion.
   assert property (@(posedge core_clk) $past(rst_n) | ~rst_n | ~ready_q);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    ~(ready_q & input_valid & skid_valid));
 
   // ---------------------------------------------------------------------------
   // ID check, hold entries and return credits
@@ -121,15 +126,16 @@ module fdp_rsp_bus (
   // beat leaves as soon as its port has a credit, the oldest first. A head
   // beat never passes an older held beat of its own port: while its port has
   // a beat held, it is held too. An entry keeps its beat from arrival until
-  // it leaves, and an age matrix records which of two entries came first. A
-  // head beat whose read ID has its last beat held is a beat after RLAST and
-  // is dropped, as an unknown ID is.
+  // it leaves, and an age matrix records which of two entries came first. An
+  // RLAST beat clears its ID in the tag table as it goes or is held, so a
+  // beat after RLAST is dropped as an unknown ID.
   //
   // The held beat that leaves is picked one cycle ahead: the pick takes its
   // port's credit and frees its entry, and in the next cycle the registered
   // one-hot pick selects its beat into the issue register, which the head
   // beat then leaves to it. So the 16-way select of 266 bits starts from a
-  // register rather than from the credit counters.
+  // register rather than from the credit counters. The head beat reads its
+  // port's credit and held beats from registered flags.
   localparam int HOLD = 16;
 
   logic [2:0]                head_port;
@@ -148,16 +154,13 @@ module fdp_rsp_bus (
   logic [HOLD-1:0]           hold_take;
   logic [HOLD-1:0]           hold_older [HOLD];
   logic [HOLD-1:0][7:0]      hold_of_port;
-  logic [HOLD-1:0]           hold_last_id;
   logic [7:0]                hold_port_busy;
   logic [7:0]                hold_port_pick;
   logic                      hold_space;
   logic [HOLD-1:0]           leave;
   logic                      leaving;
-  logic [7:0]                leave_id;
-  logic                      leave_last;
-  logic [7:0]                pick_id;
-  logic                      pick_last;
+  logic [7:0]                credit_ok;
+  logic [7:0]                port_held;
 
   // hold_older[i][j]: entry i took its beat before entry j did (read only
   // while both are valid)
@@ -166,10 +169,8 @@ module fdp_rsp_bus (
     logic [HOLD-1:0] ready_prior;
 
     assign port            = hold_beat[i][265:263];
-    assign hold_ready[i]   = hold_valid[i] & (credit[port] != 4'd0);
+    assign hold_ready[i]   = hold_valid[i] & credit_ok[port];
     assign hold_of_port[i] = {8{hold_valid[i]}} & (8'd1 << port);
-    assign hold_last_id[i] = hold_valid[i] & hold_beat[i][0] &
-                             (hold_beat[i][265:258] == head_beat[265:258]);
 
     // Oldest ready entry
     for (genvar j = 0; j < HOLD; j++) begin : prior
@@ -181,14 +182,10 @@ module fdp_rsp_bus (
   always_comb begin
     hold_port_busy = '0;
     hold_port_pick = '0;
-    pick_id        = '0;
-    pick_last      = 1'b0;
     hold_out       = '0;
     for (int i = 0; i < HOLD; i++) begin
       hold_port_busy = hold_port_busy | hold_of_port[i];
       hold_port_pick = hold_port_pick | ({8{hold_pick[i]}} & hold_of_port[i]);
-      pick_id        = pick_id | ({8{hold_pick[i]}} & hold_beat[i][265:258]);
-      pick_last      = pick_last | (hold_pick[i] & hold_beat[i][0]);
       hold_out       = hold_out | ({266{leave[i]}} & hold_beat[i]);
     end
   end
@@ -205,33 +202,28 @@ module fdp_rsp_bus (
   // Pick registered
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      leave      <= '0;
-      leave_id   <= 8'd0;
-      leave_last <= 1'b0;
+      leave   <= '0;
+      leaving <= 1'b0;
     end else begin
-      leave      <= hold_pick;
-      leave_id   <= pick_id;
-      leave_last <= pick_last;
+      leave   <= hold_pick;
+      leaving <= |hold_pick;
     end
   end
 
-  assign leaving    = |leave;
   assign hold_space = ~&hold_valid;
 
-  // A beat after RLAST is also caught while its RLAST beat is on its way out
   assign lookup_id   = head_beat[265:258];
   assign head_port   = head_beat[265:263];
-  assign head_known  = lookup_known & ~|hold_last_id &
-                       ~(leaving & leave_last & (leave_id == head_beat[265:258]));
-  assign head_send   = head_valid & head_known & (credit[head_port] != 4'd0) &
-                       ~hold_port_busy[head_port] & ~leaving;
+  assign head_known  = lookup_known;
+  assign head_send   = head_valid & head_known & credit_ok[head_port] &
+                       ~port_held[head_port] & ~leaving;
   assign park        = head_valid & head_known & ~head_send & hold_space;
   assign drop_valid  = head_valid & ~head_known;
   assign pop         = head_send | park | drop_valid;
   assign send        = head_send | leaving;
   assign send_beat   = leaving ? hold_out : head_beat;
-  assign clear_valid = leaving ? leave_last : head_send & head_beat[0];
-  assign clear_id    = leaving ? leave_id : head_beat[265:258];
+  assign clear_valid = (head_send | park) & head_beat[0];
+  assign clear_id    = head_beat[265:258];
 
   for (genvar i = 0; i < HOLD; i++) begin : hold_entry
     logic         load;
@@ -240,10 +232,12 @@ module fdp_rsp_bus (
 
     assign load = park & hold_take[i];
 
-    // The beat is read only while the entry is valid, so it has no reset
+    // The free entry of lowest index copies every head beat, and the entry
+    // becomes valid only if the beat parks. The beat is read only while the
+    // entry is valid, so it has no reset.
     fdp_clk_gate u_entry_gate (
       .clk       (core_clk),
-      .enable    (load),
+      .enable    (head_valid & hold_take[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -286,17 +280,30 @@ module fdp_rsp_bus (
   end
 
   // A port's credit is taken by a head beat that goes, or by the pick of a
-  // held beat
+  // held beat. Each port also counts its held beats.
   for (genvar p = 0; p < 8; p++) begin : credit_count
-    logic taken;
+    logic       taken;
+    logic       parked;
+    logic [3:0] credit_next;
+    logic [4:0] held;
+    logic [4:0] held_next;
 
-    assign taken = (head_send & (head_port == 3'(p))) | hold_port_pick[p];
+    assign taken       = (head_send & (head_port == 3'(p))) | hold_port_pick[p];
+    assign parked      = park & (head_port == 3'(p));
+    assign credit_next = credit[p] - 4'(taken) + 4'(credit_return[p]);
+    assign held_next   = held + 5'(parked) - 5'(hold_port_pick[p]);
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
-        credit[p] <= 4'd7;
+        credit[p]    <= 4'd7;
+        credit_ok[p] <= 1'b1;
+        held         <= 5'd0;
+        port_held[p] <= 1'b0;
       end else begin
-        credit[p] <= credit[p] - 4'(taken) + 4'(credit_return[p]);
+        credit[p]    <= credit_next;
+        credit_ok[p] <= credit_next != 4'd0;
+        held         <= held_next;
+        port_held[p] <= held_next != 5'd0;
       end
     end
   end
@@ -312,6 +319,12 @@ module fdp_rsp_bus (
     ~head_send | ~hold_port_busy[head_port]);
   assert property (@(posedge core_clk) disable iff (!rst_n)
     ~(head_send & leaving));
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    (port_held == hold_port_busy) && (leaving == |leave));
+  for (genvar p = 0; p < 8; p++) begin : flag_check
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+      credit_ok[p] == (credit[p] != 4'd0));
+  end
   assert property (@(posedge core_clk) disable iff (!rst_n)
     (hold_port_pick & (8'(head_send) << head_port)) == 8'd0);
 
@@ -339,9 +352,10 @@ module fdp_rsp_bus (
   logic [265:0] issue_beat;
   logic         issue_clk;
 
+  // Loaded whenever a beat could go, and read only when issue_valid is set
   fdp_clk_gate u_issue_gate (
     .clk       (core_clk),
-    .enable    (send | ~rst_n),
+    .enable    (head_valid | leaving | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (issue_clk)
   );
