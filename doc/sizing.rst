@@ -198,60 +198,89 @@ grants a port's next read no sooner than five cycles per beat of its last
 one, so that the reads of other ports lie between one port's reads in AR
 order; a port can still issue 6.4 GB/s of beats, twice what line rate needs
 with unaligned pieces and descriptors. And a beat whose port has no credit
-moves into one of two hold entries, so that R goes on with the beats behind
-it for other ports. Two entries hold the beats that arrive for a port in the
-two cycles or so until its next credit returns. In the workload
-`m_axi_rready` is now low under a waiting beat in 0.1 to 0.5% of cycles,
-against 1.6% with the spacing alone and 42% with neither (run record Read
-Return Order and Read Spacing, sections 4 and 6). Four entries took that to
-0.0 to 0.1% for twice the registers, without a higher lowest rate.
+moves into one of 16 hold entries, so that R goes on with the beats behind
+it for other ports.
 
-Neither measure bounds a memory that holds one port's reads back and returns
-them together: R then runs at that port's drain rate of 0.5 beats a cycle once
-the hold entries are full. A memory that picks whole reads at random among
-the due ones keeps some reads up to 600 ns beyond their 500 ns, and the
-lowest port then moves 3.12 GB/s, short of line rate, with `m_axi_rready` low
-in 3.5% of cycles. With four hold entries `m_axi_rready` was low in 0.5% of
-cycles and the lowest port still moved only 3.15 GB/s, so most of that miss
-comes from the read latency (section 4.1).
+The entries are sized for a memory that returns one port's reads back to
+back, which AXI4 allows. R then carries that port's beats at one a cycle
+while its credits and the entries last. With 7 credits, H entries and a
+drain of r beats a cycle, about (7 + H) / (1 - r) beats of one port pass
+before R falls to r. With 16 entries that is 31 beats at r = 0.26 (merges
+and link reads) and 46 at r = 0.5. Once R has fallen to one port's drain
+rate, the memory's other ready reads wait, so a memory that keeps to one
+port while it has ready reads of it then finds longer runs at every port,
+and the rate does not recover. The workload's run of that order (`port_runs`,
+with MACs that take and offer up to 257 words back to back) measures the
+entries needed, as listed below (run record Read Return Order and Read
+Spacing, section 7).
+
+============ ==================== ================= =====================
+Hold entries Lowest port, GB/s    R beats per cycle `m_axi_rready` low
+============ ==================== ================= =====================
+2            0.923                0.29              71% of cycles
+8            1.129                0.34              66% of cycles
+12           1.156                0.36              64% of cycles
+16, 24, 32   3.294                0.96              0.0% of cycles
+============ ==================== ================= =====================
+
+Sixteen entries are built. With them the run moves 3.291 to 3.294 GB/s at
+four seeds, and in the workload's other orders `m_axi_rready` is low under a
+waiting beat in under 0.05% of cycles. A memory
+that withholds more than about 31 beats of one port and then returns them
+together still takes R down to that port's drain rate for the rest of the
+run. No finite store bounds every such order, since a port may have up to
+24 payload reads outstanding.
+
+A memory that picks whole reads at random among the due ones keeps some
+reads up to 600 ns beyond their 500 ns, and the lowest port then moves
+3.167 GB/s, short of line rate, while `m_axi_rready` is low in under 0.05% of
+cycles. With every read ready at exactly 500 ns the same order gives 3.266
+GB/s, so that miss comes from the read latency (section 4.1).
 
 4.1 Bus Load in the Workload
 ----------------------------
 
 The testbench's workload offers every link more than line rate in both
-directions, so the ports share R and W. Its transmit frames are 2,048 bytes in
-four 512-byte pieces, each at a random byte of its buffer, with a LINK after
-every 8 blocks, and its receive frames are 2,136 bytes in buffers of 2,200
-bytes. The beats that eight ports need at 3.2 GB/s are derived below for this
+directions, so the ports share R and W. Its descriptors are 512 bytes in
+both directions. Transmit frames are 2,048 bytes in four 512-byte pieces,
+each at a random byte of its buffer, with a LINK after every 8 blocks, and
+each receive frame of 512 bytes with its CRC fills one 512-byte descriptor.
+The beats that eight ports need at 3.2 GB/s are derived below for this
 traffic. A 512-byte piece at a random byte offset spans 17 beats in 31 cases
 of 32, a descriptor read takes one beat a block, and a received frame takes
-about 68 W beats and one for its completion.
+16 W beats and one for its completion.
 
 ========================================= ============ ============
 Per 3,000 cycles, eight ports at 3.2 GB/s R beats      W beats
 ========================================= ============ ============
 Transmit payload (76.8 KB)                2,550        0
 Transmit descriptors (512 B a block)      169          0
-Receive descriptors (2,136 B a block)     41           0
-Receive data and completions (76.8 KB)    0            2,480
-Total                                     2,760        2,480
-Beats a cycle                             0.92         0.83
+Receive descriptors (512 B a block)       169          0
+Receive data and completions (76.8 KB)    0            2,550
+Total                                     2,888        2,550
+Beats a cycle                             0.96         0.85
 ========================================= ============ ============
 
 With interleaved beats the testbench memory withholds R in one cycle of 32 at
 random and adds 0 to 47 ns to each read's latency, so R carries at most about
-0.97 beats a cycle, and line rate leaves about 5% of R in hand. The workload
-measures 0.94 beats a cycle with interleaved beats and 0.97 with whole reads
-in AR order (run record Read Return Order and Read Spacing, section 6).
+0.97 beats a cycle, and line rate leaves under 1% of R in hand. Over four
+seeds the lowest port moves 2.975 to 2.981 GB/s with interleaved beats, with
+R at 0.91 beats a cycle, and 3.181 to 3.201 GB/s with whole reads in AR
+order, with R at 0.96. The lowest port is always a transmit port. At exactly
+500 ns with no R pauses it moves 3.181 GB/s in both orders, with R at 0.96.
+This is a miss of the requirement (run record Read Return Order and Read
+Spacing, section 8). A trial that let
+payload reads use the tags kept for descriptors down to 4 raised transmit,
+but R then carried 0.965 beats a cycle and the lowest receive port fell to
+3.14 to 3.18 GB/s, so at 512 bytes in both directions the ports are bound
+by R and by the read tags together.
 
-Transmit is then bound by the read latency rather than by R. With each
-read's last beat 528 ns after its AR on average (whole reads in AR order, or
-interleaved beats at exactly 500 ns), the lowest port moves 3.28 to 3.39
-GB/s; with the memory's added 0 to 47 ns (550 ns on average), 3.22 to 3.26
-GB/s over four seeds, while R carries 0.94 beats a cycle with `m_axi_rready`
-low in at most 0.5% of cycles. How the transmit buffer and the spacing's 340
-or so cycles to grant a frame's reads share that latency budget has not been
-derived here.
+With receive frames of 2,136 bytes in 2,200-byte buffers, R needs 0.92
+beats a cycle, and the lowest port moves 3.226 GB/s with interleaved beats
+and 3.283 GB/s with whole reads in AR order. Transmit is then bound by the
+read latency rather than by R. How the transmit buffer and the spacing's
+340 or so cycles to grant a frame's reads share that latency budget has not
+been derived here.
 
 5 W FIFO
 ========

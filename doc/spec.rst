@@ -130,7 +130,7 @@ fdp_host_arb     Read queue of 2 (one entry for descriptor fetches) and write
 fdp_rd_tags      Outstanding bit for each of the 256 read IDs, set when the
                  read is issued and cleared by RLAST. Drives TAGS_IN_USE,
                  TAGS_PEAK and the unknown-ID flag
-fdp_rsp_bus      R input register with skid, ID check, two hold entries
+fdp_rsp_bus      R input register with skid, ID check, 16 hold entries
                  for beats whose port has no return credit, issue register,
                  one pipeline register in each half at its quarter point,
                  broadcast to the four partitions of each half. Return
@@ -298,15 +298,21 @@ Returned beats are checked against the outstanding bit of their ID and
 broadcast to the four partitions of their half. Each partition stages up to 7
 beats and returns a credit on `host_rsp_credit` when a beat has left its
 staging. The top sends a partition a beat only while it holds a credit for it.
-A beat whose port has no credit moves into one of two hold entries, so that
-the beats behind it, for other ports, go on; a held beat leaves as soon as its
-port has a credit, ahead of newer beats, the oldest first. A beat never passes
-an older held beat of its own port, so the beats of each port, and of each
-read ID, keep their order. A beat whose ID has its RLAST beat held is a beat
-after RLAST and is dropped as an unknown ID. `m_axi_rready` falls when the
-input register and its skid both hold a beat, which needs a head beat that
-can neither go nor be held: its port has no credit, or a held beat goes
-first, while the entries are full or hold a beat of its port.
+A beat whose port has no credit moves into one of 16 hold entries, so that
+the beats behind it, for other ports, go on. A held beat is picked as soon as
+its port has a credit, the oldest first, and goes out in the next cycle,
+ahead of the head beat. A beat never passes an older held beat of its own
+port, so the beats of each port, and of each read ID, keep their order. A
+beat stays in its entry until it leaves, and an age matrix records which of
+two entries was filled first. A beat whose ID has its RLAST beat held, or on
+its way out, is a beat after RLAST and is dropped as an unknown ID.
+`m_axi_rready` falls when the input register and its skid both hold a beat,
+which needs a head beat that can neither go nor be held: it cannot go while
+its port has no credit or a held beat, or while a picked beat goes out, and
+it cannot be held while all 16 entries are full. With its 7 credits and the 16
+entries, R takes 31 to 46 beats of one port back to back at one a cycle
+before it falls to that port's drain rate (Deauville-FDP Sizing and
+Throughput, section 4).
 
 Write beats travel on an AND-OR chain along the spine. A partition drives zero
 when it has no beat, and the chain has one register in each half. Because the
@@ -632,12 +638,14 @@ A port's reads granted at least The workload fails at 1.95 GB/s with the
 five cycles per beat apart      memory returning each read's beats together
 (`fdp_host_arb`)                in AR order (run record Read Return Order
                                 and Read Spacing)
-Two hold entries on the         One port without return credit stopped R
-return bus for beats whose      for all eight: the workload's interleaved
-port has no credit              case missed at 3.192 GB/s, and whole reads
-(`fdp_rsp_bus`)                 in random order gave 2.872 GB/s (run record
-                                Read Return Order and Read Spacing, section
-                                6)
+Hold entries on the return bus  One port without return credit stopped R
+for beats whose port has no     for all eight: the workload's interleaved
+credit, 16 of them              case missed at 3.192 GB/s, and whole reads
+(`fdp_rsp_bus`)                 in random order gave 2.872 GB/s. With two
+                                entries the workload with the memory
+                                returning one port's ready reads together
+                                fails at 0.923 GB/s (run record Read Return
+                                Order and Read Spacing, sections 6 and 7)
 =============================== ============================================
 
 The long edges face the neighbours, and the short edges carry no pins. The top
@@ -810,9 +818,10 @@ Merge bank hold                    5 cycles           3 cycles
 Host grant                         1 cycle from       1 cycle
                                    registered
                                    requests
-Rate of the slowest port           3.2 GB/s           3.192 GB/s at 512 B,
-                                                      interleaved beats
-                                                      (rate-s16)
+Rate of the slowest port           3.2 GB/s           2.975 GB/s, missed, at
+                                                      512 B descriptors both
+                                                      ways, interleaved beats
+                                                      (cm-top-m)
 Cells                              Estimate only      56,650 per partition,
                                                       30,613 top (synthesis)
 ================================== ================== ==========================

@@ -9,22 +9,22 @@ link MACs sit to the south and the PCIe controller to the north.
 
 ![fdp_top routed, run top-s13](doc/images/fdp_top_routed_s13.png)
 
-The design is **not signed off**. Two faults were mended in the RTL, and a
+The design is **not signed off**. Three faults were mended in the RTL, and a
 reset exception in the top's constraints, after the last top layout. The
-partition now counts a transmit frame against the
-link credit only as its SOF enters the egress register (run record
-Transmit Credit at the Frame Start). The top grants a port's next read no
-sooner than five cycles per beat of its last one, and its return bus moves
-a beat whose port has no return credit into one of two hold entries, so
-that one port short of credits no longer stops R for the others (run
-record Read Return Order and Read Spacing, section 6). The workload runs
-the requirement's case, 512-byte descriptors at DESC_DEPTH 4, with each
-read's beats returned together in AR order and with interleaved beats: its
-lowest port moves **3.317 and 3.262 GB/s** at the bench's seed, and 3.215
-GB/s or more in either order at seeds 2 to 4, so every bench run passes
-and sign-off judges coverage and mutants again at both levels. Whole reads
-returned in random order among the due ones still give **3.116 GB/s**, which
-the bench does not run (open, below).
+partition now counts a transmit frame against the link credit only as its
+SOF enters the egress register (run record Transmit Credit at the Frame
+Start). The top grants a port's next read no sooner than five cycles per
+beat of its last one, and its return bus moves a beat whose port has no
+return credit into one of 16 hold entries, so that one port short of
+credits no longer stops R for the others, and a memory that returns one
+port's ready reads together no longer holds R at that port's drain rate
+(run record Read Return Order and Read Spacing, sections 6 and 7). The
+requirement's rate case, 512-byte descriptors in both directions at
+DESC_DEPTH 4, is **missed**: its lowest port, always a transmit port, moves
+**2.981 GB/s** with interleaved read beats and 3.181 GB/s with each read's
+beats returned together in AR order, so the sign-off goal fails (section 8
+of the same record). The bench passes every run, and sign-off judges
+coverage and mutants at both levels.
 
 The partition `fdp_port` is **signed off on the present RTL** (SIGNOFF
 PASS with 27 checks, run port-m-signoff, commit `37067de`): setup +5.43 ps,
@@ -89,7 +89,7 @@ section, each with its reason.
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
-| Slowest port and direction | 3.2 GB/s | **3.262 GB/s** at 512-byte descriptors and DESC_DEPTH 4 with interleaved read beats, 3.317 with each read's beats returned together in AR order (the figure is the lower of the two); 3.251, 3.215 and 3.253 interleaved at seeds 2 to 4; 3.393 interleaved at exactly 500 ns read latency; **3.116** with whole reads returned in random order (not a bench run); 3.192 before the hold entries, 1.949 with whole reads in AR order before the read spacing | cm-top-k, rate-k, rate-s16, rate-old (bench `test=workload +desc_bytes=512`, commit `cf0151e`) |
+| Slowest port and direction | 3.2 GB/s | **2.981 GB/s**, missed, at 512-byte descriptors in both directions and DESC_DEPTH 4 with interleaved read beats (the lower of the workload's two orders of return) | cm-top-m (bench `test=workload +desc_bytes=512`, the sign-off goal) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20 (survivors 1 and 92, Coverage and Surviving Mutants); partition 100% lines and branches, 30 of 30 and 19 of 20 (survivor 109) | cm-top-k, port-k-signoff |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
 | Cells | about 191,000 (estimate) | 507,000 at synthesis: 8 x 58,809 + 36,620 in the top | port-j, top-s17 |
@@ -115,14 +115,18 @@ Closed at this stage:
   before its mend and passes after it: BB_CREDIT reads the peer's count in
   a link stall, and no frame is sent beyond the credit granted (runs
   rate-old and rate-s16).
-- The read return stall, in the RTL and its bench: with the read spacing
-  and two hold entries the workload run, which failed at 1.949 GB/s with
-  whole reads in AR order, passes in both orders at four seeds, with RREADY
-  low under a waiting beat in at most 0.5% of cycles (42% before). The
-  `rsp_hold` run holds a port out of credits with a beat after RLAST
+- The read return stall, in the RTL and its bench. With the read spacing
+  and 16 hold entries, the workload with receive frames of 2,136 bytes in
+  2,200-byte buffers passes in both orders of return (3.226 and 3.283 GB/s;
+  it failed at 1.949 GB/s with whole reads in AR order before the
+  spacing), and the run in which the memory returns one port's ready reads
+  together and the MACs take and offer up to 257 words back to back
+  (`port_runs`) passes at 3.294 GB/s, where it failed at 0.923 GB/s with two
+  entries. RREADY is low under a waiting beat in at most 0.1% of cycles.
+  The `rsp_hold` run holds a port out of credits with a beat after RLAST
   behind its held last beat, and fails on the mutant that lets that beat
   pass. Every bench run passes, and the top's coverage and mutants pass
-  (run cm-top-k: 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20).
+  (run cm-top-m).
 - The top's clock tree through routing: the trunk and now every other clock
   net are routed before the signal nets, so the tree keeps the balance it
   was built with. Hold at sign-off went from -153.22 ps (run top-s10) to
@@ -205,22 +209,26 @@ Open (rows in `signoff/pending`, details in the run records and the
   On a new machine (commit `41d828b`, run clean-41d828b) the partition
   alone took 293 minutes under load, and the top was in its clock tree when
   these records were written (same record, section 7).
+- The rate goal at 512-byte descriptors in both directions (row
+  fdp_top:goals): the lowest port, always a transmit port, moves 2.975 to
+  2.981 GB/s with interleaved beats and 3.181 to 3.201 GB/s with whole
+  reads in AR order over four seeds, and 3.181 GB/s in both orders at
+  exactly 500 ns. R must carry 0.96 beats a cycle there, against the
+  testbench memory's 0.97 with its R pauses, and a trial that gave payload
+  reads more of the read tags raised transmit but took receive down to
+  3.14 GB/s, so the ports are bound by R and the read tags together
+  (Sizing and Throughput, section 4.1; run record Read Return Order and
+  Read Spacing, section 8). The goal run prints the miss and passes, so
+  that coverage, mutants and gate-level simulation still judge every run;
+  the sign-off goal fails on its figure.
 - Whole reads returned in random order among the due ones: the lowest
-  port moves 3.116 GB/s against 3.2 (run rate-k). The memory then keeps
-  some reads up to 600 ns past their 500 ns (1,108 ns at most, against
-  569 ns in AR order), and with four or eight hold entries, where RREADY
-  was low in 0.5% and 0.1% of cycles, the lowest port still moved only
-  3.146 and 3.168 GB/s, so most of the miss comes from the read latency.
-  AXI4 allows that order, so the expectation of line rate in every order
-  it allows is not met; the bench's workload run does not run this order.
-  A memory that holds one port's reads back and returns them together
-  takes R down to that port's drain rate of 0.5 beats a cycle, which no
-  finite hold store bounds (Deauville-FDP Sizing and Throughput, section
-  4; run record Read Return Order and Read Spacing, section 6).
-- The interleaved workload is bound by the read latency: with the
-  testbench memory's added 0 to 47 ns (550 ns on average) the lowest port
-  is 3.215 to 3.262 GB/s over four seeds, 0.5 to 1.9% above 3.2, and at
-  exactly 500 ns 3.393 GB/s (Sizing and Throughput, section 4.1).
+  port moves 3.167 GB/s against 3.2, with RREADY low in under 0.05% of
+  cycles, and 3.266 GB/s when every read is ready at exactly 500 ns, so the
+  miss comes from the read latency. AXI4 allows that order; the bench does
+  not run it. A memory that withholds more than about 31 beats of one port
+  and then returns them together still takes R down to that port's drain
+  rate, which no finite hold store bounds for every order, and the bench has
+  no run of such an order (Sizing and Throughput, section 4).
 - The top has not been laid out on the present RTL. Run top-s16 (the read
   spacing alone, on port-j's views) ended its global route with overflow 1
   and -693.81 ps, led by the write gather's OR chain behind 105.7 fF wires,
