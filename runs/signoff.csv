@@ -1,6 +1,6 @@
 name,figure,value
-fdp_port,bench_min_port_gbps,3.262
-fdp_port,bench_peak_tags,194
+fdp_port,bench_min_port_gbps,2.981
+fdp_port,bench_peak_tags,196
 fdp_port,cell_area_um2,10443
 fdp_port,core_area_um2,21516.6
 fdp_port,die_area_um2,22222.3
@@ -8,7 +8,7 @@ fdp_port,excepted_endpoints,8
 fdp_port,exceptions,5
 fdp_port,hold_slack_ns,0.00357
 fdp_port,period_ns,1
-fdp_port,power_mw,45.2372
+fdp_port,power_mw,44.7472
 fdp_port,setup_slack_ns,0.005431
 fdp_port,synth_cells,58809
 fdp_port,timed_endpoints,58428
