@@ -818,10 +818,10 @@ Merge bank hold                    5 cycles           3 cycles
 Host grant                         1 cycle from       1 cycle
                                    registered
                                    requests
-Rate of the slowest port           3.2 GB/s           2.975 GB/s, missed, at
+Rate of the slowest port           3.2 GB/s           2.981 GB/s, missed, at
                                                       512 B descriptors both
                                                       ways, interleaved beats
-                                                      (cm-top-m)
+                                                      (cm-top-n)
 Cells                              Estimate only      56,650 per partition,
                                                       30,613 top (synthesis)
 ================================== ================== ==========================

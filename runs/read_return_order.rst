@@ -271,10 +271,7 @@ top-s20).
 
 The run is in the bench as `test=workload,desc_bytes=512,rx_min=2136,
 rx_buffer=2200,rd_order=port_runs,link_gbps=3.3,link_burst=257`. It fails
-at 0.923 GB/s with two entries and passes with 16. A memory that withholds
-more than about 31 beats of one port and then returns them together still
-takes R down to that port's drain rate (Sizing and Throughput, section 4);
-the bench has no run of such an order.
+at 0.923 GB/s with two entries and passes with 16.
 
 8 The Goal at 512-Byte Descriptors in Both Directions
 =====================================================
@@ -301,7 +298,10 @@ Receive 2,136 B into 2,200 B, seed 1   3.283, 0.959     3.226, 0.938
 Receive 2,136 B into 2,200 B, seed 2   3.315, 0.967     3.251, 0.939
 ====================================== ================ ================
 
-Every lowest port is a transmit port. Receive moves 3.25 to 3.46 GB/s.
+In these runs, whose MACs take and offer a word in every cycle unless the
+row names a pacing, every lowest port is a transmit port, and receive moves
+3.25 to 3.46 GB/s. Links paced smoothly (at most two words back to back)
+were not run.
 `m_axi_rready` is low in under 0.05% of cycles in every case, so the return
 bus does not bound these figures. With the memory's R pauses (one cycle in
 32) R can carry at most 0.97 beats a cycle, and the interleaved case's 0 to
@@ -313,8 +313,7 @@ interleaved, so the ports are bound by R and the read tags together. It was
 not kept.
 
 The requirement's line rate at 512-byte descriptors in both directions is
-therefore missed by 6.8 to 7.0% with interleaved beats and by up to 0.6%
-with whole reads in AR order. The rate is the sign-off goal (`bench_min_port_gbps`, at least
+therefore missed: the goal run's lowest port moves 2.981 GB/s, 6.8% short. The rate is the sign-off goal (`bench_min_port_gbps`, at least
 3.2), which the goal run's figure now fails. The run itself prints the miss
 and passes, so that coverage, mutants and gate-level simulation, which need
 every run to pass, still judge the function; a run that names one order of

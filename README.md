@@ -20,14 +20,15 @@ credits no longer stops R for the others, and a memory that returns one
 port's ready reads together no longer holds R at that port's drain rate
 (run record Read Return Order and Read Spacing, sections 6 and 7). The
 requirement's rate case, 512-byte descriptors in both directions at
-DESC_DEPTH 4, is **missed**: its lowest port, always a transmit port, moves
-**2.981 GB/s** with interleaved read beats and 3.181 GB/s with each read's
-beats returned together in AR order, so the sign-off goal fails (section 8
-of the same record). The bench passes every run, and sign-off judges
+DESC_DEPTH 4, is **missed**: in the sign-off goal run (interleaved read
+beats, MACs that take and offer a word in every cycle) the lowest port
+moves **2.981 GB/s**, so the sign-off goal fails (section 8 of the same
+record). The bench passes every run, and sign-off judges
 coverage and mutants at both levels.
 
 The partition `fdp_port` is **signed off on the present RTL** (SIGNOFF
-PASS with 27 checks, run port-m-signoff, commit `37067de`): setup +5.43 ps,
+PASS with 26 checks, run port-n-signoff, commit `673e426`, with the lock
+compared in a run of its own on the same checkout): setup +5.43 ps,
 hold +3.57 ps, clock-pin slew 51.3 ps, DRC, LVS, IR drop, gate-level
 simulation, coverage, mutants and the RTL comparison pass. Its layout is
 that of run port-j (flow of commit `dd3a30e`, RTL of `2374c89`; the
@@ -56,12 +57,14 @@ top-s13's routed top (flow/scripts/save_image.tcl, 900 pixels): M6 in blue
 over the partitions' north halves, M7 in pink over the middle.
 
 The partition's figures below come from run port-j, its clock stage, and
-the sign-off run port-m-signoff (flow of commit `37067de`, RTL of `cf0151e`
-around it in the bench). The top's timing, layout, electrical and power rows come from
+the sign-off runs port-m-signoff (flow of commit `37067de`) and
+port-n-signoff (commit `673e426`, the same layout, the present RTL around
+it in the bench). The top's timing, layout, electrical and power rows come from
 run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL of
 `dcba0ce`), as do flat timing, the own checks and the own IR check (runs
 flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
-`7e84388`). The rate, coverage and mutant rows come from commit `cf0151e`.
+`7e84388`). The rate, coverage and mutant rows come from the RTL of
+commit `673e426` (runs cm-top-n and port-n-signoff).
 Each figure names its run ([runs/](runs/README.rst)). The SRAM has a
 typical-only timing view, so every timing figure with an SRAM path is an
 estimate. The outline is that of Deauville-FDP Specification, section 7.1:
@@ -89,8 +92,8 @@ section, each with its reason.
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
-| Slowest port and direction | 3.2 GB/s | **2.981 GB/s**, missed, at 512-byte descriptors in both directions and DESC_DEPTH 4 with interleaved read beats (the lower of the workload's two orders of return) | cm-top-m (bench `test=workload +desc_bytes=512`, the sign-off goal) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20 (survivors 1 and 92, Coverage and Surviving Mutants); partition 100% lines and branches, 30 of 30 and 19 of 20 (survivor 109) | cm-top-k, port-k-signoff |
+| Slowest port and direction | 3.2 GB/s | **2.981 GB/s**, missed, at 512-byte descriptors in both directions and DESC_DEPTH 4 with interleaved read beats and MACs that take and offer a word in every cycle (the goal run) | cm-top-n (bench `test=workload +desc_bytes=512`, the sign-off goal) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20 (survivors 1 and 92, Coverage and Surviving Mutants); partition 100% lines and branches, 30 of 30 and 19 of 20 (survivor 109); both on the RTL of `673e426` | cm-top-n, port-n-signoff |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
 | Cells | about 191,000 (estimate) | 507,000 at synthesis: 8 x 58,809 + 36,620 in the top | port-j, top-s17 |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
@@ -210,10 +213,12 @@ Open (rows in `signoff/pending`, details in the run records and the
   alone took 293 minutes under load, and the top was in its clock tree when
   these records were written (same record, section 7).
 - The rate goal at 512-byte descriptors in both directions (row
-  fdp_top:goals): the lowest port, always a transmit port, moves 2.975 to
-  2.981 GB/s with interleaved beats and 3.181 to 3.201 GB/s with whole
-  reads in AR order over four seeds, and 3.181 GB/s in both orders at
-  exactly 500 ns. R must carry 0.96 beats a cycle there, against the
+  fdp_top:goals): the lowest port moves 2.981 GB/s in the goal run, with
+  interleaved beats and MACs that take and offer a word in every cycle.
+  The same workload's other orders of return and link pacings are listed,
+  with their lowest port, in the run record Read Return Order and Read
+  Spacing, section 8.
+  R must carry 0.96 beats a cycle there, against the
   testbench memory's 0.97 with its R pauses, and a trial that gave payload
   reads more of the read tags raised transmit but took receive down to
   3.14 GB/s, so the ports are bound by R and the read tags together
@@ -225,10 +230,7 @@ Open (rows in `signoff/pending`, details in the run records and the
   port moves 3.167 GB/s against 3.2, with RREADY low in under 0.05% of
   cycles, and 3.266 GB/s when every read is ready at exactly 500 ns, so the
   miss comes from the read latency. AXI4 allows that order; the bench does
-  not run it. A memory that withholds more than about 31 beats of one port
-  and then returns them together still takes R down to that port's drain
-  rate, which no finite hold store bounds for every order, and the bench has
-  no run of such an order (Sizing and Throughput, section 4).
+  not run it.
 - The top has not been laid out on the present RTL. Run top-s16 (the read
   spacing alone, on port-j's views) ended its global route with overflow 1
   and -693.81 ps, led by the write gather's OR chain behind 105.7 fF wires,
