@@ -480,3 +480,47 @@ partition's pin to its gather register. Both are the write gather's beat
 registers, spread along the spine far from their reset register and from
 the partitions' pins, and are the class to read first in the next pass.
 
+
+14 The 16-Entry Return Bus on Port-j's Views (run top-s20)
+==========================================================
+
+Run top-s20 builds the top on the RTL of commit 673e426 (the read spacing,
+16 hold entries with registered pick and flags, the transmit credit at the
+frame start) and the views of run port-j, with the flow as committed
+(`make fdp_top-grt`, then `make fdp_top-route` and `make fdp_top-final`,
+eight threads). This is the one layout of the top on the RTL that mends the
+transmit credit and the read return stall.
+
+Synthesis gave 43,986 cells and 7,471 um2 (36,620 cells and 5,885 um2 in
+top-s17). Global placement drew 1,147 cells of the grant loop's control to
+the centre and ended at a weighted congestion of 1.400 (1.642 in top-s17):
+
+::
+
+   [INFO FLW-0981] Grant loop: 1147 cells (153.8 um2) within 406.1 um of x = 420.3 um, now within 20.0 um.
+
+The placement's timing repair ended at -638.3 ps (4,833 endpoints) at the
+east write payload register of the host arbiter. After the clock tree the
+flow's own balancing of the eight branches left three of them late: their
+top sinks average 565 to 590 ps, with 10% beyond 626 to 659 ps, against
+the partitions' registers at about 506 ps and 407 to 465 ps on the other
+five branches (log of the tree stage):
+
+::
+
+   Round 1 branch 1: 2112 top sinks, mean 565.1 ps, 90% by 654.1 ps, partition registers at 506.7 ps, +0 stages
+   Round 1 branch 5: 2212 top sinks, mean 582.2 ps, 90% by 626.1 ps, partition registers at 505.8 ps, +0 stages
+   Round 1 branch 6: 2224 top sinks, mean 589.5 ps, 90% by 658.7 ps, partition registers at 505.3 ps, +0 stages
+   Round 1 branch 7: 2034 top sinks, mean 431.9 ps, 90% by 436.4 ps, partition registers at 504.9 ps, +3 stages
+
+Hold then missed by up to 161.2 ps on 6,453 endpoints, and the repair added
+16,618 hold buffers (6,464 in top-s17) and stopped at -78.1 ps
+(RSZ-0064), at the return bus's issue register. Setup read -643.2 ps,
+led by the return bus's age matrix (u_rsp_bus.hold_entry[0].age[15]),
+behind the head beat's lookup and park decision. A report of the tree's
+database with the platform's wire values (propagated clocks, placement
+estimates) shows the cause of the hold misses: the clock gate clones of
+one hold entry hang on two branches, so that the entry's registers are
+clocked at 375 ps on branch 7 and at 745 ps on branch 6, where a leaf
+buffer behind two wire buffers takes 203 ps; a register of one gate clone
+then feeds the scan input of a register of the other.
