@@ -286,8 +286,10 @@ FDP_TOP_ECO     = $(FDP_TOP_WORK)/results/asap7/fdp_top/eco
 FDP_TOP_ECO_FINAL = $(FDP_TOP_ECO)/6_final.odb
 
 # The top runs every stage at eight threads (its runs repeat exactly only at
-# a fixed count); the partition at FLOW_THREADS.
+# a fixed count); the partition at FLOW_THREADS. Its detailed route, the
+# longest stage, runs alone on the machine at fourteen (from run top-s20).
 FDP_TOP_THREADS ?= 8
+FDP_TOP_ROUTE_THREADS ?= 14
 
 FDP_TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/fdp_top/config.mk NUM_CORES=$(FDP_TOP_THREADS) \
                WORK_HOME=$(FDP_TOP_WORK) FDP_TOP_FILES='$(FDP_TOP_FILES)' \
@@ -326,7 +328,8 @@ fdp_top-grt: fdp_top-cts
 	test -e $(FDP_TOP_GRT) || $(MAKE) --no-print-directory -f flow/flow.mk fdp_top-grt-$(FDP_TOP_ROUTE)
 
 fdp_top-route: fdp_top-grt
-	test -e $(FDP_TOP_ROUTED) || $(FDP_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -e $(FDP_TOP_ROUTED) || $(FDP_TOP_ORFS) NUM_CORES=$(FDP_TOP_ROUTE_THREADS) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 fdp_top-final: fdp_top-route
 	$(FDP_TOP_ORFS) finish
