@@ -51,9 +51,9 @@ for all eight ports in both directions at once, with each transmit piece at
 any byte offset of its buffer, at the read latency of 500 ns, and with the
 host memory returning read beats in any order that AXI4 allows, interleaved or
 each read's beats together in AR order (section 4), and for receive at the
-latencies of section 1. The testbench's workload runs this case, and its
-lowest transmit port misses it in some orders of return (run record Read
-Return Order and Read Spacing).
+latencies of section 1. The testbench's workload runs this case and misses
+it: its goal run's lowest port moves 2.981 GB/s (section 4.1; run record
+Read Return Order and Read Spacing).
 
 S is the average block, not the block size. A transmit frame is split into
 pieces of at most one descriptor's size, so the last piece of a frame is

@@ -524,3 +524,14 @@ one hold entry hang on two branches, so that the entry's registers are
 clocked at 375 ps on branch 7 and at 745 ps on branch 6, where a leaf
 buffer behind two wire buffers takes 203 ps; a register of one gate clone
 then feeds the scan input of a register of the other.
+
+A walk of each branch's buffer tree on the same database (a scratch Tcl
+script, not in the flow) reads where the late branches' sinks lie. Each
+branch spans one partition's width of the spine, and every branch but the
+outer two reaches from the spine's tap at y = 243 um down the channels to
+y = 2 um, where the return bus's age matrix flops, credit flags and hold
+entry clock gate clones were placed: 236 sinks of branch 3 and 166 of
+branch 4 stand below y = 200 um. Branches 1, 5 and 6 carry 5, 7 and 8 wire
+buffers on such runs. The return bus does not fit in the spine's middle,
+so its sinks are spread over the channels and its entries' gate clones over
+branches of different delay.
