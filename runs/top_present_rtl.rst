@@ -535,3 +535,9 @@ branch 4 stand below y = 200 um. Branches 1, 5 and 6 carry 5, 7 and 8 wire
 buffers on such runs. The return bus does not fit in the spine's middle,
 so its sinks are spread over the channels and its entries' gate clones over
 branches of different delay.
+
+The own checks on the placed databases of port-j and top-s20 (run own-s20)
+pass: four-state reset on the RTL (47 control outputs known), scan shift
+through the partition's 4 chains and the top's 3 (8,130, 8,130 and 83
+flops), SLVT share 4.6% and 9.5% at placement, and the floorplan checker on
+both levels.
