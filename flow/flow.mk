@@ -44,7 +44,8 @@ TOP_FLOORPLAN_INPUTS  = flow/fdp_top/config.mk constraints/fdp_top.*.sdc flow/sc
                         flow/scripts/top_macros.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl \
                         flow/scripts/top_channel_straps.tcl flow/scripts/top_pins.tcl
 FLOW_PLACE_INPUTS     = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
-TOP_PLACE_INPUTS      = $(FLOW_PLACE_INPUTS) flow/scripts/top_reset_place.tcl flow/scripts/top_groups.tcl
+TOP_PLACE_INPUTS      = $(FLOW_PLACE_INPUTS) flow/scripts/top_reset_place.tcl flow/scripts/top_channel_place.tcl \
+                        flow/scripts/top_groups.tcl
 PORT_CTS_INPUTS       = flow/scripts/set_rc.tcl flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl
 TOP_CTS_INPUTS        = flow/scripts/set_rc.tcl flow/scripts/top_cts_trunk.tcl flow/scripts/top_gate_clone.tcl \
                         flow/scripts/top_cts_post.tcl flow/scripts/cts_repair.tcl

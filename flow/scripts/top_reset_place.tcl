@@ -55,3 +55,7 @@ foreach inst $cells {
 }
 utl::info FLW 984 [format "Core reset synchronizer: %d cells held at x = %.1f um, y = %.1f um in global placement." \
   [llength $cells] [expr {($x - $width / 2.0) / $dbu}] [expr {$y / double($dbu)}]]
+
+# The channels between partitions are kept free of the top's cells in
+# global placement (top_channel_place.tcl).
+source flow/scripts/top_channel_place.tcl
