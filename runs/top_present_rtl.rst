@@ -541,3 +541,45 @@ pass: four-state reset on the RTL (47 control outputs known), scan shift
 through the partition's 4 chains and the top's 3 (8,130, 8,130 and 83
 flops), SLVT share 4.6% and 9.5% at placement, and the floorplan checker on
 both levels.
+
+The trunk was routed, and the global route of the other nets was run again
+from the kept trunk database at the start of the next session. Its extra
+iterations ran at five to ten minutes each, against about one a minute in
+top-s17. The congestion reports that global route writes every five
+iterations (capped at 20,000 edges) list 20,000 edges over capacity at
+iterations 5, 10 and 15, with 90,320, 75,339 and 67,242 tracks of overflow
+on them. At iteration 15 they lie over the north 35 um of the middle
+partitions and the spine's south edge (y = 200 to 240 um, x = 350 to 600
+um), on edges of 4 and 8 tracks: the partitions' north halves, where the
+top has only M6 and M7. The run was stopped in iteration 17 of 30, after 1
+h 50 min, in favour of run top-s21 (section 15).
+
+15 Channels Kept Free in Global Placement (trial top-s21-chan, run top-s21)
+===========================================================================
+
+The top's flow now puts a soft placement blockage over each channel
+between partitions, from the partitions' south edge to 40 um below their
+north edge, before global placement (flow/scripts/top_channel_place.tcl).
+A trial of the same blockages from top-s20's floorplan, at four threads in
+a scratch clone (top-s21-chan), gave:
+
+=============================== ================= =================
+Figure                          top-s20           top-s21-chan
+=============================== ================= =================
+Placement congestion (weighted) 1.400             1.657
+Setup after placement repair    -638.3 ps         -371.4 ps
+Branch means after the tree     407 to 590 ps     396 to 459 ps
+Hold misses before repair       -161.2 ps         not read
+Hold buffers                    16,618            7,651
+Hold after the tree's repair    -78.1 ps          +4.8 ps
+Setup after the tree            -643.2 ps         -378.1 ps
+Setup after the slew repair     -641.2 ps         -320.4 ps
+=============================== ================= =================
+
+Every branch now reaches the partitions' 506 ps from below and gets one to
+four delay stages, so the top's sinks are balanced to the partitions'
+registers again. The placement is more crowded: the spine takes the cells
+that stood in the channels.
+
+Run top-s21 builds the same flow (commit f24c1bf) in the project's build
+folder at eight threads, from top-s20's floorplan.
