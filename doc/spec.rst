@@ -599,8 +599,9 @@ top-f), which used the frozen RTL. The partition was taken through layout
 with the changes up to the frame start (run port-j). The top was taken
 through layout and sign-off with the changes up to the queues' reset (run
 top-s13); the read spacing and the hold entries are in no routed top yet
-(runs top-s16, with the spacing alone, and top-s17, with both, were taken
-to global route only).
+(runs top-s16, with the spacing alone, top-s17, with two hold entries, and
+top-s20, with the 16 hold entries of the present RTL, were taken to global
+route only).
 
 =============================== ============================================
 Change                          Reason

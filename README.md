@@ -38,8 +38,10 @@ sinks to their middle and routes only its nets and its neighbours' again
 (run record Partition Third Pass on the Rate RTL, section 7).
 
 The top `fdp_top` has not been laid out on the present RTL: runs top-s16
-and top-s17 went only as far as global route (-510.28 ps with overflow 3
-on the present RTL, the write gather leading). Its last complete
+to top-s20 went no further than global route, and top-s20, on the present
+RTL, was stopped there in heavy overflow; run top-s21, with the channels
+between partitions kept free in global placement, is the next (run record
+Top on the Present RTL, sections 14 and 15). Its last complete
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
 of commit `7d51eab` and port-i's partition views: every clock net routed
 before the signal nets, global route with no overflow (-274.53 ps), a
@@ -95,7 +97,7 @@ section, each with its reason.
 | Slowest port and direction | 3.2 GB/s | **2.981 GB/s**, missed, at 512-byte descriptors in both directions and DESC_DEPTH 4 with interleaved read beats and MACs that take and offer a word in every cycle (the goal run) | cm-top-n (bench `test=workload +desc_bytes=512`, the sign-off goal) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20 (survivors 1 and 92, Coverage and Surviving Mutants); partition 100% lines and branches, 30 of 30 and 19 of 20 (survivor 109); both on the RTL of `673e426` | cm-top-n, port-n-signoff |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
-| Cells | about 191,000 (estimate) | 507,000 at synthesis: 8 x 58,809 + 36,620 in the top | port-j, top-s17 |
+| Cells | about 191,000 (estimate) | 514,000 at synthesis: 8 x 58,809 + 43,986 in the top | port-j, top-s20 |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
 
 ## What is closed and what is open
@@ -231,18 +233,26 @@ Open (rows in `signoff/pending`, details in the run records and the
   cycles, and 3.266 GB/s when every read is ready at exactly 500 ns, so the
   miss comes from the read latency. AXI4 allows that order; the bench does
   not run it.
-- The top has not been laid out on the present RTL. Run top-s16 (the read
-  spacing alone, on port-j's views) ended its global route with overflow 1
-  and -693.81 ps, led by the write gather's OR chain behind 105.7 fF wires,
-  against -274.53 ps and no overflow in top-s13; it was not taken further.
-  Run top-s17 (two hold entries, 36,620 cells at synthesis against 34,222)
-  ended its global route with overflow 3 at -510.28 ps and hold -9.86 ps,
-  again led by the write gather's beat registers, then the register port's
-  write data into u_port7 and the east write payload gate; no return bus
-  endpoint is among the worst. It was stopped there (run record Top on the
-  Present RTL, sections 12 and 13). No top detailed route, sign-off, flat
-  timing or own check has run on the present RTL, and the top's rows above
-  and in `signoff/pending` are those of run top-s13.
+- The top has not been laid out on the present RTL. Runs top-s16 and
+  top-s17 (the read spacing, then two hold entries) ended their global
+  routes with overflow 1 and 3 at -693.81 and -510.28 ps, led by the write
+  gather (run record Top on the Present RTL, sections 12 and 13). On the
+  present RTL (16 hold entries, 43,986 cells at synthesis against 36,620),
+  run top-s20 read -643.2 ps after the clock tree, needed 16,618 hold
+  buffers and still missed hold by 78.1 ps, because global placement had
+  spread the return bus down the channels and three clock branches came
+  late; its global route still had 20,000 edges over capacity after 15
+  extra iterations, over the middle partitions' north halves, and was
+  stopped (section 14). The flow now keeps the channels free in global
+  placement: a trial of that (top-s21-chan) balanced every branch, needed
+  7,651 hold buffers with hold met, and read -320.4 ps after the tree, at a
+  higher placement congestion (1.657 against 1.400). Run top-s21 builds it
+  in the project's build folder (section 15). No top detailed route,
+  sign-off, flat timing or own check on a final database has run on the
+  present RTL, and the top's rows above and in `signoff/pending` are those
+  of run top-s13. The own checks on the present RTL's placed databases pass
+  (run own-s20: four-state reset, scan shift, SLVT share, floorplan
+  checker).
 - No hand-off view of the block is built for either revision: no Makefile
   target writes the LEF, Liberty, netlist, SPEF or SDC by mode of
   Deauville-FDP Integration Notes, section 9, nor a pin-order file. The
