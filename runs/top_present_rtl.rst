@@ -583,3 +583,50 @@ that stood in the channels.
 
 Run top-s21 builds the same flow (commit f24c1bf) in the project's build
 folder at eight threads, from top-s20's floorplan.
+
+Run top-s21's global route in the project's build folder, at eight
+threads, wrote a database byte-identical to the trial's at four (as were
+the tree and trunk databases before it). It ran all 30 extra iterations in
+2 h 21 min. The tracks of overflow on the reported edges went from 7,292 at
+iteration 5 to 2,148, 858, 1,272 and 475 at iterations 10 to 25; at
+iteration 20 they lay in the spine at x = 250 to 600 um. It ended with
+congestion:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1451491        586982           40.44%             2 /  0 / 60
+   M4             1484445        719633           48.48%             2 /  0 / 87
+   M5             1413433        450857           31.90%             0 /  1 /  1
+   M6             3449338        937740           27.19%             2 /  0 / 146
+   Total         14728384       3865117           26.24%             6 /  1 / 294
+   [INFO GRT-0018] Total wirelength: 2507903 um
+   worst slack max -1714.60
+   worst slack min -29.87
+
+Overflow 294 and 2,507,903 um of global wire (top-s13's detailed route
+laid 1,663,973 um) with setup at -1,714.6 ps on the global route's
+estimate: the detours that remove the overflow in the crowded spine cost
+more than a nanosecond. Keeping the channels free mends the clock tree and
+hold; with this placement the spine does not take the present RTL's top
+without those detours. Its database is kept as build/flow/fdp_top's 5_1_grt.odb. Neither run
+was taken to the detailed router, since the rule is
+to start it only with no overflow and timing nearly met.
+
+A report of the global route's database (estimated wires, propagated
+clocks; scratch script, four threads) reads -1,824.4 ps and 2,259 ns of
+TNS. The worst endpoints are the response data pins of u_port0 and u_port1
+(host_rsp_data, -1,268 to -1,824 ps). Their path starts at the return
+bus's west beat register and ends on a BUFx5 that drives 205.1 fF of
+detoured wire to both partitions' pins, so the pin sees a slew of 6.5 ns:
+
+::
+
+   u_rsp_bus.west_beat[245]$_DFF_P_/QN            79.5   631.7 v
+   place25200/Y (BUFx5_ASAP7_75t_L)  205.1 fF     89.8   968.6 ^
+   u_port1/host_rsp_data[243] (fdp_port)  slew 6506.1  2174.2  3142.8 ^
+   slack -1824.4
+
+The flow has no buffering after global route, so such a wire stays as
+global route left it. Hold misses by at most 8.2 ps, at the return bus's
+input register.

@@ -38,10 +38,13 @@ sinks to their middle and routes only its nets and its neighbours' again
 (run record Partition Third Pass on the Rate RTL, section 7).
 
 The top `fdp_top` has not been laid out on the present RTL: runs top-s16
-to top-s20 went no further than global route, and top-s20, on the present
-RTL, was stopped there in heavy overflow; run top-s21, with the channels
-between partitions kept free in global placement, is the next (run record
-Top on the Present RTL, sections 14 and 15). Its last complete
+to top-s21 went no further than global route. On the present RTL, top-s20
+was stopped there in heavy overflow, and top-s21, with the channels between
+partitions kept free in global placement, balanced its clock tree and met
+hold after the tree but ended its global route with overflow 294 and
+setup at -1,714.6 ps on detoured wires, so it was not given to the
+detailed router (run record Top on the Present RTL, sections 14 and 15).
+Its last complete
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
 of commit `7d51eab` and port-i's partition views: every clock net routed
 before the signal nets, global route with no overflow (-274.53 ps), a
@@ -246,8 +249,13 @@ Open (rows in `signoff/pending`, details in the run records and the
   stopped (section 14). The flow now keeps the channels free in global
   placement: a trial of that (top-s21-chan) balanced every branch, needed
   7,651 hold buffers with hold met, and read -320.4 ps after the tree, at a
-  higher placement congestion (1.657 against 1.400). Run top-s21 builds it
-  in the project's build folder (section 15). No top detailed route,
+  higher placement congestion (1.657 against 1.400). Run top-s21 built
+  the same in the project's build folder (byte-identical databases at
+  eight threads); its global route ended after 30
+  extra iterations (2 h 21 min) with overflow 294 (146 on M6, 87 on M4, 60
+  on M2) and 2,507,903 um of wire, at -1,714.6 ps and hold -29.87 ps on its
+  estimate: the spine's middle holds the present top's cells only with
+  detours of more than a nanosecond (section 15). No top detailed route,
   sign-off, flat timing or own check on a final database has run on the
   present RTL, and the top's rows above and in `signoff/pending` are those
   of run top-s13. The own checks on the present RTL's placed databases pass
