@@ -44,7 +44,7 @@ TOP_FLOORPLAN_INPUTS  = flow/fdp_top/config.mk constraints/fdp_top.*.sdc flow/sc
                         flow/scripts/top_macros.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl \
                         flow/scripts/top_channel_straps.tcl flow/scripts/top_pins.tcl
 FLOW_PLACE_INPUTS     = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
-TOP_PLACE_INPUTS      = $(FLOW_PLACE_INPUTS) flow/scripts/top_reset_place.tcl flow/scripts/top_channel_place.tcl \
+TOP_PLACE_INPUTS      = $(FLOW_PLACE_INPUTS) flow/scripts/top_reset_place.tcl flow/scripts/top_channel_place.tcl flow/scripts/top_datapath_place.tcl \
                         flow/scripts/top_groups.tcl
 PORT_CTS_INPUTS       = flow/scripts/set_rc.tcl flow/scripts/cts_macro_clocks.tcl flow/scripts/cts_repair.tcl
 TOP_CTS_INPUTS        = flow/scripts/set_rc.tcl flow/scripts/top_cts_trunk.tcl flow/scripts/top_gate_clone.tcl \
@@ -292,7 +292,14 @@ FDP_TOP_ECO_FINAL = $(FDP_TOP_ECO)/6_final.odb
 FDP_TOP_THREADS ?= 8
 FDP_TOP_ROUTE_THREADS ?= 14
 
+# The beat stores' bit-slice placement (top_datapath_place.tcl) is a trial
+# step, off in the flow: FDP_TOP_STORE_PLACE=1 turns it on, and the
+# environment's FDP_STORE_ROWS, FDP_STORE_FILL and FDP_STORE_STACK set its
+# shape (Top on the Present RTL, section 16).
+FDP_TOP_STORE_PLACE ?= 0
+
 FDP_TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/fdp_top/config.mk NUM_CORES=$(FDP_TOP_THREADS) \
+               FDP_STORE_PLACE=$(FDP_TOP_STORE_PLACE) \
                WORK_HOME=$(FDP_TOP_WORK) FDP_TOP_FILES='$(FDP_TOP_FILES)' \
                FDP_PORT_LEF=$(FDP_PORT_LEF) \
                FDP_PORT_LIB_SLOW=$(FDP_PORT_LIB_SLOW) \
@@ -437,6 +444,12 @@ fdp_top-grt-repaired:
 
 fdp_top-run:
 	$(FDP_TOP_ORFS) run
+
+# A short global route of the placed top, to judge a placement before the
+# clock tree (log grt_probe, report grt_probe_congestion.rpt)
+.PHONY: fdp_top-grt-probe
+fdp_top-grt-probe: fdp_top-place
+	$(FDP_TOP_ORFS) RUN_LOG_NAME_STEM=grt_probe RUN_SCRIPT=flow/scripts/top_grt_probe.tcl run
 
 fdp_top-report: fdp_top-place
 	$(FDP_TOP_ORFS) RUN_LOG_NAME_STEM=report_place \

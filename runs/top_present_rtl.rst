@@ -630,3 +630,85 @@ detoured wire to both partitions' pins, so the pin sees a slew of 6.5 ns:
 The flow has no buffering after global route, so such a wire stays as
 global route left it. Hold misses by at most 8.2 ps, at the return bus's
 input register.
+
+16 Beat Stores in Bit Slices (trials top-s22-r to top-s22-d30, failed)
+======================================================================
+
+The build folder was lost with its machine, so the partition was built
+again from the present flow in an empty folder (run port-s22, `make -f
+flow/flow.mk fdp_port-abstract`, eight threads, 2 h 51 min). Every step
+repeated run port-m: the first repair round stopped on the same pin
+without an access point and ran again, the clock stage moved the same leaf
+buffer from (63.34, 168.48) to (64.10, 227.47) um, and the views give a
+mean register latency of 254.5 ps at SS, as port-j's did. Sign-off was not
+run again on it.
+
+The return bus's 16 hold entries and the W FIFO's 15 entries are the two
+largest register arrays of the top (19 and 18 registers for each bit of
+266 and 289). Each bit of the incoming beat fans out to every entry and
+the outgoing register selects among them, so their nets are short only
+where each bit's registers stand together. A trial step,
+flow/scripts/top_datapath_place.tcl, gives each bit a slot of its own in a
+block of columns under the store's AXI pins, packs into it the bit's
+registers and the gates whose loads lie only within the bit (4,500 and
+4,054 gates), and holds them there during global placement. It is off in
+the flow (`FDP_TOP_STORE_PLACE`, default 0).
+
+The trials ran in scratch clones at three and four threads, with the top's
+synthesis of this session (43,986 cells, as top-s20) and partition views
+written from port-s22's clock tree database (mean latency 260.8 ps at SS,
+against 254.5 ps on the final views). A short global route of each placed
+database, with the clock nets left out and five extra iterations
+compared the placements in about 5 minutes each. It was a scratch script
+with the steps of flow/scripts/top_grt_probe.tcl (`make
+fdp_top-grt-probe`), which was committed after these trials:
+
+=================== ================ ========== ========= ========== =========
+Run                 Stores           Placement  Setup at  Probe      Probe
+                                     congestion placement overflow   setup
+=================== ================ ========== ========= ========== =========
+top-s22-base        none (the flow)  1.609      -273.4 ps 1,370      -451.7 ps
+top-s22-rw          both, full       1.443      +1.6 ps   6,775      -160.7 ps
+                    spine height,
+                    55% of a slot
+top-s22-upper       both, upper 60%  1.519      +4.0 ps   5,786      -320.8 ps
+                    of the spine,
+                    75%
+top-s22-spread      both, full       1.519      -279.9 ps 11,822     -387.9 ps
+                    height, 25%
+top-s22-d30         none, placement  1.770      -993.9 ps 3,115      -1,042.5
+                    density 0.30                                     ps
+=================== ================ ========== ========= ========== =========
+
+Every overflow is horizontal, on M2, M4 and M6 alike (top-s22-rw: 2,562,
+1,907 and 2,295), and lies over the stores and the partitions' north edges
+below them (x = 350 to 600 um, y = 220 to 280 um). Two trials went through
+the clock tree and into the flow's global route:
+
+=============================== ================= =================
+Figure                          top-s22-r         top-s22-rw
+                                (return bus only) (both stores)
+=============================== ================= =================
+Placement congestion            1.517             1.443
+Setup after placement repair    -33.9 ps          +1.6 ps
+Hold buffers                    7,425             3,119
+Setup / hold after the tree     -86.5 / +4.86 ps  -44.3 / +4.77 ps
+Overflow on reported edges,     21,235            18,506
+iteration 5                     (10,082 edges)    (10,047 edges)
+Overflow, iteration 10          17,212            not reached
+=============================== ================= =================
+
+Run top-s21, on the flow's own placement, reported 7,292 at iteration 5
+and 2,148 at iteration 10. Both global routes were stopped. Packed slots
+keep each bit's nets short, and timing and the tree's hold repair gain
+from it. The likely cause of the overflow, which was not measured net by
+net, is that the stores' own pins take the spine's horizontal tracks
+where the buses that cross the middle (the write chains from the
+partitions to the W FIFO, the return beats to both halves, the arbiter's
+requests to the AR and AW pins) must pass, so those detour over the
+partitions. A wider,
+emptier store (top-s22-spread) overflowed most, and a lower placement
+density without stores overflowed more than the flow's 0.35. No placement
+tried in this pass gives the spine's middle the horizontal tracks that the
+present RTL needs, so the top's layout stays open; the probe is kept in
+the flow to judge the next placement in minutes.

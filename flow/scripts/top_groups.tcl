@@ -199,5 +199,15 @@ foreach inst $reset_cells {
 if {$freed == 0} { utl::error FLW 983 "The core reset synchronizer was not held in global placement." }
 utl::info FLW 983 "Core reset synchronizer: $freed cells freed after global placement."
 
+# Beat stores, held in bit slices in global placement when that trial step
+# is on (top_datapath_place.tcl)
+if {[info exists ::env(FDP_STORE_PLACE)] && $::env(FDP_STORE_PLACE)} {
+  if {![info exists ::beat_store_cells] || [llength $::beat_store_cells] == 0} {
+    utl::error FLW 934 "The beat stores were not held in global placement."
+  }
+  foreach inst $::beat_store_cells { $inst setPlacementStatus PLACED }
+  utl::info FLW 934 "Beat stores: [llength $::beat_store_cells] cells freed after global placement."
+}
+
 # Scan chains are stitched by location, so after the move
 source [file join [file dirname [info script]] scan_stitch.tcl]

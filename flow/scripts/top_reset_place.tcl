@@ -59,3 +59,9 @@ utl::info FLW 984 [format "Core reset synchronizer: %d cells held at x = %.1f um
 # The channels between partitions are kept free of the top's cells in
 # global placement (top_channel_place.tcl).
 source flow/scripts/top_channel_place.tcl
+
+# The beat stores' bit-slice placement is a trial step, off in the flow
+# (Top on the Present RTL, section 16)
+if {[info exists ::env(FDP_STORE_PLACE)] && $::env(FDP_STORE_PLACE)} {
+  source flow/scripts/top_datapath_place.tcl
+}

@@ -35,15 +35,23 @@ that of run port-j (flow of commit `dd3a30e`, RTL of `2374c89`; the
 partition's RTL has not changed since) with one more scripted stage on the
 routed database, which moves a clock leaf buffer that stood 59 um from its
 sinks to their middle and routes only its nets and its neighbours' again
-(run record Partition Third Pass on the Rate RTL, section 7).
+(run record Partition Third Pass on the Rate RTL, section 7). Built again
+from the present flow in an empty build folder on a new machine (run
+port-s22), it repeated that layout step for step; sign-off was not run
+again on it.
 
 The top `fdp_top` has not been laid out on the present RTL: runs top-s16
-to top-s21 went no further than global route. On the present RTL, top-s20
+to top-s22 went no further than global route. On the present RTL, top-s20
 was stopped there in heavy overflow, and top-s21, with the channels between
 partitions kept free in global placement, balanced its clock tree and met
 hold after the tree but ended its global route with overflow 294 and
 setup at -1,714.6 ps on detoured wires, so it was not given to the
 detailed router (run record Top on the Present RTL, sections 14 and 15).
+Trials that placed the return bus's and the W FIFO's beat stores in bit
+slices under their AXI pins cut the tree's hold buffers to 3,119 and read
+-44.3 ps after the tree, but overflowed global route four to nine times
+more than the flow's own placement, so that step is off in the flow
+(trials top-s22-r to top-s22-spread, section 16).
 Its last complete
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
 of commit `7d51eab` and port-i's partition views: every clock net routed
@@ -255,7 +263,14 @@ Open (rows in `signoff/pending`, details in the run records and the
   extra iterations (2 h 21 min) with overflow 294 (146 on M6, 87 on M4, 60
   on M2) and 2,507,903 um of wire, at -1,714.6 ps and hold -29.87 ps on its
   estimate: the spine's middle holds the present top's cells only with
-  detours of more than a nanosecond (section 15). No top detailed route,
+  detours of more than a nanosecond (section 15). Beat stores held in bit
+  slices under their pins (trials top-s22-r to top-s22-spread) shortened
+  their nets (top-s22-rw met setup at placement and needed 3,119 hold
+  buffers), but a
+  short global route of each placement overflowed by 5,786 to 11,822
+  against 1,370 for the flow's own (top-s22-base), and two of them that
+  went through the tree overflowed more than top-s21 in the flow's global
+  route (section 16). No top detailed route,
   sign-off, flat timing or own check on a final database has run on the
   present RTL, and the top's rows above and in `signoff/pending` are those
   of run top-s13. The own checks on the present RTL's placed databases pass
@@ -288,6 +303,7 @@ needs Debian's `rumur`.
 | `make test` | The CI test, its steps side by side (12 minutes: 718 s for commit `d495edb` from a clean clone with an empty environment, 8 passed): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
 | `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds and the move of its long-wire clock leaf buffers, at eight threads; the top at eight threads with its detailed route at fourteen, then its threshold voltage swaps on the routed database, flow variant swap, and without the buffering round, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make fdp_top-eco`, `make fdp_top-fix` | Repair stages on the routed top, outside the flow's chain and CI, which the present layout does not use; they last ran at commits `a43f026` (run top-s10-eco) and `3300f9e` (run top-s13-fix2) |
+| `make -f flow/flow.mk fdp_top-grt-probe` | A short global route of the placed top (five extra iterations, clock nets left out, about 5 minutes) to judge a placement before the clock tree; `FDP_TOP_STORE_PLACE=1` turns on the beat stores' bit-slice placement, a trial step that is off in the flow |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
 | `make fdp_top-eco-trial` | The W and R pin move trial on the placed top, outside CI, last run at commit `07f3264` (run record W and R Channel Move Trial) |
