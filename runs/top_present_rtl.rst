@@ -712,3 +712,51 @@ density without stores overflowed more than the flow's 0.35. No placement
 tried in this pass gives the spine's middle the horizontal tracks that the
 present RTL needs, so the top's layout stays open; the probe is kept in
 the flow to judge the next placement in minutes.
+
+Run top-s22 builds the committed flow (stores off) on port-s22's final
+views in the project's build folder at eight threads (`make -f
+flow/flow.mk fdp_top-cts`). It repeats top-s21 on the new machine:
+placement congestion 1.657, 7,651 hold buffers, -378.05 ps and +4.80 ps
+after the tree and -320.37 ps after its slew repair. It was stopped after
+the tree. The committed probe on its placement (`make -f flow/flow.mk
+fdp_top-run RUN_SCRIPT=flow/scripts/top_grt_probe.tcl`, four threads,
+6 minutes beside the tree) reads overflow 1,711 (1,370 on the early views
+of top-s22-base) and -525.8 ps, and counts the nets whose guides cross
+vertical cuts, by horizontal layer, against the raw tracks there (the
+spine is 42 um high):
+
+::
+
+   Cut x = 420 um, nets across of tracks: M2 spine 443 of 1140 ... M4 spine 541 of 855 M4 north 137 of 833 M6 spine 539 of 641 M6 north 131 of 625
+   Cut x = 315 um, nets across of tracks: M2 spine 553 of 1140 ... M4 spine 553 of 855 M4 north 183 of 833 M6 spine 549 of 641 M6 north 225 of 625
+
+About 1,800 nets cross the middle, against some 2,000 horizontal tracks in
+the spine after the layers' 25% derating, plus M6 over the partitions. The
+probe traces each net across x = 420 um back through buffers and
+inverters to its source:
+
+=========================================== =====
+Source                                      Nets
+=========================================== =====
+Partition write data and strobes            555
+(host_wd_data, host_wd_strb)
+u_rsp_bus.west_beat                         200
+u_wr_gather.east_beat                       187
+u_wr_gather.out_beat                        159
+u_wr_gather.west_beat                       100
+u_host_arb east read and write payloads     130
+u_csr_if east command and read data         73
+Other gates                                 192
+Other                                       170
+=========================================== =====
+
+The write path takes more than half of the middle. Its partitions' data
+should cross it only as the west chain (one 290-bit bus, already ORed with
+u_port2 and u_port3), yet 555 partition data nets cross it on their own,
+and the outputs of both halves' outer beat registers cross it too (287
+nets). The return bus crosses it mostly as its west beat. Placing the
+write chain's OR gates and the outer beat registers beside the partitions
+they take from, so that each half's data joins before it reaches the
+middle, is the next step to judge with the probe; a move of the beat
+registers alone to their partition pins was tried before and failed on
+timing (top-s13-qp, section 4).

@@ -270,7 +270,11 @@ Open (rows in `signoff/pending`, details in the run records and the
   short global route of each placement overflowed by 5,786 to 11,822
   against 1,370 for the flow's own (top-s22-base), and two of them that
   went through the tree overflowed more than top-s21 in the flow's global
-  route (section 16). No top detailed route,
+  route (section 16). On the flow's own placement, which the new machine
+  repeats (run top-s22, through the tree), about 1,800 nets cross the
+  spine's middle against some 2,000 derated horizontal tracks, and 555
+  of them are partitions' write data that cross before the write chain
+  joins them (same section). No top detailed route,
   sign-off, flat timing or own check on a final database has run on the
   present RTL, and the top's rows above and in `signoff/pending` are those
   of run top-s13. The own checks on the present RTL's placed databases pass
