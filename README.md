@@ -307,7 +307,7 @@ needs Debian's `rumur`.
 | `make test` | The CI test, its steps side by side (12 minutes: 718 s for commit `d495edb` from a clean clone with an empty environment, 8 passed): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
 | `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds and the move of its long-wire clock leaf buffers, at eight threads; the top at eight threads with its detailed route at fourteen, then its threshold voltage swaps on the routed database, flow variant swap, and without the buffering round, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make fdp_top-eco`, `make fdp_top-fix` | Repair stages on the routed top, outside the flow's chain and CI, which the present layout does not use; they last ran at commits `a43f026` (run top-s10-eco) and `3300f9e` (run top-s13-fix2) |
-| `make -f flow/flow.mk fdp_top-grt-probe` | A short global route of the placed top (five extra iterations, clock nets left out, about 5 minutes) to judge a placement before the clock tree; `FDP_TOP_STORE_PLACE=1` turns on the beat stores' bit-slice placement, a trial step that is off in the flow |
+| `make -f flow/flow.mk fdp_top-grt-probe` | A short global route of the placed top (five extra iterations, clock nets left out, about 5 minutes) to judge a placement before the clock tree, with the nets across five cuts of the spine and the sources of those across its middle; `FDP_TOP_STORE_PLACE=1` turns on the beat stores' bit-slice placement, a trial step that is off in the flow |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
 | `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
 | `make fdp_top-eco-trial` | The W and R pin move trial on the placed top, outside CI, last run at commit `07f3264` (run record W and R Channel Move Trial) |
