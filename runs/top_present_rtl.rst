@@ -754,9 +754,27 @@ The write path takes more than half of the middle. Its partitions' data
 should cross it only as the west chain (one 290-bit bus, already ORed with
 u_port2 and u_port3), yet 555 partition data nets cross it on their own,
 and the outputs of both halves' outer beat registers cross it too (287
-nets). The return bus crosses it mostly as its west beat. Placing the
-write chain's OR gates and the outer beat registers beside the partitions
-they take from, so that each half's data joins before it reaches the
-middle, is the next step to judge with the probe; a move of the beat
-registers alone to their partition pins was tried before and failed on
-timing (top-s13-qp, section 4).
+nets). The return bus crosses it mostly as its west beat.
+
+A scratch step (trial top-s22-chain, not committed) moved each outer write
+beat register, and each gate of the centre register's input cone, to the
+median x of the partition pins and registers that its cone starts from,
+after global placement. With the final views at eight threads it moved
+580 registers and 4,598 gates, and the probe read overflow 59,014 and
+-540.4 ps, with 2,535 nets across the middle and still 555 partition data
+nets among them. The synthesized cone shows why (bit 100 of the centre
+register, from the top's 1_synth.odb):
+
+::
+
+   D <- _63817_ (OA21x2)
+     A1 <- _63815_ (NAND2x1)   west_beat[100], east_beat[100]
+     A2 <- _63816_ (OR4x1)     u_port2, u_port3, u_port4, u_port5 host_wd_data[66]
+
+Synthesis re-associates the RTL's two chains into one OR of the four inner
+partitions and one NAND of both outer registers, so each gate takes data
+from both halves, and every bit of both halves must reach the middle on
+its own. Keeping each half's chain (west_chain and east_chain) as a
+synthesis boundary, so that only the west chain's 290 bits cross the
+middle, is the next step; it needs only a keep on those nets in the top's
+synthesis script, and was not tried in this pass.

@@ -272,9 +272,14 @@ Open (rows in `signoff/pending`, details in the run records and the
   went through the tree overflowed more than top-s21 in the flow's global
   route (section 16). On the flow's own placement, which the new machine
   repeats (run top-s22, through the tree), about 1,800 nets cross the
-  spine's middle against some 2,000 derated horizontal tracks, and 555
-  of them are partitions' write data that cross before the write chain
-  joins them (same section). No top detailed route,
+  spine's middle against some 2,000 derated horizontal tracks. 555 of
+  them are partitions' write data and 287 the outer write beat registers'
+  outputs, because synthesis re-associates the write gather's two chains
+  into one OR of the four inner partitions and one of both outer
+  registers, so that both halves' data meet in the middle bit by bit;
+  keeping each half's chain whole in synthesis, which would leave only the
+  west chain's 290 bits crossing, is the next step and was not tried
+  (same section). No top detailed route,
   sign-off, flat timing or own check on a final database has run on the
   present RTL, and the top's rows above and in `signoff/pending` are those
   of run top-s13. The own checks on the present RTL's placed databases pass
