@@ -776,5 +776,8 @@ partitions and one NAND of both outer registers, so each gate takes data
 from both halves, and every bit of both halves must reach the middle on
 its own. Keeping each half's chain (west_chain and east_chain) as a
 synthesis boundary, so that only the west chain's 290 bits cross the
-middle, is the next step; it needs only a keep on those nets in the top's
-synthesis script, and was not tried in this pass.
+middle, is the next step. A first attempt in a scratch clone added
+`setattr -set keep 1 fdp_wr_gather/w:west_chain fdp_wr_gather/w:east_chain`
+to the top's canonicalization script (flow/scripts/top_blackbox.tcl); the
+netlist came out byte-identical to the flow's, so the attribute did not
+reach the mapped logic, and the step is still to be made.

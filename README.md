@@ -278,8 +278,9 @@ Open (rows in `signoff/pending`, details in the run records and the
   into one OR of the four inner partitions and one of both outer
   registers, so that both halves' data meet in the middle bit by bit;
   keeping each half's chain whole in synthesis, which would leave only the
-  west chain's 290 bits crossing, is the next step and was not tried
-  (same section). No top detailed route,
+  west chain's 290 bits crossing, is the next step (a first attempt with a
+  keep attribute on the chain wires left the netlist unchanged; same
+  section). No top detailed route,
   sign-off, flat timing or own check on a final database has run on the
   present RTL, and the top's rows above and in `signoff/pending` are those
   of run top-s13. The own checks on the present RTL's placed databases pass
