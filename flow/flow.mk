@@ -36,6 +36,7 @@ FLOW_BUILD     = build/flow
 # stage's results are removed before make runs it when the content of those
 # inputs differs from the last run's (a checksum beside the stage's result),
 # or when a result has no checksum beside it.
+TOP_SYNTH_INPUTS      = flow/fdp_top/config.mk flow/scripts/top_blackbox.tcl
 PORT_FLOORPLAN_INPUTS = flow/fdp_port/config.mk constraints/fdp_port.*.sdc flow/scripts/scan_swap.tcl \
                         flow/scripts/pin_util.tcl flow/scripts/port_macros.tcl flow/scripts/port_tapcell.tcl \
                         flow/scripts/port_pdn.tcl flow/scripts/port_pins.tcl
@@ -312,6 +313,7 @@ FDP_TOP_ORFS = $(FLOW_ORFS) DESIGN_CONFIG=flow/fdp_top/config.mk NUM_CORES=$(FDP
 # The netlist needs only the partition's ports (a black box); the database
 # and everything after it need the partition's views.
 fdp_top-synth: flow-files-fdp_top
+	@$(call flow_stale,$(FDP_TOP_RESULTS)/1_1_yosys_canonicalize.rtlil,$(TOP_SYNTH_INPUTS),$(FDP_TOP_RESULTS)/1_* $(FDP_TOP_RESULTS)/2_* $(FDP_TOP_RESULTS)/3_*)
 	$(FDP_TOP_ORFS) $(FDP_TOP_NETLIST)
 
 fdp_top-place: fdp_top-synth fdp_port-abstract

@@ -781,3 +781,50 @@ middle, is the next step. A first attempt in a scratch clone added
 to the top's canonicalization script (flow/scripts/top_blackbox.tcl); the
 netlist came out byte-identical to the flow's, so the attribute did not
 reach the mapped logic, and the step is still to be made.
+
+17 Write Chains Kept Whole in Synthesis (run top-s23-keep)
+==========================================================
+
+The keep attempt of section 16 selected `fdp_wr_gather/w:west_chain`, but
+the SystemVerilog reader names each instance's module after its place
+(`fdp_wr_gather$fdp_top.u_wr_gather`), so the selection matched no wire.
+flow/scripts/top_blackbox.tcl now selects `fdp_wr_gather*/w:west_chain`
+and `fdp_wr_gather*/w:east_chain`, asserts that both match, and sets
+`keep` on them. A kept wire is a cut for the technology mapper, so each
+bit of the west chain is one OR3 of the west beat register's inverted
+output and the data of u_port2 and u_port3, the east chain the same with
+u_port4 and u_port5, and the centre register's input is an OA21 of the
+two chains and the reset. The top's synthesis also runs again now when
+that script or the top's config.mk changes (`TOP_SYNTH_INPUTS` in
+flow/flow.mk). The function is unchanged; the netlist has 45,208 cells
+against 43,978, mostly one inverter a bit on each outer register's QN.
+
+Run top-s23-keep placed this netlist with the flow (eight partitions on
+views written from the clock tree database of run port-s23, mean register
+latency 260.8 ps at SS, the same as the early views of top-s22-base) and
+ran the global route probe (`make -f flow/flow.mk fdp_top-grt-probe`,
+six threads):
+
+=============================== ================= =================
+Figure                          top-s22-base      top-s23-keep
+=============================== ================= =================
+Cells after synthesis           43,978            45,208
+Placement congestion            1.609             1.555
+Setup after placement repair    -273.4 ps         -301.9 ps
+Probe overflow                  1,370             208
+Probe setup                     -451.7 ps         -428.4 ps
+Nets across x = 420 um          about 1,800       1,280
+Partition write data among them 555               2
+=============================== ================= =================
+
+::
+
+   Cut x = 420 um, nets across of tracks: M2 spine 312 of 1140 ... M4 spine 466 of 855 ... M6 spine 502 of 641
+   Total         14894372       2756006           18.50%             6 /  0 / 208
+
+Of the 1,280 nets across the middle, 589 trace back to gates (the west
+chain's OR3s among them), 188 to the return bus's west beat, 161 to the W
+output register and 131 to the arbiter's east payloads. The remaining
+overflow lies on M2 and M4 (80 and 103). The change goes into the flow,
+and the top is laid out with it on the partition's final views.
+
