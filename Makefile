@@ -70,8 +70,11 @@ CI_LOGS := build/ci
 CI_STEPS := bench-fdp_port bench-fdp_top checks-selftest check-floorplan-selftest early-fdp_top \
             ci-flow early-fdp_port check-floorplan
 
-# CI's short partition flow runs at four threads beside the bench checks
-ci: export FDP_PORT_THREADS = 4
+# CI's short partition flow runs at the flow's own eight threads, so that
+# its placement is the flow's. Its global placement is the longest step of
+# CI: at four threads beside the bench checks it took 10 min 55 s and CI
+# 19 min 44 s on a 2.0 GHz machine of 15 cores (commit a511383).
+ci: export FDP_PORT_THREADS = 8
 ci:
 	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	step() { MAKEFLAGS= $(MAKE) --no-print-directory "$$@" > $(CI_LOGS)/$$1.log 2>&1; echo "$$1 $$?" >> $(CI_LOGS)/status; }; \

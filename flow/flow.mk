@@ -25,8 +25,8 @@ FDP_TOP_FILES  ?= $(call fdp_files,fdp_top)
 FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_THREADS   ?= 4
 # The partition's flow runs at eight threads, as its signed-off run port-i
-# did; its runs repeat exactly only at a fixed count. CI's short flow sets
-# it to four.
+# did; its runs repeat exactly only at a fixed count. CI's short flow runs
+# at the same count.
 FDP_PORT_THREADS ?= 8
 FLOW_SEED      ?= 17
 

@@ -40,18 +40,20 @@ from the present flow in an empty build folder on a new machine (run
 port-s22), it repeated that layout step for step; sign-off was not run
 again on it.
 
-The top `fdp_top` has not been laid out on the present RTL: runs top-s16
-to top-s22 went no further than global route. On the present RTL, top-s20
-was stopped there in heavy overflow, and top-s21, with the channels between
-partitions kept free in global placement, balanced its clock tree and met
-hold after the tree but ended its global route with overflow 294 and
-setup at -1,714.6 ps on detoured wires, so it was not given to the
-detailed router (run record Top on the Present RTL, sections 14 and 15).
-Trials that placed the return bus's and the W FIFO's beat stores in bit
-slices under their AXI pins cut the tree's hold buffers to 3,119 and read
--44.3 ps after the tree, but overflowed global route four to nine times
-more than the flow's own placement, so that step is off in the flow
-(trials top-s22-r to top-s22-spread, section 16).
+The top `fdp_top` has not been laid out on the present RTL, so the mends
+above are in no laid-out or signed-off top database. Its synthesis now
+keeps each half of the write gather's chain whole, so that only the west
+half's 290 bits cross the spine's middle (1,280 nets across it, against
+about 1,800 before). On partition views from the clock tree database,
+run top-s23-keep (commit `a511383`) took that netlist through the clock
+tree (-346.53 ps and +4.88 ps, 8,145 hold buffers) and the flow's global
+route, whose overflow fell from 1,839 at iteration 5 to 0 at iteration
+27, with setup at -817.45 ps and hold at -12.91 ps on its estimate (run record Top on the Present RTL, sections 17 and 18). Its
+setup is held by the return bus's hold-entry selection into the read tags
+(-316.4 ps), not by the route. It was not given to the detailed router:
+the partition's final views, which the top is built on, were not ready
+(run port-s23 stopped after its first repair round on the routed
+partition).
 Its last complete
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
 of commit `7d51eab` and port-i's partition views: every clock net routed
@@ -108,7 +110,7 @@ section, each with its reason.
 | Slowest port and direction | 3.2 GB/s | **2.981 GB/s**, missed, at 512-byte descriptors in both directions and DESC_DEPTH 4 with interleaved read beats and MACs that take and offer a word in every cycle (the goal run) | cm-top-n (bench `test=workload +desc_bytes=512`, the sign-off goal) |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20 (survivors 1 and 92, Coverage and Surviving Mutants); partition 100% lines and branches, 30 of 30 and 19 of 20 (survivor 109); both on the RTL of `673e426` | cm-top-n, port-n-signoff |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
-| Cells | about 191,000 (estimate) | 514,000 at synthesis: 8 x 58,809 + 43,986 in the top | port-j, top-s20 |
+| Cells | about 191,000 (estimate) | 515,680 at synthesis: 8 x 58,809 + 45,208 in the top | port-j, top-s23-keep |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
 
 ## What is closed and what is open
@@ -244,46 +246,19 @@ Open (rows in `signoff/pending`, details in the run records and the
   cycles, and 3.266 GB/s when every read is ready at exactly 500 ns, so the
   miss comes from the read latency. AXI4 allows that order; the bench does
   not run it.
-- The top has not been laid out on the present RTL. Runs top-s16 and
-  top-s17 (the read spacing, then two hold entries) ended their global
-  routes with overflow 1 and 3 at -693.81 and -510.28 ps, led by the write
-  gather (run record Top on the Present RTL, sections 12 and 13). On the
-  present RTL (16 hold entries, 43,986 cells at synthesis against 36,620),
-  run top-s20 read -643.2 ps after the clock tree, needed 16,618 hold
-  buffers and still missed hold by 78.1 ps, because global placement had
-  spread the return bus down the channels and three clock branches came
-  late; its global route still had 20,000 edges over capacity after 15
-  extra iterations, over the middle partitions' north halves, and was
-  stopped (section 14). The flow now keeps the channels free in global
-  placement: a trial of that (top-s21-chan) balanced every branch, needed
-  7,651 hold buffers with hold met, and read -320.4 ps after the tree, at a
-  higher placement congestion (1.657 against 1.400). Run top-s21 built
-  the same in the project's build folder (byte-identical databases at
-  eight threads); its global route ended after 30
-  extra iterations (2 h 21 min) with overflow 294 (146 on M6, 87 on M4, 60
-  on M2) and 2,507,903 um of wire, at -1,714.6 ps and hold -29.87 ps on its
-  estimate: the spine's middle holds the present top's cells only with
-  detours of more than a nanosecond (section 15). Beat stores held in bit
-  slices under their pins (trials top-s22-r to top-s22-spread) shortened
-  their nets (top-s22-rw met setup at placement and needed 3,119 hold
-  buffers), but a
-  short global route of each placement overflowed by 5,786 to 11,822
-  against 1,370 for the flow's own (top-s22-base), and two of them that
-  went through the tree overflowed more than top-s21 in the flow's global
-  route (section 16). On the flow's own placement, which the new machine
-  repeats (run top-s22, through the tree), about 1,800 nets cross the
-  spine's middle against some 2,000 derated horizontal tracks. 555 of
-  them are partitions' write data and 287 the outer write beat registers'
-  outputs, because synthesis re-associates the write gather's two chains
-  into one OR of the four inner partitions and one of both outer
-  registers, so that both halves' data meet in the middle bit by bit;
-  keeping each half's chain whole in synthesis, which would leave only the
-  west chain's 290 bits crossing, is the next step (a first attempt with a
-  keep attribute on the chain wires left the netlist unchanged; same
-  section). No top detailed route,
-  sign-off, flat timing or own check on a final database has run on the
-  present RTL, and the top's rows above and in `signoff/pending` are those
-  of run top-s13. The own checks on the present RTL's placed databases pass
+- The top has not been laid out on the present RTL: no top detailed
+  route, sign-off, flat timing or own check on a final database has run on
+  it, and the top's rows above and in `signoff/pending` are those of run
+  top-s13 (commit `7d51eab`, RTL of `dcba0ce`, port-i's views), its last
+  finished layout. On the present RTL with the write chains kept whole,
+  global route converges on views from the partition's clock tree (run
+  top-s23-keep, overflow 0; earlier runs ended at 294 or were
+  stopped in heavy overflow), and setup is -346.53 ps after the tree, led
+  by the return bus's hold-entry selection into the read tags and the age
+  matrix, and -817.45 ps on the global route's estimate (run record Top on the Present RTL, sections 14 to 18). The next
+  run is the flow on the partition's final views, from synthesis; the
+  partition's build of this machine (run port-s23) stopped after its first
+  repair round. The own checks on the present RTL's placed databases pass
   (run own-s20: four-state reset, scan shift, SLVT share, floorplan
   checker).
 - No hand-off view of the block is built for either revision: no Makefile
