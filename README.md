@@ -48,12 +48,15 @@ about 1,800 before). On partition views from the clock tree database,
 run top-s23-keep (commit `a511383`) took that netlist through the clock
 tree (-346.53 ps and +4.88 ps, 8,145 hold buffers) and the flow's global
 route, whose overflow fell from 1,839 at iteration 5 to 0 at iteration
-27, with setup at -817.45 ps and hold at -12.91 ps on its estimate (run record Top on the Present RTL, sections 17 and 18). Its
-setup is held by the return bus's hold-entry selection into the read tags
-(-316.4 ps), not by the route. It was not given to the detailed router:
-the partition's final views, which the top is built on, were not ready
-(run port-s23 stopped after its first repair round on the routed
+27, with setup at -817.45 ps and hold at -12.91 ps on its estimate (run
+record Top on the Present RTL, sections 17 to 19). Its setup is held by
+the return bus's selection of the oldest held beat with a credit, which
+releases a read tag in the same cycle (-316.4 ps after the tree, -837.0 ps
+at global route), not by congestion. It was not given to the detailed
+router: the partition's final views, which the top is built on, were not
+ready (run port-s23 stopped after its first repair round on the routed
 partition).
+
 Its last complete
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
 of commit `7d51eab` and port-i's partition views: every clock net routed
@@ -255,8 +258,11 @@ Open (rows in `signoff/pending`, details in the run records and the
   top-s23-keep, overflow 0; earlier runs ended at 294 or were
   stopped in heavy overflow), and setup is -346.53 ps after the tree, led
   by the return bus's hold-entry selection into the read tags and the age
-  matrix, and -817.45 ps on the global route's estimate (run record Top on the Present RTL, sections 14 to 18). The next
-  run is the flow on the partition's final views, from synthesis; the
+  matrix, and -817.45 ps on the global route's estimate (run record Top
+  on the Present RTL, sections 14 to 19). The tree's repair did not
+  close that class; a change to the return bus's selection or the tag
+  release, which would be an RTL change after the freeze, has not been
+  tried. The next run is the flow on the partition's final views; the
   partition's build of this machine (run port-s23) stopped after its first
   repair round. The own checks on the present RTL's placed databases pass
   (run own-s20: four-state reset, scan shift, SLVT share, floorplan
@@ -285,7 +291,7 @@ needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, its steps side by side (12 minutes: 718 s for commit `d495edb` from a clean clone with an empty environment, 8 passed): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
+| `make test` | The CI test, its steps side by side (18 minutes: 1,106 s for commit `57b1bd4` from a clean clone with an empty environment on an idle machine of 15 cores at 2.0 GHz, 8 passed; the partition's synthesis and global placement at eight threads are its longest chain): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the flow of `fdp_port` through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed partition and on the top's synthesized netlist, the floorplan checker, and every own check's bad cases |
 | `make fdp_port-final`, `make fdp_top-final` | A level from synthesis to its final database and GDS under `build/flow/` (the partition with its three repair rounds and the move of its long-wire clock leaf buffers, at eight threads; the top at eight threads with its detailed route at fourteen, then its threshold voltage swaps on the routed database, flow variant swap, and without the buffering round, which is `make fdp_top-eco`; the top needs the partition's views, `make fdp_port-abstract`) |
 | `make fdp_top-eco`, `make fdp_top-fix` | Repair stages on the routed top, outside the flow's chain and CI, which the present layout does not use; they last ran at commits `a43f026` (run top-s10-eco) and `3300f9e` (run top-s13-fix2) |
 | `make -f flow/flow.mk fdp_top-grt-probe` | A short global route of the placed top (five extra iterations, clock nets left out, about 5 minutes) to judge a placement before the clock tree, with the nets across five cuts of the spine and the sources of those across its middle; `FDP_TOP_STORE_PLACE=1` turns on the beat stores' bit-slice placement, a trial step that is off in the flow |
