@@ -130,9 +130,10 @@ fdp_host_arb     Read queue of 2 (one entry for descriptor fetches) and write
 fdp_rd_tags      Outstanding bit for each of the 256 read IDs, set when the
                  read is issued and cleared by RLAST. Drives TAGS_IN_USE,
                  TAGS_PEAK and the unknown-ID flag
-fdp_rsp_bus      R input register with skid, ID check, 16 hold entries
-                 for beats whose port has no return credit, issue register,
-                 one pipeline register in each half at its quarter point,
+fdp_rsp_bus      R input register with skid, head register with the
+                 registered ID check, 16 hold entries for beats whose port
+                 has no return credit, one pipeline register in each half at
+                 its quarter point,
                  broadcast to the four partitions of each half. Return
                  credits (7 per port) and the hold entries drive
                  `m_axi_rready`
@@ -295,7 +296,13 @@ two skid entries behind it, so that one request a cycle can issue without
 split are given in Host Grant Loop and Gate Enables, section 5.
 
 Returned beats are checked against the outstanding bit of their ID and
-broadcast to the four partitions of their half. Each partition stages up to 7
+broadcast to the four partitions of their half. The check reads the table
+for the IDs of the input register and its skid, as the table will stand
+after the cycle's release and set, and the head register takes the beat
+with the result. So the head beat's send, hold or drop, and the release of
+its ID, wait on registers only. A head beat that goes without waiting
+is in the register of its half two cycles after the input register takes
+it. Each partition stages up to 7
 beats and returns a credit on `host_rsp_credit` when a beat has left its
 staging. The top sends a partition a beat only while it holds a credit for it.
 A beat whose port has no credit moves into one of 16 hold entries, so that
@@ -333,9 +340,9 @@ Path                   Registers in order
 Read and write request Partition pin register, quarter-point register, queue
                        entry in the partition's half, payload register at the
                        quarter point, AR or AW output register
-Return                 R input register with skid, ID check register,
-                       quarter-point register, partition pin register,
-                       staging
+Return                 R input register with skid, head register (ID
+                       check), quarter-point register, partition pin
+                       register, staging
 Write data             Partition pin register, half register (outer
                        partitions only), W FIFO, W output register with skid
 Write response         B input register, quarter-point register, partition
@@ -647,6 +654,13 @@ credit, 16 of them              case missed at 3.192 GB/s, and whole reads
                                 returning one port's ready reads together
                                 fails at 0.923 GB/s (run record Read Return
                                 Order and Read Spacing, sections 6 and 7)
+The read ID check registered    The top's setup at global route on the hold
+in a head register ahead of     entries' RTL: -837.0 ps from the skid's
+the hold entries, and the beat  valid through the ID lookup and the head
+that goes loaded from it, or    beat's send or hold to the release of its
+from the picked entry, into     read tag, and -675.4 ps into the age matrix
+the register of its half        (run record Top on the Present RTL,
+(`fdp_rsp_bus`, `fdp_rd_tags`)  sections 19 and 20)
 =============================== ============================================
 
 The long edges face the neighbours, and the short edges carry no pins. The top

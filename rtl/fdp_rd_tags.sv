@@ -12,12 +12,18 @@ module fdp_rd_tags (
   input  logic        set_valid,
   input  logic [7:0]  set_id,
 
-  // Return beat lookup
-  input  logic [7:0]  lookup_id,
-  output logic        lookup_known,
+  // Return beat lookup: each ID's bit as the table holds it in the next
+  // cycle, after this cycle's release
+  input  logic [1:0][7:0] lookup_id,
+  output logic [1:0]  lookup_known,
   input  logic        clear_valid,
   input  logic [7:0]  clear_id,
   input  logic        drop_valid,
+
+  // The return bus's head beat, read only by an assertion
+  input  logic        head_valid,
+  input  logic [7:0]  head_id,
+  input  logic        head_known,
 
   // Status
   output logic [8:0]  tags_in_use,
@@ -30,7 +36,14 @@ module fdp_rd_tags (
   logic         table_set;
   logic [7:0]   table_id;
 
-  assign lookup_known = outstanding[lookup_id];
+  // A set needs no bypass: a read's table bit is set at the second edge after
+  // its issue, and its AR is on the pins no sooner than after the first, so
+  // its first beat is in the return bus's input register no sooner than the
+  // third edge, and is looked up after its bit is set.
+  for (genvar k = 0; k < 2; k++) begin : lookup
+    assign lookup_known[k] = outstanding[lookup_id[k]] &
+                             ~(clear_valid & (clear_id == lookup_id[k]));
+  end
 
   // The table takes each read from a register beside it, so the 256-way
   // decode of the ID is not in the grant's cycle. Its first beat comes after
@@ -91,6 +104,10 @@ module fdp_rd_tags (
       end
     end
   end
+
+  // The return bus decides on its head beat with the table bit of its ID
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    ~head_valid | (head_known == outstanding[head_id]));
 
   // The partition reuses a tag only after its last beat has left this table
   assert property (@(posedge core_clk) disable iff (!rst_n)

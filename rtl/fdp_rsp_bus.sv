@@ -16,12 +16,16 @@ module fdp_rsp_bus (
   input  logic                m_axi_rvalid,
   output logic                m_axi_rready,
 
-  // Tag table
-  output logic [7:0]          lookup_id,
-  input  logic                lookup_known,
+  // Tag table: the outstanding bits of the input register's and the skid's
+  // IDs as the table will hold them in the next cycle
+  output logic [1:0][7:0]     lookup_id,
+  input  logic [1:0]          lookup_known,
   output logic                clear_valid,
   output logic [7:0]          clear_id,
   output logic                drop_valid,
+  output logic                head_valid,
+  output logic [7:0]          head_id,
+  output logic                head_known,
 
   // Partition return
   output logic [7:0]          rsp_valid,
@@ -33,7 +37,7 @@ module fdp_rsp_bus (
 );
 
   // ---------------------------------------------------------------------------
-  // Input register and skid
+  // Input register, skid and head register
   // ---------------------------------------------------------------------------
 
   // Beat fields: ID 265:258, data 257:2, error 1, last 0
@@ -43,8 +47,9 @@ module fdp_rsp_bus (
   logic         skid_valid;
   logic [265:0] skid_beat;
   logic         skid_load;
-  logic         head_valid;
-  logic [265:0] head_beat;
+  logic         front_valid;
+  logic [265:0] front_beat;
+  logic         front_known;
   logic         pop;
   logic         pop_input;
   logic         pop_skid;
@@ -52,11 +57,18 @@ module fdp_rsp_bus (
   logic         skid_valid_next;
   logic         input_clk;
   logic         skid_clk;
+  logic [265:0] head_beat;
+  logic         head_pop;
+  logic         head_clk;
 
-  assign head_valid = skid_valid | input_valid;
-  assign head_beat  = skid_valid ? skid_beat : input_beat;
-  assign pop_input  = pop & ~skid_valid;
-  assign pop_skid   = pop & skid_valid;
+  // The front beat is the skid's, or else the input register's. It moves to
+  // the head register when that is empty or its beat goes, is held or is
+  // dropped in this cycle.
+  assign front_valid = skid_valid | input_valid;
+  assign front_beat  = skid_valid ? skid_beat : input_beat;
+  assign pop         = front_valid & (~head_valid | head_pop);
+  assign pop_input   = pop & ~skid_valid;
+  assign pop_skid    = pop & skid_valid;
 
   // The input register reloads whenever ready is high, so a beat it holds
   // that is not taken this cycle moves to the skid.
@@ -81,6 +93,13 @@ module fdp_rsp_bus (
     .gated_clk (skid_clk)
   );
 
+  fdp_clk_gate u_head_gate (
+    .clk       (core_clk),
+    .enable    (pop | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
   always_ff @(posedge input_clk) begin
     if (!rst_n) begin
       input_beat <= '0;
@@ -97,14 +116,36 @@ module fdp_rsp_bus (
     end
   end
 
+  // The ID check reads the table for the input register's ID and the skid's
+  // from those registers, as the table will be after this cycle's release
+  // and set, so the head register's known flag is the table bit of its ID in
+  // the cycle that it holds the beat. A known head beat that waits keeps its
+  // flag: only its own RLAST beat, as it goes or is held, clears its ID, and
+  // an unknown head beat is dropped at once.
+  assign lookup_id[0] = input_beat[265:258];
+  assign lookup_id[1] = skid_beat[265:258];
+  assign front_known  = skid_valid ? lookup_known[1] : lookup_known[0];
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_beat  <= '0;
+      head_known <= 1'b0;
+    end else begin
+      head_beat  <= front_beat;
+      head_known <= front_known;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       skid_valid  <= 1'b0;
+      head_valid  <= 1'b0;
       ready_q     <= 1'b0;
     end else begin
       input_valid <= input_valid_next;
       skid_valid  <= skid_valid_next;
+      head_valid  <= pop | (head_valid & ~head_pop);
       ready_q     <= ~(input_valid_next & skid_valid_next);
     end
   end
@@ -132,16 +173,16 @@ module fdp_rsp_bus (
   //
   // The held beat that leaves is picked one cycle ahead: the pick takes its
   // port's credit and frees its entry, and in the next cycle the registered
-  // one-hot pick selects its beat into the issue register, which the head
-  // beat then leaves to it. So the 16-way select of 266 bits starts from a
-  // register rather than from the credit counters. The head beat reads its
-  // port's credit and held beats from registered flags.
+  // one-hot pick selects its beat into the register of its half, which the
+  // head beat then leaves to it. So the 16-way select of 266 bits starts from
+  // a register rather than from the credit counters. The head beat reads its
+  // known flag, and its port's credit and held beats, from registers, so the
+  // tag that it releases is not behind the ID lookup in the same cycle.
   localparam int HOLD = 16;
 
   logic [2:0]                head_port;
   logic [7:0][3:0]           credit;
   logic [7:0]                credit_return;
-  logic                      head_known;
   logic                      head_send;
   logic                      park;
   logic                      send;
@@ -212,14 +253,13 @@ module fdp_rsp_bus (
 
   assign hold_space = ~&hold_valid;
 
-  assign lookup_id   = head_beat[265:258];
   assign head_port   = head_beat[265:263];
-  assign head_known  = lookup_known;
+  assign head_id     = head_beat[265:258];
   assign head_send   = head_valid & head_known & credit_ok[head_port] &
                        ~port_held[head_port] & ~leaving;
   assign park        = head_valid & head_known & ~head_send & hold_space;
   assign drop_valid  = head_valid & ~head_known;
-  assign pop         = head_send | park | drop_valid;
+  assign head_pop    = head_send | park | drop_valid;
   assign send        = head_send | leaving;
   assign send_beat   = leaving ? hold_out : head_beat;
   assign clear_valid = (head_send | park) & head_beat[0];
@@ -345,38 +385,6 @@ module fdp_rsp_bus (
   end
 
   // ---------------------------------------------------------------------------
-  // Issue register
-  // ---------------------------------------------------------------------------
-
-  logic         issue_valid;
-  logic [265:0] issue_beat;
-  logic         issue_clk;
-
-  // Loaded whenever a beat could go, and read only when issue_valid is set
-  fdp_clk_gate u_issue_gate (
-    .clk       (core_clk),
-    .enable    (head_valid | leaving | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (issue_clk)
-  );
-
-  always_ff @(posedge issue_clk) begin
-    if (!rst_n) begin
-      issue_beat <= '0;
-    end else begin
-      issue_beat <= send_beat;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      issue_valid <= 1'b0;
-    end else begin
-      issue_valid <= send;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Quarter-point registers
   // ---------------------------------------------------------------------------
 
@@ -391,8 +399,11 @@ module fdp_rsp_bus (
   logic [3:0]   east_credit;
   logic         east_clk;
 
-  assign west_load = issue_valid & ~issue_beat[265];
-  assign east_load = issue_valid & issue_beat[265];
+  // The beat that goes, the head beat or the picked held beat, is loaded
+  // into the register of its half from the head register or the hold
+  // entries.
+  assign west_load = send & ~send_beat[265];
+  assign east_load = send & send_beat[265];
 
   fdp_clk_gate u_west_gate (
     .clk       (core_clk),
@@ -412,7 +423,7 @@ module fdp_rsp_bus (
     if (!rst_n) begin
       west_beat <= '0;
     end else begin
-      west_beat <= issue_beat[262:0];
+      west_beat <= send_beat[262:0];
     end
   end
 
@@ -420,7 +431,7 @@ module fdp_rsp_bus (
     if (!rst_n) begin
       east_beat <= '0;
     end else begin
-      east_beat <= issue_beat[262:0];
+      east_beat <= send_beat[262:0];
     end
   end
 
@@ -432,8 +443,8 @@ module fdp_rsp_bus (
       east_credit <= 4'd0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        west_valid[i] <= west_load & (issue_beat[264:263] == 2'(i));
-        east_valid[i] <= east_load & (issue_beat[264:263] == 2'(i));
+        west_valid[i] <= west_load & (send_beat[264:263] == 2'(i));
+        east_valid[i] <= east_load & (send_beat[264:263] == 2'(i));
       end
       west_credit <= rsp_credit[3:0];
       east_credit <= rsp_credit[7:4];

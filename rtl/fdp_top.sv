@@ -407,8 +407,11 @@ module fdp_top (
   // Read ID table and return bus
   // ---------------------------------------------------------------------------
 
-  logic [7:0]  lookup_id;
-  logic        lookup_known;
+  logic [1:0][7:0] lookup_id;
+  logic [1:0]  lookup_known;
+  logic        rsp_head_valid;
+  logic [7:0]  rsp_head_id;
+  logic        rsp_head_known;
   logic        clear_valid;
   logic [7:0]  clear_id;
   logic        drop_valid;
@@ -427,6 +430,9 @@ module fdp_top (
     .clear_valid  (clear_valid),
     .clear_id     (clear_id),
     .drop_valid   (drop_valid),
+    .head_valid   (rsp_head_valid),
+    .head_id      (rsp_head_id),
+    .head_known   (rsp_head_known),
     .tags_in_use  (tags_in_use),
     .tags_peak    (tags_peak),
     .unknown_id   (read_unknown)
@@ -447,6 +453,9 @@ module fdp_top (
     .clear_valid  (clear_valid),
     .clear_id     (clear_id),
     .drop_valid   (drop_valid),
+    .head_valid   (rsp_head_valid),
+    .head_id      (rsp_head_id),
+    .head_known   (rsp_head_known),
     .rsp_valid    (rsp_valid),
     .rsp_data     (rsp_data),
     .rsp_tag      (rsp_tag),

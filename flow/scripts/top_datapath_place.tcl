@@ -225,7 +225,7 @@ set ::beat_store_cells {}
 # ==============================================================================
 # Bits: data 2 to 257, error 1, last 0 and ID 258 to 265
 set gates [find_slices read read_slices {
-  {{^u_rsp_bus\.(?:input|skid|issue)_beat\\?\[(\d+)\\?\]} 1 0}
+  {{^u_rsp_bus\.(?:input|skid|head)_beat\\?\[(\d+)\\?\]} 1 0}
   {{^u_rsp_bus\.hold_entry\\?\[\d+\\?\]\.beat\\?\[(\d+)\\?\]} 1 0}
 } 266 19]
 set pins {}
