@@ -62,11 +62,10 @@ module fdp_rsp_bus (
   logic         head_clk;
 
   // The front beat is the skid's, or else the input register's. It moves to
-  // the head register when that is empty or its beat goes, is held or is
-  // dropped in this cycle.
+  // the head register (pop, below) when that is empty or its beat surely
+  // leaves in this cycle.
   assign front_valid = skid_valid | input_valid;
   assign front_beat  = skid_valid ? skid_beat : input_beat;
-  assign pop         = front_valid & (~head_valid | head_pop);
   assign pop_input   = pop & ~skid_valid;
   assign pop_skid    = pop & skid_valid;
 
@@ -253,6 +252,14 @@ module fdp_rsp_bus (
 
   assign hold_space = ~&hold_valid;
 
+  // The head register takes the front beat when it is empty, or when its
+  // beat is unknown and so dropped, or when an entry is free, so that its
+  // beat goes or is held. All of these are registers, so the head
+  // register's clock gate enable does not wait for the credit checks. With
+  // all 16 entries full, a head beat that goes leaves the head register
+  // empty for one cycle.
+  assign pop = front_valid & (~head_valid | ~head_known | hold_space);
+
   assign head_port   = head_beat[265:263];
   assign head_id     = head_beat[265:258];
   assign head_send   = head_valid & head_known & credit_ok[head_port] &
@@ -360,6 +367,8 @@ module fdp_rsp_bus (
   assert property (@(posedge core_clk) disable iff (!rst_n)
     ~(head_send & leaving));
   assert property (@(posedge core_clk) disable iff (!rst_n)
+    ~pop | ~head_valid | head_pop);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
     (port_held == hold_port_busy) && (leaving == |leave));
   for (genvar p = 0; p < 8; p++) begin : flag_check
     assert property (@(posedge core_clk) disable iff (!rst_n)
@@ -389,11 +398,13 @@ module fdp_rsp_bus (
   // ---------------------------------------------------------------------------
 
   logic         west_load;
+  logic         west_copy;
   logic [3:0]   west_valid;
   logic [262:0] west_beat;
   logic [3:0]   west_credit;
   logic         west_clk;
   logic         east_load;
+  logic         east_copy;
   logic [3:0]   east_valid;
   logic [262:0] east_beat;
   logic [3:0]   east_credit;
@@ -401,20 +412,24 @@ module fdp_rsp_bus (
 
   // The beat that goes, the head beat or the picked held beat, is loaded
   // into the register of its half from the head register or the hold
-  // entries.
+  // entries. Each half's register copies every beat of its half that could
+  // go, so that its clock gate enable comes from registers only, and its
+  // valid bits are set only for the beat that goes.
   assign west_load = send & ~send_beat[265];
   assign east_load = send & send_beat[265];
+  assign west_copy = (head_valid | leaving) & ~send_beat[265];
+  assign east_copy = (head_valid | leaving) & send_beat[265];
 
   fdp_clk_gate u_west_gate (
     .clk       (core_clk),
-    .enable    (west_load | ~rst_n),
+    .enable    (west_copy | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (west_clk)
   );
 
   fdp_clk_gate u_east_gate (
     .clk       (core_clk),
-    .enable    (east_load | ~rst_n),
+    .enable    (east_copy | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (east_clk)
   );
