@@ -302,9 +302,14 @@ after the cycle's release and set, and the head register takes the beat
 with the result. So the head beat's send, hold or drop, and the release of
 its ID, wait on registers only. A head beat that goes without waiting
 is in the register of its half two cycles after the input register takes
-it. Each partition stages up to 7
-beats and returns a credit on `host_rsp_credit` when a beat has left its
-staging. The top sends a partition a beat only while it holds a credit for it.
+it. Each partition stages up to 7 beats and returns a credit on
+`host_rsp_credit` when a beat has left its staging. The top sends a partition
+a beat only while it holds a credit for it. A returned credit passes the
+quarter-point register and a second register at the counters, and counts for
+the head beat and for the pick of a held beat in the third cycle after
+`host_rsp_credit`. The head beat is decided one cycle after it enters the
+input register, so the decision sees the credits that had returned when the
+beat entered.
 A beat whose port has no credit moves into one of 16 hold entries, so that
 the beats behind it, for other ports, go on. A held beat is picked as soon as
 its port has a credit, the oldest first, and goes out in the next cycle,

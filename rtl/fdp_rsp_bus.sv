@@ -466,7 +466,17 @@ module fdp_rsp_bus (
     end
   end
 
-  assign credit_return = {east_credit, west_credit};
+  // Returned credits pass a second register before the counters. The send
+  // decision is a cycle behind the input register, and this gives it the
+  // credits that had returned when its beat arrived there, the same credit
+  // loop as with the decision taken at the input register.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      credit_return <= 8'd0;
+    end else begin
+      credit_return <= {east_credit, west_credit};
+    end
+  end
 
   // ---- Broadcast ----
   for (genvar p = 0; p < 8; p++) begin : broadcast
