@@ -610,10 +610,11 @@ were made after the first full pass of both levels (runs port-h-eco2 and
 top-f), which used the frozen RTL. The partition was taken through layout
 with the changes up to the frame start (run port-j). The top was taken
 through layout and sign-off with the changes up to the queues' reset (run
-top-s13); the read spacing and the hold entries are in no routed top yet
-(runs top-s16, with the spacing alone, top-s17, with two hold entries, and
-top-s20, with the 16 hold entries of the present RTL, were taken to global
-route only).
+top-s13); the read spacing, the hold entries and the head register are in
+no routed top yet (runs top-s16, with the spacing alone, top-s17, with two
+hold entries, top-s20 and top-s23-keep, with 16 hold entries, were taken to
+global route, and the head register's runs are listed in the run record Top
+on the Present RTL, section 20).
 
 =============================== ============================================
 Change                          Reason
@@ -666,6 +667,12 @@ that goes loaded from it, or    beat's send or hold to the release of its
 from the picked entry, into     read tag, and -675.4 ps into the age matrix
 the register of its half        (run record Top on the Present RTL,
 (`fdp_rsp_bus`, `fdp_rd_tags`)  sections 19 and 20)
+Returned credits counted        With the head register alone the decision
+through a second register       saw a cycle more of returned credits, and
+(`fdp_rsp_bus`)                 the goal run's lowest port fell from 2.981
+                                to 2.975 GB/s; with the register every
+                                workload case gives its figure of before
+                                (same record, section 20)
 =============================== ============================================
 
 The long edges face the neighbours, and the short edges carry no pins. The top
