@@ -19,6 +19,11 @@ return credit into one of 16 hold entries, so that one port short of
 credits no longer stops R for the others, and a memory that returns one
 port's ready reads together no longer holds R at that port's drain rate
 (run record Read Return Order and Read Spacing, sections 6 and 7). The
+return bus checks each beat's read ID a cycle ahead, in a head register in
+front of the hold entries, so that a beat's send or hold and the release of
+its read tag start from registers, and returned credits count through a
+second register (Deauville-FDP Specification, section 3.4; run record Top
+on the Present RTL, section 20). The
 requirement's rate case, 512-byte descriptors in both directions at
 DESC_DEPTH 4, is **missed**: in the sign-off goal run (interleaved read
 beats, MACs that take and offer a word in every cycle) the lowest port
@@ -38,24 +43,35 @@ sinks to their middle and routes only its nets and its neighbours' again
 (run record Partition Third Pass on the Rate RTL, section 7). Built again
 from the present flow in an empty build folder on a new machine (run
 port-s22), it repeated that layout step for step; sign-off was not run
-again on it.
+again on it. Run port-s25, on the next machine, reached its first repair
+round on the routed partition and had written no final views when these
+figures were written.
 
-The top `fdp_top` has not been laid out on the present RTL, so the mends
-above are in no laid-out or signed-off top database. Its synthesis now
-keeps each half of the write gather's chain whole, so that only the west
-half's 290 bits cross the spine's middle (1,280 nets across it, against
-about 1,800 before). On partition views from the clock tree database,
-run top-s23-keep (commit `a511383`) took that netlist through the clock
-tree (-346.53 ps and +4.88 ps, 8,145 hold buffers) and the flow's global
-route, whose overflow fell from 1,839 at iteration 5 to 0 at iteration
-27, with setup at -817.45 ps and hold at -12.91 ps on its estimate (run
-record Top on the Present RTL, sections 17 to 19). Its setup is held by
-the return bus's selection of the oldest held beat with a credit, which
-releases a read tag in the same cycle (-316.4 ps after the tree, -837.0 ps
-at global route), not by congestion. It was not given to the detailed
-router: the partition's final views, which the top is built on, were not
-ready (run port-s23 stopped after its first repair round on the routed
-partition).
+The top `fdp_top` has not been laid out to the end on the present RTL, so
+the mends above are in **no laid-out or signed-off top database**. Its last
+finished layout is run top-s13: flow of commit `7d51eab`, RTL of commit
+`dcba0ce`, partition views of run port-i. On the return bus with the head
+register (RTL of commit `0d3f497`, before the credit register) and
+partition views written from the clock tree database of run port-s25, run
+top-s25e reached global route: setup +0.12 ps after placement repair,
+-143.56 ps and +4.70 ps after the clock tree (8,075 hold buffers), led
+there by the host grant loop's AR clock gate enable, and global route with no
+overflow at **-626.42 ps** and -42.06 ps on its estimate (-689.78 ps read
+again in a session of its own), led by the register port's command to
+u_port6 and u_port7, the return bus's beat to u_port0 and the host
+arbiter's west write payload (run record Top on the Present RTL, section
+20). The read return does **not** meet setup there: the head register's
+known flag reads -401.68 ps and the read tag release -318.90 ps, worse
+than the -274.53 ps of top-s13, mostly in long wires between the head
+register, the tag table and the flag. The same flow on
+the RTL before the head register (run top-s23-keep) read -301.9 ps after
+placement, -346.53 ps after the tree and -817.45 ps at global route, led
+by the read tag release and the age matrix behind it. The top's own run in the
+build folder (`make fdp_top-grt`, eight threads) needs the partition's
+final views, which were not written here: run port-s25 was in its first
+repair round on the routed partition when these figures were written.
+No top detailed route, sign-off, flat timing or own check on a final
+database has run on the present RTL.
 
 Its last complete
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
@@ -81,8 +97,9 @@ it in the bench). The top's timing, layout, electrical and power rows come from
 run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL of
 `dcba0ce`), as do flat timing, the own checks and the own IR check (runs
 flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
-`7e84388`). The rate, coverage and mutant rows come from the RTL of
-commit `673e426` (runs cm-top-n and port-n-signoff).
+`7e84388`). The rate, coverage and mutant rows come from the top's RTL of
+commit `9871eda` (run cm-top-s25) and the partition's of `673e426` (run
+port-n-signoff).
 Each figure names its run ([runs/](runs/README.rst)). The SRAM has a
 typical-only timing view, so every timing figure with an SRAM path is an
 estimate. The outline is that of Deauville-FDP Specification, section 7.1:
@@ -110,10 +127,10 @@ section, each with its reason.
 | Descriptor return to next fetch | 4 cycles | RTL assertion, held in every bench run | bench |
 | Merge bank hold | 5 cycles | 3 cycles; RTL assertion held in every bench run | bench |
 | Host grant from registered requests | 1 cycle | RTL assertion, held in every bench run | bench |
-| Slowest port and direction | 3.2 GB/s | **2.981 GB/s**, missed, at 512-byte descriptors in both directions and DESC_DEPTH 4 with interleaved read beats and MACs that take and offer a word in every cycle (the goal run) | cm-top-n (bench `test=workload +desc_bytes=512`, the sign-off goal) |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20 (survivors 1 and 92, Coverage and Surviving Mutants); partition 100% lines and branches, 30 of 30 and 19 of 20 (survivor 109); both on the RTL of `673e426` | cm-top-n, port-n-signoff |
+| Slowest port and direction | 3.2 GB/s | **2.981 GB/s**, missed, at 512-byte descriptors in both directions and DESC_DEPTH 4 with interleaved read beats and MACs that take and offer a word in every cycle (the goal run), on the RTL of `9871eda`; 2.975 GB/s with the head register alone (`0d3f497`) | cm-top-s25 (bench `test=workload +desc_bytes=512`, the sign-off goal) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 99.94% lines, 99.72% branches, 29 of 30 and 19 of 20 (survivors 1 and 92, Coverage and Surviving Mutants) on the RTL of `9871eda`; partition 100% lines and branches, 30 of 30 and 19 of 20 (survivor 109) on the RTL of `673e426`, whose partition RTL is the present one | cm-top-s25, port-n-signoff |
 | ECO: AXI4 W and R to the east quarter, 520 ps | 1,500 cells | 2,857 buffers needed, -87.2 ps at placement (review O1) | eco-trial-f |
-| Cells | about 191,000 (estimate) | 515,680 at synthesis: 8 x 58,809 + 45,208 in the top | port-j, top-s23-keep |
+| Cells | about 191,000 (estimate) | 516,203 at synthesis: 8 x 58,815 + 45,683 in the top (RTL of `9871eda`) | port-s25, top-s25 |
 | Die | about 3:1 | 840.672 x 280.26 um (3.0:1) | outline in `flow/` |
 
 ## What is closed and what is open
@@ -249,24 +266,19 @@ Open (rows in `signoff/pending`, details in the run records and the
   cycles, and 3.266 GB/s when every read is ready at exactly 500 ns, so the
   miss comes from the read latency. AXI4 allows that order; the bench does
   not run it.
-- The top has not been laid out on the present RTL: no top detailed
-  route, sign-off, flat timing or own check on a final database has run on
-  it, and the top's rows above and in `signoff/pending` are those of run
-  top-s13 (commit `7d51eab`, RTL of `dcba0ce`, port-i's views), its last
-  finished layout. On the present RTL with the write chains kept whole,
-  global route converges on views from the partition's clock tree (run
-  top-s23-keep, overflow 0; earlier runs ended at 294 or were
-  stopped in heavy overflow), and setup is -346.53 ps after the tree, led
-  by the return bus's hold-entry selection into the read tags and the age
-  matrix, and -817.45 ps on the global route's estimate (run record Top
-  on the Present RTL, sections 14 to 19). The tree's repair did not
-  close that class; a change to the return bus's selection or the tag
-  release, which would be an RTL change after the freeze, has not been
-  tried. The next run is the flow on the partition's final views; the
-  partition's build of this machine (run port-s23) stopped after its first
-  repair round. The own checks on the present RTL's placed databases pass
-  (run own-s20: four-state reset, scan shift, SLVT share, floorplan
-  checker).
+- The top has not been laid out to the end on the present RTL: no top
+  detailed route, sign-off, flat timing or own check on a final database
+  has run on it, and the top's rows above and in `signoff/pending` are
+  those of run top-s13 (commit `7d51eab`, RTL of `dcba0ce`, port-i's
+  views), its last finished layout. With the head register the read
+  return no longer sets the top's setup through the clock tree (run
+  top-s25e, on early partition views); the host grant loop's AR clock
+  gate enable leads there at -143.56 ps. At global route (-626.42 ps,
+  no overflow) the head register's known flag (-401.68 ps) and the read
+  tag release (-318.90 ps) are still worse than top-s13's -274.53 ps, so
+  the read return's mend does not yet fit the clock. The own checks on the present RTL's placed databases
+  passed before the head register (run own-s20: four-state reset, scan
+  shift, SLVT share, floorplan checker) and have not been run on it.
 - No hand-off view of the block is built for either revision: no Makefile
   target writes the LEF, Liberty, netlist, SPEF or SDC by mode of
   Deauville-FDP Integration Notes, section 9, nor a pin-order file. The
