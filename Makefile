@@ -106,7 +106,7 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PORT_JOBS ?= 6
 SIGNOFF_LOGS := build/signoff/logs
-LAYOUT_CHECKS := check-floorplan-placed scan-shift fourstate slvt-share
+LAYOUT_CHECKS := check-floorplan-placed scan-shift fourstate slvt-share metal-space
 SIGNOFF_CHECKS := $(LAYOUT_CHECKS) flat-timing top-ir
 
 .PHONY: signoff signoff-fdp_port signoff-fdp_top signoff-checks signoff-run-fdp_port signoff-run-fdp_top \
@@ -148,7 +148,8 @@ signoff-run-fdp_top:
 	$(SIGNOFF) run signoff/fdp_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fdp_top
 
 $(SIGNOFF_CHECKS:%=signoff-check-%): signoff-check-%:
-	$(MAKE) --no-print-directory $* CHECK_PORT_ODB=$(FDP_PORT_FINAL) CHECK_TOP_ODB=$(FDP_TOP_FINAL)
+	$(MAKE) --no-print-directory $* CHECK_PORT_ODB=$(FDP_PORT_FINAL) CHECK_TOP_ODB=$(FDP_TOP_FINAL) \
+	  CHECK_PORT_GDS=$(FDP_PORT_GDS) CHECK_TOP_GDS=$(FDP_TOP_GDS)
 
 clean:
 	rm -rf build/*

@@ -10,6 +10,12 @@ CHECKS_BUILD  = build/checks
 CHECK_PORT_ODB ?= build/flow/fdp_port/results/asap7/fdp_port/base/3_place.odb
 CHECK_TOP_ODB  ?= build/flow/fdp_top/results/asap7/fdp_top/base/3_place.odb
 
+# Final layouts of both levels, as flow/flow.mk names them
+CHECK_PORT_GDS ?= build/flow/fdp_port/results/asap7/fdp_port/clock/6_final.gds
+CHECK_TOP_GDS  ?= build/flow/fdp_top/results/asap7/fdp_top/swap/6_final.gds
+METAL_SPACE_THREADS ?= 8
+
+.PHONY: metal-space metal-space-port metal-space-top
 .PHONY: fourstate scan-shift scan-shift-port scan-shift-top slvt-share flat-timing checks-selftest
 
 # ==============================================================================
@@ -52,6 +58,27 @@ FLAT_TOP_DIR  ?= build/signoff/fdp_top
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --port-dir $(FLAT_PORT_DIR) --top-dir $(FLAT_TOP_DIR) --jobs 2 \
 	  --build build/flat
+
+# ==============================================================================
+# Metal spacing by the kit's whole M2 and M3 table, over the whole layout
+# ==============================================================================
+# Sign-off's deck reads part of a large die and counts no gap at an edge of
+# 36 nm or less; this check reads all of each layout and every gap. The
+# top's layout holds the partitions' GDS, so both levels run to the end and
+# the target fails if either did.
+metal-space:
+	status=0; \
+	$(MAKE) --no-print-directory metal-space-port || status=1; \
+	$(MAKE) --no-print-directory metal-space-top || status=1; \
+	exit $$status
+
+metal-space-port:
+	$(PYTHON) scripts/metal_space.py --gds $(CHECK_PORT_GDS) --top fdp_port --threads $(METAL_SPACE_THREADS) \
+	  --build $(CHECKS_BUILD)/metal_space/fdp_port
+
+metal-space-top:
+	$(PYTHON) scripts/metal_space.py --gds $(CHECK_TOP_GDS) --top fdp_top --threads $(METAL_SPACE_THREADS) \
+	  --build $(CHECKS_BUILD)/metal_space/fdp_top
 
 # ==============================================================================
 # Each check on its bad inputs

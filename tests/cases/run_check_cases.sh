@@ -10,6 +10,7 @@ python=${PYTHON:-python3}
 cases=build/checks/selftest
 "$python" tests/cases/make_check_cases.py "$cases" || exit 1
 "$python" tests/cases/flat_timing/make_flat_cases.py "$cases/flat_timing" || exit 1
+"$python" tests/cases/metal_space/make_metal_cases.py "$cases/metal_space" || exit 1
 
 missed=0
 count=0
@@ -24,7 +25,7 @@ check() {
   status=$?
   echo "$output" > "$cases/$name.log"
   local verdict
-  verdict=$(echo "$output" | grep -E "^(FOURSTATE|SCAN SHIFT|SLVT SHARE|FLAT TIMING|TOP IR|TOP IR SELF-TEST) (PASS|FAIL)" | tail -1)
+  verdict=$(echo "$output" | grep -E "^(FOURSTATE|SCAN SHIFT|SLVT SHARE|FLAT TIMING|TOP IR|TOP IR SELF-TEST|METAL SPACE) (PASS|FAIL)" | tail -1)
   if [[ $expect == fail && $status -ne 0 && $status -ne 124 && "$output" == *"$text"* ]] ||
      [[ $expect == pass && $status -eq 0 && "$output" == *"$text"* ]]; then
     echo "as expected  $name: $verdict"
@@ -121,6 +122,21 @@ check pass "TOP IR SELF-TEST PASS" top_ir_hand \
 check fail "limit missed: VDD drops 14.848 mV" top_ir_hot \
   "$python" scripts/top_ir.py --grid tests/cases/top_ir_hot/strap.grid --power tests/cases/top_ir_hot/instances.tsv \
   --partition strap_part --build "$cases/top_ir_hot"
+
+# ==============================================================================
+# Metal spacing
+# ==============================================================================
+metal=$cases/metal_space
+check pass "METAL SPACE PASS" metal_good \
+  "$python" scripts/metal_space.py --gds "$metal/good.gds" --threads 1 --build "$cases/metal_good"
+check fail "M3.S.2 gap 21.0 nm" metal_tip_side \
+  "$python" scripts/metal_space.py --gds "$metal/tip_side.gds" --threads 1 --build "$cases/metal_tip_side"
+check fail "M2: 1 of these markers are gaps below 18 nm" metal_tip_tip_12 \
+  "$python" scripts/metal_space.py --gds "$metal/tip_tip_12.gds" --threads 1 --build "$cases/metal_tip_tip_12"
+check fail "M3 (30/0) is not in" metal_no_m3 \
+  "$python" scripts/metal_space.py --gds "$metal/no_m3.gds" --threads 1 --build "$cases/metal_no_m3"
+check fail "is missing" metal_no_layout \
+  "$python" scripts/metal_space.py --gds "$metal/missing.gds" --threads 1 --build "$cases/metal_missing"
 
 echo "$((count - missed)) of $count cases as expected"
 [[ $missed -eq 0 ]]
