@@ -110,12 +110,16 @@ export FDP_CLOCK_LAYERS     = M4-M7
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_prep.tcl
 
 # Global route from placement ends with a few hundred overflow at the centre.
-# It is allowed through, and the detailed router gets sixteen iterations:
-# in the second pass four left 288 violations, which its later iterations,
-# on a few small regions each, are there to clear.
+# It is allowed through. The detailed router runs to its own limit of 64
+# iterations, whose later ones work only on the few small regions that still
+# hold violations. Stopped after sixteen, it left 28 violations (run top-s12)
+# and 87 (run top-s13) among the grant loop's control cells, within about
+# 10 um of (410, 254) um, and the layout's M2 and M3 there had gaps below
+# the kit's 18 nm that the flow's deck does not count (Top on the Present
+# RTL, section 21).
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                       -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 15
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # Timing is repaired at the clock tree on placement parasitics only, because
 # the repair after global route and its incremental reroute stop on overflow.
