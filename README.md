@@ -73,6 +73,14 @@ repair round on the routed partition when these figures were written.
 No top detailed route, sign-off, flat timing or own check on a final
 database has run on the present RTL.
 
+Sign-off's drc check does not count a metal gap at an edge of 36 nm or
+less. A top layout built from commit `e3d1bbb` had three M2 and M3 gaps
+below the kit's 18 nm, in the spot where the top's detailed router stops
+with violations, and the partition's routed layout has 3,104 M3 gaps of
+21 nm beside its supply via stacks where the kit asks 25 nm. The own check
+`make metal-space` now measures these on each whole layout; both stand as
+misses (run record Top on the Present RTL, section 21).
+
 Its last complete
 layout, run top-s13, built it on the RTL of commit `dcba0ce` with the flow
 of commit `7d51eab` and port-i's partition views: every clock net routed
@@ -99,7 +107,10 @@ run top-s13 and its sign-off run top-s13-whole (commit `7d51eab`, RTL of
 flat-s13, own-s13 and top-ir-s13, read with the scripts of commit
 `7e84388`). The rate, coverage and mutant rows come from the top's RTL of
 commit `9871eda` (run cm-top-s25) and the partition's of `673e426` (run
-port-n-signoff).
+port-n-signoff). The own metal spacing check came after those runs and
+has run only on the partition's routed layout of run port-s26 (flow of
+commit `e3d1bbb`, run ms-port-s26), and the top's placement figures of its
+section come from run top-s26 on the same flow.
 Each figure names its run ([runs/](runs/README.rst)). The SRAM has a
 typical-only timing view, so every timing figure with an SRAM path is an
 estimate. The outline is that of Deauville-FDP Specification, section 7.1:
@@ -111,7 +122,7 @@ section, each with its reason.
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV, 30 ps uncertainty | 1.0 GHz | partition **+5.43 ps** at sign-off; top **-233.97 ps** at sign-off after the threshold voltage swaps (243 of 27,040 endpoints, 13.75 ns in all; the grant loop's W FIFO free count), -319.46 ps on the routed database before them; -12.95 ps at TT | port-m-signoff, top-s13-whole |
 | Hold, fast corner | 0 ps | partition **+3.57 ps**; top **-4.78 ps** (114 endpoints, scan paths in the host arbiter); -8.79 ps in run top-s12 | port-m-signoff, top-s13-whole |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 0, **87 router violations**, **11 LVS shorts** and **14 DRC markers** (M4.S.1, M4.S.2, M5.S.2 on 493 of 2,465 windows), all at 411 to 414 um by 249 to 257 um in the grant loop's control | port-m-signoff, top-s13-whole |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS pass; top: global-route overflow 0, **87 router violations**, **11 LVS shorts** and **14 DRC markers** (M4.S.1, M4.S.2, M5.S.2 on 493 of 2,465 windows), all at 411 to 414 um by 249 to 257 um in the grant loop's control. Own M2 and M3 spacing check by the kit's whole table, which sign-off's deck does not count at short edges: partition **3,104 M3.S.2 markers** (21 nm against 25 nm, beside each supply via stack), none below 18 nm; a top layout of commit `e3d1bbb` had **3 gaps below 18 nm** (M2 at (402.831, 253.989), M3 at (406.433, 253.800) and (406.433, 254.340) um), not measured again here | port-m-signoff, top-s13-whole, ms-port-s26 |
 | Slew and capacitance | 320 ps | partition passes; top **352 slew misses** at SS (worst 0.769 ns), 146 at TT, 109 at FF; capacitance passes | port-m-signoff, top-s13-whole |
 | Clock pin slew | 60 ps | partition 51.3 ps at TT (65.139 ps on 9 pins before the clock stage, run port-j-signoff); top 62.38 ps at TT on 4 of 11,732 pins (105.94 ps on 5 in run top-s12) | port-m-signoff, top-s13-whole |
 | Port register skew | 50 ps | partition 27.4 ps; top passes | port-m-signoff, top-s13-whole |
@@ -184,7 +195,7 @@ Closed at this stage:
   own-s13): scan shift through all 4 partition and 3 top chains, four-state
   reset, SLVT share (7.2% and 16.2%) and the floorplan and scan targets of
   both placed levels and the final top, each seen to fail on bad inputs in
-  CI (13 floorplan cases, 25 check cases).
+  CI (13 floorplan cases, 30 check cases).
 - The own static IR check of the top (`make top-ir`), which spreads each
   partition's current over its own supply pins and stands in for the
   sign-off command's analysis, passes on run top-s13 at 0.612% (VDD) and
@@ -266,6 +277,23 @@ Open (rows in `signoff/pending`, details in the run records and the
   cycles, and 3.266 GB/s when every read is ready at exactly 500 ns, so the
   miss comes from the read latency. AXI4 allows that order; the bench does
   not run it.
+- M2 and M3 spacing (row `metal_space` in `signoff/pending`): sign-off's
+  drc check runs the flow's KLayout deck, which drops every gap at an
+  edge of 36 nm or less from its M1 to M3 spacing rules and reads part of
+  a large die. The own check `make metal-space` measures the kit's whole
+  table (design rule manual, Table 3.12.1) on each whole layout. On the
+  partition's routed layout (run ms-port-s26) it finds 3,104 M3.S.2
+  markers: signal wires 21 nm from the side of each supply via stack's
+  M3 pad, where the kit asks 25 nm and the router keeps 18 nm; the top's
+  spine has the same stacks. A top layout built from commit `e3d1bbb`
+  had three gaps below 18 nm, on M2 at (402.831, 253.989) um and on M3 at
+  (406.433, 253.800) and (406.433, 254.340) um, within 10 um of where the
+  top's detailed router stops with violations, in the densest cells and
+  pins of the die (74.2% cell area and 1,651 pins in 10 by 10 um, run
+  top-s26). The top's detailed router now runs to its own limit of 64
+  iterations instead of 16; no top was routed in detail on this flow
+  here, so whether that clears the spot is not known (run record Top on
+  the Present RTL, section 21).
 - The top has not been laid out to the end on the present RTL: no top
   detailed route, sign-off, flat timing or own check on a final database
   has run on it, and the top's rows above and in `signoff/pending` are
@@ -308,7 +336,7 @@ needs Debian's `rumur`.
 | `make fdp_top-eco`, `make fdp_top-fix` | Repair stages on the routed top, outside the flow's chain and CI, which the present layout does not use; they last ran at commits `a43f026` (run top-s10-eco) and `3300f9e` (run top-s13-fix2) |
 | `make -f flow/flow.mk fdp_top-grt-probe` | A short global route of the placed top (five extra iterations, clock nets left out, about 5 minutes) to judge a placement before the clock tree, with the nets across five cuts of the spine and the sources of those across its middle; `FDP_TOP_STORE_PLACE=1` turns on the beat stores' bit-slice placement, a trial step that is off in the flow |
 | `make model` | Reference model self-test, throughput model and both Rumur models (outside CI) |
-| `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases |
+| `make fourstate`, `make scan-shift`, `make slvt-share`, `make flat-timing`, `make top-ir`, `make metal-space`, `make check-floorplan-final`, `make checks-selftest` | The project's own checks and their bad cases; `make metal-space` measures M2 and M3 spacing by the kit's whole table (design rule manual, Table 3.12.1) on each level's whole final GDS, where sign-off's deck reads part of a large die and counts no gap at an edge of 36 nm or less |
 | `make fdp_top-eco-trial` | The W and R pin move trial on the placed top, outside CI, last run at commit `07f3264` (run record W and R Channel Move Trial) |
 | `make signoff` | Both levels to GDS, `signoff run` of each, then the own checks on the final databases (hours); the partition's sign-off overlaps the top's build, and the layout checks the top's sign-off; each step's log and time are in `build/signoff/logs` |
 
