@@ -297,10 +297,13 @@ split are given in Host Grant Loop and Gate Enables, section 5.
 
 Returned beats are checked against the outstanding bit of their ID and
 broadcast to the four partitions of their half. The check reads the table
-for the IDs of the input register and its skid, as the table will stand
-after the cycle's release and set, and the head register takes the beat
-with the result. So the head beat's send, hold or drop, and the release of
-its ID, wait on registers only. A head beat that goes without waiting
+for the IDs of the input register and its skid and takes out the head beat's
+own release, and the head register takes the beat with the result. A beat
+enters the head register only in a cycle in which the known head beat goes
+or is held, so the check needs no credit. The table takes a release one
+cycle later from a register beside it, and its lookups see the release
+through that register meanwhile. So the head beat's send, hold or drop, its
+known flag and the table's release all wait on registers only. A head beat that goes without waiting
 is in the register of its half two cycles after the input register takes
 it. Each partition stages up to 7 beats and returns a credit on
 `host_rsp_credit` when a beat has left its staging. The top sends a partition
@@ -610,8 +613,8 @@ were made after the first full pass of both levels (runs port-h-eco2 and
 top-f), which used the frozen RTL. The partition was taken through layout
 with the changes up to the frame start (run port-j). The top was taken
 through layout and sign-off with the changes up to the queues' reset (run
-top-s13); the read spacing, the hold entries and the head register are in
-no routed top yet (runs top-s16, with the spacing alone, top-s17, with two
+top-s13); the read spacing, the hold entries, the head register and the
+release register are in no routed top yet (runs top-s16, with the spacing alone, top-s17, with two
 hold entries, top-s20 and top-s23-keep, with 16 hold entries, were taken to
 global route, and the head register's runs are listed in the run record Top
 on the Present RTL, section 20).
@@ -673,6 +676,12 @@ through a second register       saw a cycle more of returned credits, and
                                 to 2.975 GB/s; with the register every
                                 workload case gives its figure of before
                                 (same record, section 20)
+The head beat's release taken   The top's setup at global route on the head
+out of the ID check with        register's RTL: -401.68 ps into the head
+registers only, and the         register's known flag and -318.90 ps into
+table's release from a          the read tag table (run record Top on the
+register beside it              Present RTL, section 20)
+(`fdp_rsp_bus`, `fdp_rd_tags`)
 =============================== ============================================
 
 The long edges face the neighbours, and the short edges carry no pins. The top

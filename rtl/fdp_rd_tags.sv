@@ -12,8 +12,8 @@ module fdp_rd_tags (
   input  logic        set_valid,
   input  logic [7:0]  set_id,
 
-  // Return beat lookup: each ID's bit as the table holds it in the next
-  // cycle, after this cycle's release
+  // Return beat lookup: each ID's bit after the releases of earlier cycles.
+  // The return bus accounts for a release in the same cycle itself.
   input  logic [1:0][7:0] lookup_id,
   output logic [1:0]  lookup_known,
   input  logic        clear_valid,
@@ -35,26 +35,36 @@ module fdp_rd_tags (
   logic [255:0] outstanding;
   logic         table_set;
   logic [7:0]   table_id;
+  logic         release_valid;
+  logic [7:0]   release_id;
+  logic [8:0]   tags_counted;
 
   // A set needs no bypass: a read's table bit is set at the second edge after
   // its issue, and its AR is on the pins no sooner than after the first, so
   // its first beat is in the return bus's input register no sooner than the
-  // third edge, and is looked up after its bit is set.
+  // third edge, and is looked up after its bit is set. A release reaches the
+  // table a cycle late, from the register below, and the lookup sees it
+  // through that register in the meantime.
   for (genvar k = 0; k < 2; k++) begin : lookup
     assign lookup_known[k] = outstanding[lookup_id[k]] &
-                             ~(clear_valid & (clear_id == lookup_id[k]));
+                             ~(release_valid & (release_id == lookup_id[k]));
   end
 
-  // The table takes each read from a register beside it, so the 256-way
-  // decode of the ID is not in the grant's cycle. Its first beat comes after
-  // the AR has left the output register, which is later than the table bit.
+  // The table takes each read and each release from registers beside it, so
+  // the 256-way decode of an ID is neither in the grant's cycle nor behind
+  // the return bus's send decision. A read's first beat comes after the AR
+  // has left the output register, which is later than the table bit.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      table_set <= 1'b0;
-      table_id  <= 8'd0;
+      table_set     <= 1'b0;
+      table_id      <= 8'd0;
+      release_valid <= 1'b0;
+      release_id    <= 8'd0;
     end else begin
-      table_set <= set_valid;
-      table_id  <= set_id;
+      table_set     <= set_valid;
+      table_id      <= set_id;
+      release_valid <= clear_valid;
+      release_id    <= clear_id;
     end
   end
 
@@ -62,8 +72,8 @@ module fdp_rd_tags (
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      if (clear_valid) begin
-        outstanding[clear_id] <= 1'b0;
+      if (release_valid) begin
+        outstanding[release_id] <= 1'b0;
       end
       if (table_set) begin
         outstanding[table_id] <= 1'b1;
@@ -92,12 +102,17 @@ module fdp_rd_tags (
     end
   end
 
+  // The count takes releases from the release register too, and the count
+  // read subtracts the release that is still in it, so it reads as if each
+  // release were counted in its own cycle
+  assign tags_in_use = tags_counted - 9'(release_valid);
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      tags_in_use <= 9'd0;
-      unknown_id  <= 1'b0;
+      tags_counted <= 9'd0;
+      unknown_id   <= 1'b0;
     end else begin
-      tags_in_use <= tags_in_use + 9'(set_valid) - 9'(clear_valid);
+      tags_counted <= tags_counted + 9'(set_valid) - 9'(release_valid);
 
       if (drop_valid) begin
         unknown_id <= 1'b1;
@@ -107,10 +122,11 @@ module fdp_rd_tags (
 
   // The return bus decides on its head beat with the table bit of its ID
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    ~head_valid | (head_known == outstanding[head_id]));
+    ~head_valid | (head_known == (outstanding[head_id] & ~(release_valid & release_id == head_id))));
 
   // The partition reuses a tag only after its last beat has left this table
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    ~set_valid | (~outstanding[set_id] & ~(table_set & table_id == set_id)));
+    ~set_valid | ((~outstanding[set_id] | (release_valid & release_id == set_id)) &
+                  ~(table_set & table_id == set_id)));
 
 endmodule

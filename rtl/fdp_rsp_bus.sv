@@ -17,7 +17,7 @@ module fdp_rsp_bus (
   output logic                m_axi_rready,
 
   // Tag table: the outstanding bits of the input register's and the skid's
-  // IDs as the table will hold them in the next cycle
+  // IDs after the releases of earlier cycles
   output logic [1:0][7:0]     lookup_id,
   input  logic [1:0]          lookup_known,
   output logic                clear_valid,
@@ -116,14 +116,20 @@ module fdp_rsp_bus (
   end
 
   // The ID check reads the table for the input register's ID and the skid's
-  // from those registers, as the table will be after this cycle's release
-  // and set, so the head register's known flag is the table bit of its ID in
-  // the cycle that it holds the beat. A known head beat that waits keeps its
-  // flag: only its own RLAST beat, as it goes or is held, clears its ID, and
-  // an unknown head beat is dropped at once.
+  // from those registers, and takes out the head beat's own release, so the
+  // head register's known flag is the table bit of its ID in the cycle that
+  // it holds the beat. The front beat moves up only when a known head beat
+  // goes or is held in the same cycle (pop, below), so a known RLAST head beat
+  // then surely releases its ID, and the check waits on no credit. A known
+  // head beat that waits keeps its flag: only its own RLAST beat, as it goes
+  // or is held, clears its ID, and an unknown head beat is dropped at once.
+  logic head_release;
+
   assign lookup_id[0] = input_beat[265:258];
   assign lookup_id[1] = skid_beat[265:258];
-  assign front_known  = skid_valid ? lookup_known[1] : lookup_known[0];
+  assign head_release = head_valid & head_known & head_beat[0];
+  assign front_known  = (skid_valid ? lookup_known[1] : lookup_known[0]) &
+                        ~(head_release & (head_beat[265:258] == front_beat[265:258]));
 
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
@@ -368,6 +374,8 @@ module fdp_rsp_bus (
     ~(head_send & leaving));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     ~pop | ~head_valid | head_pop);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    ~(pop & head_release) | clear_valid);
   assert property (@(posedge core_clk) disable iff (!rst_n)
     (port_held == hold_port_busy) && (leaving == |leave));
   for (genvar p = 0; p < 8; p++) begin : flag_check
