@@ -129,8 +129,14 @@ check fail "limit missed: VDD drops 14.848 mV" top_ir_hot \
 metal=$cases/metal_space
 check pass "METAL SPACE PASS" metal_good \
   "$python" scripts/metal_space.py --gds "$metal/good.gds" --threads 1 --build "$cases/metal_good"
-check fail "M3.S.2 gap 21.0 nm" metal_tip_side \
+check fail "M3.S.2  minimum 25 nm: 1 markers, 0 of the stock class, 1 fail" metal_tip_side \
   "$python" scripts/metal_space.py --gds "$metal/tip_side.gds" --threads 1 --build "$cases/metal_tip_side"
+check pass "M3.S.2  minimum 25 nm: 1 markers, 1 of the stock class, 0 fail" metal_stock_via_pad \
+  "$python" scripts/metal_space.py --gds "$metal/stock_via_pad.gds" --threads 1 --build "$cases/metal_stock_via_pad"
+check fail "M3: 1 of these markers are gaps below 18 nm" metal_via_pad_17 \
+  "$python" scripts/metal_space.py --gds "$metal/via_pad_17.gds" --threads 1 --build "$cases/metal_via_pad_17"
+check fail "M3.S.2  minimum 25 nm: 1 markers, 0 of the stock class, 1 fail" metal_line_end_side \
+  "$python" scripts/metal_space.py --gds "$metal/line_end_side.gds" --threads 1 --build "$cases/metal_line_end_side"
 check fail "M2: 1 of these markers are gaps below 18 nm" metal_tip_tip_12 \
   "$python" scripts/metal_space.py --gds "$metal/tip_tip_12.gds" --threads 1 --build "$cases/metal_tip_tip_12"
 check fail "M3 (30/0) is not in" metal_no_m3 \
