@@ -109,14 +109,11 @@ export FDP_SDC                = constraints/fdp_top.func.sdc
 export FDP_CLOCK_LAYERS     = M4-M7
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_prep.tcl
 
-# Global route from placement ends with a few hundred overflow at the centre.
-# It is allowed through. The detailed router runs to its own limit of 64
-# iterations, whose later ones work only on the few small regions that still
-# hold violations. Stopped after sixteen, it left 28 violations (run top-s12)
-# and 87 (run top-s13) among the grant loop's control cells, within about
-# 10 um of (410, 254) um, and the layout's M2 and M3 there had gaps below
-# the kit's 18 nm that the flow's deck does not count (Top on the Present
-# RTL, section 21).
+# Global route may end with overflow after its extra iterations, and is let
+# through. The detailed router runs to its own limit of 64 iterations, whose
+# later ones work only on the few regions that still hold violations, such
+# as the grant loop's control cells near (410, 254) um, the densest spot of
+# the spine.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                       -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 64
