@@ -3,20 +3,18 @@
 # Soft placement blockages over the channels between partitions
 # ------------------------------------------------------------------------------
 
-# The top's cells belong in the spine along the partitions' north edges. In
-# run top-s20 global placement spread the return bus's age matrix, credit
-# flags and hold entry clock gate clones down the 10.37 um channels to the
-# partitions' south edge, and each clock branch that serves a channel then
-# ran some 240 um down it: three of the eight branches came 60 to 150 ps
-# late, the tree's hold repair added 16,618 buffers and stopped at -78 ps,
-# and setup read -643 ps after the tree (run record Top on the Present RTL,
-# section 14).
+# Each channel is blocked for global placement from the partitions' south
+# edge to 40 um below their north edge. The top's cells belong in the spine
+# along the partitions' north edges. Cells that the placer spreads down a
+# 10.37 um channel (the return bus's age matrix, credit flags and hold entry
+# clock gate clones) pull the clock branch that serves it some 240 um down
+# the channel. Such branches come up to 150 ps late, and hold misses remain
+# after the tree's repair (Top on the Present RTL, sections 14 and 15).
 #
-# So each channel is blocked for global placement from the partitions'
-# south edge to 40 um below their north edge; the 40 um left at the top of
-# each channel keep room for the cells at the partitions' side pins (the
-# write data pins stand at y = 208 to 231 um). The blockages are soft:
-# repair buffers and legalization may still use the channels.
+# The 40 um left at the top of each channel keep room for the cells at the
+# partitions' side pins (the write data pins stand at y = 208 to 231 um).
+# Repair buffers and legalization may still use the channels, since the
+# blockages are soft.
 set channel_parts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -1,21 +1,22 @@
 # ------------------------------------------------------------------------------
 # top_channel_straps.tcl
-# M5 straps at 2.7 um in the channels between partitions
+# M5 straps at 2.7 um in the channels
 # ------------------------------------------------------------------------------
 
-# The core grid puts M5 straps at a 5.4 um pitch, which leaves one strap
-# pair, sometimes two, in each 10.368 um channel. The channels' rails then
-# carry the current of their repeaters and hold buffers several microns to
-# that one via stack, and the own IR check of run top-s5b read 1.177% there
-# (Top Fourth Pass in Detail and Detours, section 4), against the 1% share.
-# With a copy of each channel strap 2.7 um to either side the same check read
-# 0.857%. pdngen has no stripe set confined to an area, so this step copies
-# each channel strap of the grid, with its via stacks down to the rails and
-# up to the M6 straps, 2.7 um to either side where the copy stays over the
-# channel's rows and clear of every other M5 strap. A copy runs from the
-# strap's south end to 1.8 um above the partitions, which reaches the first
-# M6 strap pair over them; the spine keeps the core grid's pitch.
-# Run after pdngen, before the pins (which avoid M5 straps).
+# The core grid's 5.4 um M5 pitch leaves one strap pair, sometimes two, in
+# each 10.368 um channel. The channel rails then carry the current of their
+# repeaters and hold buffers several microns to that one via stack, and the
+# own IR check reads 1.177% there against the 1% share, or 0.857% with a copy
+# of each channel strap 2.7 um to either side (Top Fourth Pass in Detail and
+# Detours, section 4).
+#
+# pdngen has no stripe set confined to an area, so each channel strap of the
+# grid is copied here with its via stacks down to the rails and up to the M6
+# straps. A copy stands 2.7 um to either side where it stays over the
+# channel's rows and clear of every other M5 strap. It runs from the strap's
+# south end to 1.8 um above the partitions, which reaches the first M6 strap
+# pair over them. The spine keeps the core grid's pitch.
+# Run after pdngen and before the pins, which avoid M5 straps.
 
 proc channel_straps_add {} {
   set block [ord::get_db_block]
@@ -113,11 +114,12 @@ proc channel_straps_add {} {
         set cy [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$cx < $xa || $cx > $xb || $cy < $ya || $cy > $top} continue
         # A via array along a rail can be wider than the strap (8.2 um for
-        # M1 to M2 across a channel's row): shifted, it reached 1.6 um into
-        # the partitions beside the channel and shorted VDD to their M2
-        # obstructions (run top-s10-whole). A via whose copy would leave the
-        # channel's rows is not copied; the copy's other vias land on the
-        # rail's M2, which the grid's own arrays join to M1.
+        # M1 to M2 across a channel's row). Shifted by 2.7 um it reaches
+        # 1.6 um into the partition beside the channel and shorts VDD to the
+        # partition's M2 obstructions (Top on the Final Views, Routed and
+        # Repaired in Place, section 6). A via whose copy would leave the
+        # channel's rows is therefore not copied. The copy's other vias land
+        # on the rail's M2, which the grid's own arrays join to M1.
         if {[$box xMin] + $dx < $x0 - $inset + $edge || [$box xMax] + $dx > $x1 + $inset - $edge} {
           incr skipped
           continue

@@ -223,12 +223,11 @@ if {[info exists ::env(FDP_CTS_SNAPSHOT)]} {
 
 source flow/scripts/cts_repair.tcl
 
-# Slew and capacitance once more after timing repair. In run top-s6a the
-# repair left an AND2x6 driving 340 um of unbuffered wire into a loop
-# register (791 ps of slew against 320 ps, the tree's worst path at
-# -61.0 ps); a repair of slew and capacitance on that database took setup
-# to -42.3 ps and hold to -0.4 ps, and the repair after global route mends
-# the hold that this leaves.
+# Slew and capacitance once more after timing repair
+# The timing repair can leave a gate driving a long unbuffered wire (an
+# AND2x6 on 340 um into a loop register, 791 ps of slew against 320 ps, in
+# Top Trunk Routed First and Wider Loop, section 2). The repair after global
+# route mends the hold that this step leaves.
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement

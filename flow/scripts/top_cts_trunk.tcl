@@ -59,11 +59,11 @@ set taps [lsort -real -index 0 $taps]
 # ==============================================================================
 # Root at the pin, then three levels of equal branches: halves, pairs and
 # partitions, mirrored about the pin. Every leg longer than the repeater step
-# gets repeaters at equal spacing along its path. In the second pass the
-# unrepeated 105 to 210 um nets took detours through the congested centre
-# after routing (the root net carried 133 fF for 217 um), and the east half
-# arrived 210 ps after the west. Short nets leave the router no room for a
-# long detour, and the two halves keep the same stages and lengths.
+# gets repeaters at equal spacing along its path, so that no trunk net spans
+# more than about 105 um. A longer net leaves the router room for a detour
+# through the congested centre, and one half of the trunk then arrives late
+# (Top Trunk Repeaters and Grant Loop Control, sections 1 and 2). The two
+# halves keep the same stages and lengths.
 set port_x [expr {([[[$block findBTerm core_clk] getBBox] xMin] + [[[$block findBTerm core_clk] getBBox] xMax]) / 2.0 / $dbu}]
 set trunk_y  {272.0 266.0 258.0 250.0}
 set tap_y    241.0
@@ -136,7 +136,7 @@ foreach tap $taps index {0 1 2 3 4 5 6 7} {
 
   # The branch driver is kept out of the tree builder's buffer list. The
   # builder skips a net whose driver is one of its own buffers (CTS-0105),
-  # and every gate and ungated register then hung on the bare branch net.
+  # which leaves every gate and ungated register on the bare branch net.
   set driver [trunk_buffer clk_regs$index BUFx10_ASAP7_75t_SL [expr {$x + 3.0}] [expr {$tap_y + 2.0}]]
   [$driver findITerm A] connect $tap_net
   lappend register_nets [trunk_net clk_regs$index $driver]
@@ -144,16 +144,17 @@ foreach tap $taps index {0 1 2 3 4 5 6 7} {
 
 source flow/scripts/top_gate_clone.tcl
 
-# The trunk and branch drivers are fixed once legalized, since a later
-# legalization moved a branch driver 66 um from its tap (run top-s5b).
+# The trunk and branch drivers are fixed once legalized, because a later
+# legalization can move a branch driver far from its tap (66 um in Top Trunk
+# Repeaters and Grant Loop Control, section 5).
 foreach inst [$block getInsts] {
   if {[regexp {^clk_(trunk_|tap\d|regs\d)} [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
 # Top registers and clock gates by nearest tap
 # Each clone is placed among its own registers before it is put on a branch.
-# A group left on the branch of its original spread along the spine, and
-# that branch's gates were reached through up to 580 um of tree wire.
+# A group left on its original's branch spreads along the spine, and its
+# gates are then reached through up to 580 um of tree wire.
 set registers [lsearch -all -inline -not -exact [$clock_net getITerms] [$root findITerm A]]
 foreach pin $registers {
   lassign [$pin getAvgXY] found x y

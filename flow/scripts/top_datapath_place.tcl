@@ -7,14 +7,14 @@
 # issue) and the W FIFO in 18 (gather, 15 entries, output, skid). Each bit of
 # the incoming beat fans out to every entry and the outgoing register
 # selects among them, so the stores' nets are short only if each bit's
-# registers stand together. Here each bit gets a slot of its
-# own: its registers, and the gates whose loads lie only within the bit, are
-# packed into the slot and held there during global placement, which places
-# the rest around them. The cells are freed again for legalization and
-# repair (top_groups.tcl). So placed, the stores overflowed global route
-# four to nine times more than global placement's own spread (runs
-# top-s22-r to top-s22-spread), so the step is off in the flow
-# (FDP_TOP_STORE_PLACE in flow/flow.mk).
+# registers stand together. Each bit gets a slot of its own, into which its
+# registers and the gates whose loads lie only within the bit are packed.
+# They are held there during global placement, which places the rest around
+# them, and freed again for legalization and repair (top_groups.tcl).
+#
+# The step is off in the flow (FDP_TOP_STORE_PLACE in flow/flow.mk). Stores
+# placed this way overflow global route four to nine times more than global
+# placement's own spread (Top on the Present RTL, section 16).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]

@@ -150,7 +150,6 @@ foreach gate $gates {
 global_connect
 detailed_placement
 
-
 # Every gate's registers within the span, and the clones' inputs as the originals'
 set widest 0
 foreach inst [$block getInsts] {
@@ -177,9 +176,10 @@ puts [format "Clock gates: %d before, %d after, widest group %.1f um" \
 
 # Enable and test enable nets
 # Each clone loads the enable and test enable nets of its original, which
-# placement repair buffered for the original alone. The test enable of the
-# write gather's gates reached 212 pins through one buffer (4.6 ns of slew),
-# so the nets are repaired here, before the tree. Clock nets are left alone.
+# placement repair buffered for the original alone. The nets are repaired
+# here, before the tree, because the write gather's test enable otherwise
+# reaches 212 pins through one buffer (4.6 ns of slew). Clock nets are left
+# alone.
 estimate_parasitics -placement
 repair_design
 detailed_placement

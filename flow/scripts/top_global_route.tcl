@@ -1,20 +1,18 @@
 # ------------------------------------------------------------------------------
 # top_global_route.tcl
-# Strip top global route on the routed clock trunk, keeping its overflow
+# Global route on the routed clock nets, overflow kept
 # ------------------------------------------------------------------------------
 
 # The flow's own stage reroutes incrementally after its repairs without
 # -allow_congestion, which stops on any overflow (GRT-0116) even with the
 # repairs skipped. This stage routes once, keeps the overflow and writes the
-# stage's results for the detailed router.
-# It is global_route_congested.tcl on the database of the trunk's own route
-# (top_trunk_route.tcl, 4_2_trunk.odb); the detailed router takes its result
-# as it is, and timing is repaired on the routed database. Global route leaves a net that has
-# wires as it is; such a net's guides from the trunk's route are kept, or
-# written again where global route took them away, so that the detailed
-# router keeps to them.
-# FDP_GRT_INPUT names another input database and its SDC, for a global route
-# from scratch on a later database (such as the repaired one).
+# stage's results for the detailed router, which takes them as they are.
+# Timing is repaired on the routed database.
+#
+# The input is the clock route's database (4_2_trunk.odb, from
+# top_trunk_route.tcl). FDP_GRT_INPUT names another input database and its
+# SDC, for a global route from scratch on a later database (such as the
+# repaired one).
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[info exists ::env(FDP_GRT_INPUT)] && $::env(FDP_GRT_INPUT) ne ""} {
   load_design {*}$::env(FDP_GRT_INPUT)
@@ -23,6 +21,9 @@ if {[info exists ::env(FDP_GRT_INPUT)] && $::env(FDP_GRT_INPUT) ne ""} {
 }
 source_step_tcl PRE GLOBAL_ROUTE
 
+# Global route leaves a net that has wires as it is. Such a net keeps its
+# guides from the clock route, or gets them written again where global route
+# took them away, so that the detailed router keeps to them.
 set routed_guides {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue

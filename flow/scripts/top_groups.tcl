@@ -1,17 +1,17 @@
 # ------------------------------------------------------------------------------
 # top_groups.tcl
-# Host grant loop drawn to the centre of the spine
+# Grant loop and reset registers moved after global placement
 # ------------------------------------------------------------------------------
 
 # The queue valid bits, the round robin and the AXI valid and skid state close
 # one loop in a single cycle, and the grant returns to every queue. Global
 # placement draws each queue towards its own partition, so the grant crosses
-# the spine twice. After global placement the
-# loop's cells are moved towards the centre, keeping their order, and
-# legalization and repair follow. A fence in global placement was tried
-# first: the placer counts the channel-mouth blockages against every region,
-# and the fenced centre pushed the W FIFO, the return bus and the tag table
-# out along the spine.
+# the spine twice. After global placement the loop's cells are moved towards
+# the centre, keeping their order, and legalization and repair follow.
+# A fence is not used, because global placement counts the channel-mouth
+# blockages against every region, and a fenced centre pushes the W FIFO, the
+# return bus and the tag table out along the spine (Host Grant Loop and Gate
+# Enables, section 3).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -63,11 +63,11 @@ foreach cell [concat $loop_registers [get_fanout -from $outputs -only_cells -fla
 # of partitions is symmetric, is scaled so that the farthest cell lands at
 # the edge of a stretch of spine that is at least 20 um either side of the
 # middle, and wider where the loop would fill more than a quarter of it. Rows
-# stay as placed, and the legalizer settles the overlaps. Filled to a quarter
-# (4.2 um either side, run top-s5b), the loop met setup at placement, but
-# global route overflowed there and every violation that the detailed router
-# left lay within 10 um of the middle; at 20 um the loop takes about 5% of
-# its stretch.
+# stay as placed, and the legalizer settles the overlaps. At 20 um the loop
+# takes about 5% of its stretch. Packed tighter (a quarter, 4.2 um either
+# side), it overflows global route at the middle, and every violation that
+# the detailed router leaves lies within 10 um of it (Top Trunk Routed First
+# and Wider Loop, sections 1 and 2).
 set core [$block getCoreArea]
 set spine_bottom 0
 foreach inst [$block getInsts] {
@@ -103,13 +103,11 @@ utl::info FLW 981 [format "Grant loop: %d cells (%.1f um2) within %.1f um of x =
 # Unit reset registers
 # ==============================================================================
 # Each unit's reset register (fdp_rst_sync, one stage) drives the
-# synchronous reset of its unit's registers along the strip. Global
-# placement left them some 200 um from the middle of their loads (run
-# top-s12). Each is moved to the median of its loads: the registers, clock
-# gates and partitions that its output reaches through combinational cells.
-# With this step and the queues on their partitions' reset registers (trial
-# top-s12-pl), setup at global route went from -315.45 to -274.53 ps and
-# the misses' TNS from -81.2 to -41.5 ns.
+# synchronous reset of its unit's registers along the strip, and global
+# placement can leave it some 200 um from the middle of its loads. Each is
+# moved to the median of its loads, which are the registers, clock gates and
+# partitions that its output reaches through combinational cells (Top with
+# its Clock Nets Routed First and Swaps on the Route, section 4).
 proc unit_reset_loads {net depth} {
   set loads {}
   foreach iterm [$net getITerms] {

@@ -85,9 +85,10 @@ set axi_east [pin_list {
   m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid m_axi_rready
 }]
 
-# Each half is 140 um wide. The W and R output and input registers (about
-# 1,100 flops) sit under their 560 pins, and with 100 um halves they and the
-# W FIFO filled the spine east of the centre to the placement density.
+# Each half is 140 um wide, because the W and R output and input registers
+# (about 1,100 flops) sit under their 560 pins. With 100 um halves these
+# registers and the W FIFO fill the spine east of the centre up to the
+# placement density.
 set half 140.0
 place_on_edge $axi_west [edge_slots [expr {$centre - $half}] [expr {$centre - 2.0}] 0.012 $straps] north M5
 place_on_edge {core_clk core_rst_n} [edge_slots [expr {$centre - 1.5}] [expr {$centre + 1.5}] 0.012 $straps] north M5

@@ -1,23 +1,23 @@
 # ------------------------------------------------------------------------------
 # top_reset_place.tcl
-# Core reset synchronizer held at the middle of the spine in global placement
+# Core reset synchronizer held at the spine's middle
 # ------------------------------------------------------------------------------
 
 # The synchronized core reset is the synchronous reset of almost every top
-# register, across the whole strip, in one cycle. Global placement put the
-# synchronizer at x = 170 um (run top-s6a), and after global route the reset
-# tree's paths to the east were the top's worst (-343 ps to the write
-# gather's west beats, with the AXI issue gate clones close behind). Moved to
-# the middle after global placement (run top-s6b), the synchronizer pulled
-# its reset tree back across the strip from where placement had built it
-# (-253.5 ps at placement on 1,153 endpoints, against -38.3 ps on one).
+# register, across the whole strip, in one cycle. The synchronizer is placed
+# before global placement, beside the core_rst_n pin and the trunk's root at
+# the middle of the spine's north edge, and held fixed while the placer
+# places the reset's fanout around it. The hook after global placement
+# (top_groups.tcl) frees it again for legalization.
 #
-# So the synchronizer is placed before global placement, beside the
-# core_rst_n pin and the trunk's root at the middle of the spine's north
-# edge, and held fixed while the placer places the reset's fanout around it.
-# The hook after global placement (top_groups.tcl) frees it again for
-# legalization. Its cells: the two stage registers with their tie cells, and
-# the test-mode mux that drives the reset net.
+# Left to the placer, the synchronizer can land far from the middle, and the
+# reset tree's paths to the far end of the strip are then the top's worst.
+# Moving it only after global placement is worse, because that stretches a
+# reset tree that is already placed back across the strip (Top Trunk Routed
+# First and Wider Loop, section 6).
+#
+# Its cells are the two stage registers with their tie cells and the
+# test-mode mux that drives the reset net.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -56,8 +56,7 @@ foreach inst $cells {
 utl::info FLW 984 [format "Core reset synchronizer: %d cells held at x = %.1f um, y = %.1f um in global placement." \
   [llength $cells] [expr {($x - $width / 2.0) / $dbu}] [expr {$y / double($dbu)}]]
 
-# The channels between partitions are kept free of the top's cells in
-# global placement (top_channel_place.tcl).
+# Channels kept free in global placement
 source flow/scripts/top_channel_place.tcl
 
 # The beat stores' bit-slice placement is a trial step, off in the flow

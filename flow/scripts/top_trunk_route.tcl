@@ -3,33 +3,24 @@
 # Clock nets routed alone, before every other net
 # ------------------------------------------------------------------------------
 
-# Global route treats the trunk nets like any other net. In runs top-f and
-# top-s5b it sent them round its overflow in the spine (guides two to three
-# times their half perimeter), and the partitions' clock pins, balanced to
-# within 3 ps at the tree, came 164 ps apart. In an H-tree over the partitions
-# (run top-s5c) the legs climbed to M6 and M7 and took detours there instead.
+# Every net of the clock type (the trunk, the branch and gated trees, the
+# delay chains and reg_clk's tree) is routed here, on its clock layers, while
+# the die holds no other wire. Every other signal net is hidden from both
+# routers as a special net, the clock nets are routed globally and in detail,
+# and the other nets are restored. The clock wires stay in the database, not
+# fixed.
 #
-# This stage routes the trunk first, while the die holds no other wire: every
-# other signal net is hidden from both routers as a special net, the trunk
-# nets are routed globally and in detail, and the other nets are restored. The
-# trunk's wires stay in the database, not fixed.
+# Routed among the signal nets, clock nets detour round the spine's overflow,
+# and the tree no longer holds the balance it was built to on placement
+# estimates. The partitions' clock pins, within 3 ps at the tree, come up to
+# 164 ps apart, and gated clocks up to 269 ps after their leaf buffers (Top
+# Trunk Routed First and Wider Loop, section 3, and Top with its Clock Nets
+# Routed First and Swaps on the Route, section 2).
 #
-# The rest of the core clock tree is routed in the same stage. In run top-s10
-# the leaf nets that feed the clock gates and their clones in the spine took
-# detours among the signal nets: clknet_leaf_22_clknet_regs3, four gates
-# within 70 by 60 um, had 309 um of wire, 205 um of it on M5, and
-# clknet_leaf_8_clknet_regs2 122 um on M2. The gated clock of
-# u_rsp_bus.u_west_gate came 164 ps (wire and gate) after its leaf buffer at
-# FF, which makes the -153.22 ps hold miss (scan input of
-# u_rsp_bus.west_beat[259]) of that run's sign-off, and that of
-# u_host_arb.u_read_mask_gate 269 ps after its leaf at SS, on the launch side
-# of the worst setup path of the repair round. Every net of the clock type (the trunk, the branch and
-# gated trees, the delay chains and reg_clk's tree) is therefore routed
-# here, on its clock layers, before the signal nets. The next global route leaves
-# nets that have wires as they are, and its own guides for them are checked
-# against the ones written here (global_route_congested.tcl), so that the
-# detailed router, which keeps a net's wires unless it must repair them, only
-# works within these.
+# The global route that follows (top_global_route.tcl) leaves nets that have
+# wires as they are and keeps the guides written here, so that the detailed
+# router, which keeps a net's wires unless it must repair them, only works
+# within these.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
@@ -61,9 +52,9 @@ foreach net [$block getNets] {
 if {[llength $trunk] < 15} {
   utl::error FLW 990 "Only [llength $trunk] trunk nets found (core_clk, clknet_trunk_*, clknet_tap*)."
 }
-# A clock pin on a net that is not of the clock type would be routed with
-# the signal nets; the tree builder marks every net it makes, so this is an
-# error.
+# The tree builder marks every net it makes as a clock net, so a clock pin
+# on any other net is an error. Such a net would be routed with the signal
+# nets.
 foreach net $hidden {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
